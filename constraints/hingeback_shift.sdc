@@ -49,11 +49,15 @@ set_timing_derate -late  1.05 -net_delay
 # Port budgets
 # ============================================================================
 
-# The tester drives and samples every pin against core_clk at the pins,
-# with half of the shift period outside. The receive clocks are held low.
-# The line clock pins reach only the slices' clock muxes, which pass
-# core_clk in this mode, so they are held like any other input.
+# The tester samples the outputs against core_clk at the pins, with half
+# of the shift period outside. It drives the inputs from a quarter to half
+# of the period after the rising edge, because the pads' flops see that
+# edge about 3 ns late through the clock muxes and the trees. The receive
+# clocks are held low. The line clock pins reach only the slices' clock
+# muxes, which pass core_clk in this mode, so they are held like any other
+# input.
 set shift_outside [expr {0.5 * $shift_period}]
+set shift_drive   [expr {0.25 * $shift_period}]
 set shift_inputs [get_ports {
     line_data_* line_clk_* drop_data[*] drop_par drop_pl drop_c1j1 spi_csn spi_mosi
 }]
@@ -62,7 +66,7 @@ set shift_outputs [get_ports {
 }]
 
 set_input_delay  -clock core_clk -max $shift_outside $shift_inputs
-set_input_delay  -clock core_clk -min 0.0            $shift_inputs
+set_input_delay  -clock core_clk -min $shift_drive   $shift_inputs
 set_output_delay -clock core_clk -max $shift_outside $shift_outputs
 set_output_delay -clock core_clk -min 0.0            $shift_outputs
 

@@ -273,7 +273,21 @@ Chain     Slices, in order              Scan in           Scan out
 
 Each slice has one internal chain with the ports ``scan_in``, ``scan_out``,
 ``scan_en`` and ``test_mode``. The top's own flops are shared among the eight
-chains by the flow to balance their lengths.
+chains by the flow to balance their lengths. They follow the last slice of
+each chain, ahead of the ``rx_data_K`` output multiplexer, in order of clock
+tree (bus, then SPI, then core) and then of distance. Each synchronizer's
+first stage is followed by its own second stage, so no chain ends on a first
+stage.
+
+Every reset synchronizer and the bus soft reset are bypassed by ``rst_n``
+while ``test_mode`` is high. A register bit that can reset a flop
+asynchronously would otherwise change while the chains shift.
+
+The tester samples the outputs against the rising edge of ``core_clk`` at
+the pins with 20 ns outside, and changes the inputs from 10 to 20 ns after
+that edge. The flops behind the pads see the edge about 3 ns late, through
+the clock multiplexers and the trees, so an input that changed with the edge
+would reach them too early.
 
 4 Timing budgets
 ================

@@ -51,7 +51,9 @@ module hb_clock_reset (
     wire watch_release;
     wire bus_raw_rst_n;
 
-    assign bus_raw_rst_n = rst_n & ~bus_reset;
+    // BUS_RESET is a register bit on a scan chain, so it would reset the
+    // synchronizer while a chain shifts. Test mode leaves rst_n alone.
+    assign bus_raw_rst_n = test_mode ? rst_n : (rst_n & ~bus_reset);
 
     hb_sync u_core_rst_sync (
         .clk   (core_clk),

@@ -8,8 +8,8 @@ design  = "design.json"
 
 [files]
 synth = "build/hingeback/results/ihp-sg13g2/hingeback/base/1_2_yosys.v"
-odb   = "build/hingeback/results/ihp-sg13g2/hingeback/eco/6_final.odb"
-gds   = "build/hingeback/results/ihp-sg13g2/hingeback/eco/6_final.gds"
+odb   = "build/hingeback/results/ihp-sg13g2/hingeback/base/6_final.odb"
+gds   = "build/hingeback/results/ihp-sg13g2/hingeback/base/6_final.gds"
 
 # Pads come from the kit's IO library at each corner
 [[corner]]
@@ -59,12 +59,23 @@ name     = ["scan_en"]
 modes    = ["func"]
 input_ns = [0.0, 2.0]
 
+# The tester drives the inputs from 10 to 20 ns after the rising edge of
+# core_clk at the pin, clear of the edge that the pads' flops see late.
 [[timing.port]]
 name     = ["line_data_*", "line_clk_*", "drop_data*", "drop_par", "drop_pl", "drop_c1j1", "spi_csn", "spi_mosi"]
 modes    = ["shift"]
-input_ns = [0.0, 20.0]
+input_ns = [10.0, 20.0]
 
 [[timing.port]]
 name      = ["rx_data_*", "rx_clk_*", "add_data*", "add_par", "add_c1j1", "spi_miso"]
 modes     = ["shift"]
 output_ns = [0.0, 20.0]
+
+# ----------------------------------------------------------------------------
+# Board-facing output pins
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["u_pad_rx_data_*/pad", "u_pad_rx_clk_*/pad", "u_pad_add_data_*/pad", "u_pad_add_par/pad",
+          "u_pad_add_c1j1/pad", "u_pad_add_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq_n/pad"]
+reason = "The specification's board load is 10 pF on every output. The kit's output pads allow at most 0.66 to 2.63 pF and 1.2 ns at the slow corner, the strongest among them included, while their delay tables reach the board's load, so these pins are held to the tables' range instead."
