@@ -15,3 +15,4 @@ include flow/common/rules.mk
 include $(wildcard flow/hb_chan/rules.mk)
 include $(wildcard flow/hingeback/rules.mk)
 include flow/common/checks.mk
+include flow/common/scan.mk

@@ -76,6 +76,10 @@ set_clock_uncertainty -hold  0.050 [get_clocks spi_sclk]
 # rx_data_8 carry the slices' data rather than the chains.
 set_case_analysis 0 [get_ports test_mode]
 
+# scan_en is low in this mode. Left free, it would time each chain's links
+# between the bus, SPI and core flops as crossings between those clocks.
+set_case_analysis 0 [get_ports scan_en]
+
 # The timer's clock network ignores the case analysis at the clock muxes and
 # would clock the bus and SPI logic by core_clk as well. Their test inputs
 # are therefore cut in this mode.
@@ -144,11 +148,6 @@ set_output_delay -clock spi_sclk -min  0.0 [get_ports spi_miso]
 # Test and reset pins
 # ============================================================================
 
-# scan_en only changes in test mode, but is timed here so that the flow
-# also repairs hold on the scan paths.
-set_input_delay -clock core_clk -max 2.0 [get_ports scan_en]
-set_input_delay -clock core_clk -min 0.0 [get_ports scan_en]
-
 # rst_n asserts asynchronously and is released through each domain's own
 # synchronizer, so only a bound on its spread is kept.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
@@ -189,11 +188,4 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 foreach n $channels {
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks line_clk_$n]
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks line_clk_$n]
-}
-
-# scan_en is static in functional mode and reaches the slices' line-side
-# scan flops as a crossing from its core_clk budget.
-foreach n $channels {
-    set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks line_clk_$n]
-    set_false_path -hold -from [get_ports scan_en] -to [get_clocks line_clk_$n]
 }

@@ -456,30 +456,52 @@ The sizes are derived with the following symbols: A for an area, S for the
 side of a square, and u = 0.52.
 
 The slice outline is A_slice = A_cells,slice / u. With about 63,000 µm² of
-cells after scan and repair, A_slice is 0.121 mm². At a height of 250 µm
-the width is about 485 µm. The first floorplan uses 250 by 460 µm, which
-holds 60,000 µm² of cells at 52%, so the width is fixed from the first
-synthesis.
+cells after scan and repair, A_slice was estimated at 0.121 mm². The first
+synthesis fixed the outline at 408.0 by 249.5 µm (0.102 mm²), which holds the
+routed slice's 47,639 µm² of cells at 46.8% of its outline and 49.4% of its
+core (run 020).
 
-The top core is A_core = (12 A_slice + A_SRAM + A_cells,top) / u. With
-1.454 mm² of slices, 0.54 mm² of SRAMs and about 0.23 mm² of top cells,
-A_core is 4.28 mm² and S_core is 2.07 mm.
+The top core is A_core = (12 A_slice + A_SRAM + A_cells,top) / u. The top's
+cells are measured rather than estimated. The first routed top held
+708,342 µm² of cells, scan, tree, repair, hold delay and antenna diodes
+included, against 495,719 µm² in its synthesized netlist without buffers, a
+growth of 1.429 (run 013). At RTL freeze the synthesized netlist holds
+494,217 µm² without buffers, so the derivation is as follows.
 
-The process monitor keep-out is a square of side S_core / 5, about 414 µm,
-at the south-west corner of the core. It is blocked for cells, fill and
-routing on every layer.
+==========================================  ============
+Item                                        Figure
+==========================================  ============
+12 slice outlines, 408.0 x 249.5 µm         1.221 mm²
+9 SRAMs                                     0.540 mm²
+top cells, 494,217 µm² x 1.429              0.706 mm²
+A_core at 52%                               4.745 mm²
+S_core                                      2.178 mm
+S_core for a column of six slices           2.051 mm
+==========================================  ============
 
-The west column must hold six slices, their five routing channels of at
-least 20 µm and the keep-out: 6 x 250 + 5 x 20 + 414 = 2,014 µm, which
-leaves 54 µm of the 2,068 µm core side. A slice taller than about 259 µm
-would not fit.
+The process monitor keep-out is a square of side S_core / 5 at the south-west
+corner of the core. It is blocked for cells, fill and routing on every
+layer.
+
+The west column must hold six slices, seven channels of at least 20 µm and
+the keep-out, with one row to spare, so S_core must be at least
+(6 x 249.5 + 7 x 20 + 3.78) / 0.8 = 2,051 µm. The area sets the larger side.
 
 The die is the larger of the core with its ring and the pad ring alone. Each
-side adds 320 µm for the pad, bond pad and seal ring and about 20 µm for the
-core ring, so S_die,core = S_core + 2 x 340 µm = 2.75 mm. The pad ring needs
-S_ring = 24 x 80 + 2 x 180 + 2 x 140 µm = 2.56 mm. The die is therefore
-about 2.75 mm square and is core-limited. This figure is provisional. The
-die is fixed at RTL freeze from the cell areas of the first full pass.
+side adds 340 µm: 140 µm for the bond pad and seal ring, 180 µm for the pad
+and 20 µm for the core ring. The core gives 2,178 + 2 x 340 = 2,858 µm. The
+pad ring needs 24 pads of 80 µm, 25 fillers of 1 µm, two corners of 180 µm
+and 140 µm at each end, 2,585 µm. The die is core-limited and is rounded up
+to 10 µm. The die fixed at RTL freeze is given in the following table.
+
+================  ==================
+Item              Figure
+================  ==================
+die               2,860 x 2,860 µm
+die area          8.180 mm²
+core              2,180 x 2,180 µm
+keep-out side     436 µm
+================  ==================
 
 6.2 Placement
 -------------

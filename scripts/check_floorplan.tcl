@@ -379,6 +379,13 @@ if {$stitched == 0} {
                 return [list none ""]
             }
             set inst [$driver getInst]
+            if {[[$inst getMaster] isPad]} {
+                set net [[$inst findITerm pad] getNet]
+                continue
+            }
+            if {[[$inst getMaster] isBlock]} {
+                return [list block [$inst getName]/[[$driver getMTerm] getName]]
+            }
             if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
                 return [list cell [$inst getName]]
             }
@@ -423,7 +430,7 @@ if {$stitched == 0} {
             lappend wrong "[$flop getName]/SCE from $kind $name"
         }
         lassign [source_of [$flop findITerm SCD]] kind name
-        if {$kind eq "port"} {
+        if {$kind eq "port" || ($kind eq "block" && [string match */scan_out $name])} {
             lappend heads [$flop getName]
         } elseif {$kind eq "cell"} {
             if {$name in $fed} {
@@ -446,6 +453,12 @@ if {$stitched == 0} {
         }
     }
 
+    # The top's own flops form the ends of the eight chip chains, behind
+    # the slices, and the slice has one chain from its scan_in port.
+    set expected_chains [expr {$design eq "hingeback" ? 8 : 1}]
+    if {[llength $heads] != $expected_chains} {
+        lappend wrong "[llength $heads] chain heads where $expected_chains were planned"
+    }
     if {[llength $heads] != [llength $tails]} {
         lappend wrong "[llength $heads] chain heads but [llength $tails] tails"
     }

@@ -43,10 +43,11 @@ floorplan-check-fails: hb_chan-place
 .PHONY: ci ci-signoff ci-flow ci-early
 ci: ci-signoff ci-flow ci-early floorplan-check floorplan-check-fails
 
-# Mutants are drawn at each level: the slice's RTL, then the top's own.
+# Coverage and mutants are judged at each level: the slice's RTL, then the
+# top's own.
 ci-signoff:
-	signoff run signoff/hb_chan.toml --only lock,design,bench,mutants
-	signoff run signoff/hingeback.toml --only lock,design,bench,mutants
+	signoff run signoff/hb_chan.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/hingeback.toml --only lock,design,bench,coverage,mutants
 
 ci-flow: hb_chan-check hb_chan-timing
 
@@ -58,3 +59,13 @@ ci-early: hb_chan-early
 	$(MAKE) hingeback-slice-views
 	$(MAKE) hingeback-synth
 	signoff run signoff/hingeback.toml --early $(TOP_NETLIST)
+
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+
+# Every level from a clean checkout to GDS, the command at each level, then
+# the project's own checks and the shift through every chain. Run it with
+# make -k, so that one failure does not hide the others.
+.PHONY: signoff
+signoff: hb_chan-signoff hingeback-signoff checks hb_chan-scan-flush scan-flush-top

@@ -68,18 +68,20 @@ hb_chan-early: hb_chan-place
 # ============================================================================
 
 # One session for each corner, so that each view has its own corner's clock
-# to output. The views read the routed database and its parasitics under a
+# to output. The views are written again only for a newer routed database. The views read the routed database and its parasitics under a
 # stem of their own, whose constraints have no driving cell on the clocks.
 SLICE_VIEWS      = $(SLICE_RESULTS)/6_views
 
 .PHONY: hb_chan-views hb_chan-signoff
 hb_chan-views: hb_chan-finish
-	ln -sf 6_final.odb $(SLICE_VIEWS).odb
-	ln -sf 6_final.spef $(SLICE_VIEWS).spef
-	tclsh flow/hb_chan/views_sdc.tcl $(SLICE_RESULTS)/6_final.sdc $(SLICE_VIEWS).sdc
-	for corner in fast typ slow; do \
-	    $(SLICE_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views || exit 1; \
-	done
+	if [ ! -f $(SLICE_RESULTS)/hb_chan.lef ] || [ $(SLICE_RESULTS)/6_final.odb -nt $(SLICE_RESULTS)/hb_chan.lef ]; then \
+	    ln -sf 6_final.odb $(SLICE_VIEWS).odb && \
+	    ln -sf 6_final.spef $(SLICE_VIEWS).spef && \
+	    tclsh flow/hb_chan/views_sdc.tcl $(SLICE_RESULTS)/6_final.sdc $(SLICE_VIEWS).sdc || exit 1; \
+	    for corner in fast typ slow; do \
+	        $(SLICE_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views || exit 1; \
+	    done; \
+	fi
 
 hb_chan-signoff: hb_chan-finish
 	signoff run signoff/hb_chan.toml --out build/signoff/hb_chan_full

@@ -14,6 +14,7 @@ foreach lib $::env(CHECK_LIBS) {
 }
 read_db $::env(CHECK_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/signoff_rc.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)

@@ -7,6 +7,7 @@
 # here and timing is repaired after that rather than in the stock tree step.
 set ::clock_tree_built 1
 read_sdc $::env(HINGEBACK_SDC)
+source $::env(COMMON_DIR)/signoff_rc.tcl
 
 # Clocks created again by the SDC are ideal until they are propagated anew.
 set_propagated_clock [all_clocks]

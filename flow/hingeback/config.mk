@@ -57,6 +57,11 @@ export ADDITIONAL_LIBS      += $(ADDITIONAL_TYP_LIBS)
 
 export CORNERS               = slow fast
 
+# Each stage's metrics report takes minutes on the top, since the clock
+# muxes' select inputs stall report_checks -from. The project's own
+# reports read the saved databases instead.
+export SKIP_REPORT_METRICS   = 1
+
 # ============================================================================
 # Floorplan, pad ring and macros
 # ============================================================================
@@ -81,6 +86,17 @@ export DONT_BUFFER_PORTS     = 1
 export PLACE_DENSITY         = 0.60
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/global_connect.tcl
 
+# The pads are fixed, so the flow skips its placement without them. The
+# chains are stitched by location after the first global placement, and
+# the slices' own chain length comes from their flow's record.
+export POST_GLOBAL_PLACE_TCL = $(HINGEBACK_DIR)/scan_chain.tcl
+export SLICE_CHAIN_LENGTH   ?= $(shell wc -l < build/hb_chan/reports/ihp-sg13g2/hb_chan/base/scan_chain.txt)
+
+# Every repair sees the wire RC that sign-off extracts at each corner.
+export HINGEBACK_DIR
+export PRE_RESIZE_TCL                   = $(HINGEBACK_DIR)/resize.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/signoff_rc.tcl
+
 # Timing-driven placement fails on this kit once flops are scan flops.
 export GPL_TIMING_DRIVEN     = 0
 
@@ -98,6 +114,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HINGEBACK_DIR)/clock.tcl
 export HINGEBACK_SDC          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.10
 
 # ============================================================================
 # Routing

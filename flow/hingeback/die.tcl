@@ -14,9 +14,10 @@ set ring_space   20.0
 set channel_min  20.0
 
 # The synthesized area, without the buffers that the floorplan removes, grows
-# by scan replacement and by the tree and repairs. Until the first full pass
-# the plan's estimate of the top's cells is a floor.
-set cell_growth         1.25
+# by scan replacement and by the tree, repairs, hold delay and diodes. The
+# growth is measured on the first routed top: 708,342 um2 of cells against
+# 495,719 um2 synthesized.
+set cell_growth         1.429
 set planned_cells_um2   230000.0
 
 set slice_count 0

@@ -3,6 +3,8 @@
 # Test nets and slice antenna diodes before global routing
 # ----------------------------------------------------------------------------
 
+source $::env(COMMON_DIR)/signoff_rc.tcl
+
 # ============================================================================
 # Static test nets
 # ============================================================================
@@ -10,9 +12,7 @@
 # repair_design leaves nets under case analysis alone, so test_mode and its
 # inverse reached the tree step with fanouts of 29 and 26 and slews of
 # 16 ns. They are repaired with the case analysis lifted for a moment.
-unset_case_analysis [get_ports test_mode]
-repair_design -verbose
-set_case_analysis 0 [get_ports test_mode]
+source $::env(HINGEBACK_DIR)/test_nets.tcl
 
 # ============================================================================
 # Slice antenna diodes

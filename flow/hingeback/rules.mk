@@ -39,32 +39,61 @@ HB_CHAN_RESULTS   = build/hb_chan/results/ihp-sg13g2/hb_chan/base
 .PHONY: hingeback-slice-views
 hingeback-slice-views: hb_chan-views
 	mkdir -p $(HINGEBACK_SLICE)
-	cp $(HB_CHAN_RESULTS)/hb_chan.lef $(HB_CHAN_RESULTS)/6_final.gds $(HINGEBACK_SLICE)/
+	for file in hb_chan.lef 6_final.gds; do \
+	    cmp -s $(HB_CHAN_RESULTS)/$$file $(HINGEBACK_SLICE)/$$file || \
+	        cp $(HB_CHAN_RESULTS)/$$file $(HINGEBACK_SLICE)/$$file || exit 1; \
+	done
 	for corner in slow fast typ; do \
 	    python3 flow/hingeback/slice_lib.py $(HB_CHAN_RESULTS)/hb_chan_$$corner.lib \
-	        $(HINGEBACK_SLICE)/hb_chan_$$corner.lib || exit 1; \
+	        $(HINGEBACK_SLICE)/hb_chan_$$corner.lib.new || exit 1; \
+	    cmp -s $(HINGEBACK_SLICE)/hb_chan_$$corner.lib.new $(HINGEBACK_SLICE)/hb_chan_$$corner.lib && \
+	        rm $(HINGEBACK_SLICE)/hb_chan_$$corner.lib.new || \
+	        mv $(HINGEBACK_SLICE)/hb_chan_$$corner.lib.new $(HINGEBACK_SLICE)/hb_chan_$$corner.lib; \
 	done
 
 # ============================================================================
 # Flow stages
 # ============================================================================
 
+# Each stage names the one before it, so that the steps run outside the
+# flow (the slice's views, the add window and shift hold) are never left
+# out of a rebuild. The views are copied only when their content changes.
 .PHONY: hingeback-synth hingeback-floorplan hingeback-place hingeback-cts
 .PHONY: hingeback-grt hingeback-route hingeback-finish hingeback-clean
+hingeback-synth: hingeback-slice-views
+hingeback-floorplan: hingeback-synth
+hingeback-place: hingeback-floorplan
+hingeback-grt: hingeback-cts
+hingeback-route: hingeback-grt
+hingeback-finish: hingeback-route
 hingeback-synth hingeback-floorplan hingeback-place hingeback-grt hingeback-route hingeback-finish:
 	$(HINGEBACK_FLOW) $(patsubst hingeback-%,%,$@)
 
-# The add bus gets its hold delay in a fast-corner session of its own
-# before the tree's database goes on to global routing.
+# The add bus gets its hold delay in a fast-corner session of its own, and
+# the chains their shift-mode hold repair in another, before the tree's
+# database goes on to global routing.
 HINGEBACK_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*
 
-hingeback-cts:
+# The two sessions run once for each new tree, which the stamp records.
+HINGEBACK_TREE_DONE = $(HINGEBACK_RESULTS)/4_cts.post
+
+hingeback-cts: hingeback-place
 	$(HINGEBACK_FLOW) cts
-	$(HINGEBACK_CHECK) CHECK_LIBS="$(HINGEBACK_FAST)" CHECK_SDC=constraints/hingeback.sdc \
-	    CHECK_ODB=$(HINGEBACK_RESULTS)/4_cts.odb CHECK_OUT=$(HINGEBACK_RESULTS)/4_cts_add.odb \
-	    DONT_USE_CELLS="$(HINGEBACK_DONT_USE)" ADD_HOLD_MARGIN=0.12 \
-	    openroad -no_init -threads $(HINGEBACK_CORES) -exit flow/hingeback/add_window.tcl > build/hingeback/4_add_window.log
-	mv $(HINGEBACK_RESULTS)/4_cts_add.odb $(HINGEBACK_RESULTS)/4_cts.odb
+	if [ ! -f $(HINGEBACK_TREE_DONE) ] || [ $(HINGEBACK_RESULTS)/4_1_cts.odb -nt $(HINGEBACK_TREE_DONE) ]; then \
+	    $(HINGEBACK_CHECK) CHECK_LIBS="$(HINGEBACK_FAST)" CHECK_SDC=constraints/hingeback.sdc \
+	        CHECK_ODB=$(HINGEBACK_RESULTS)/4_cts.odb CHECK_OUT=$(HINGEBACK_RESULTS)/4_cts_add.odb \
+	        DONT_USE_CELLS="$(HINGEBACK_DONT_USE)" ADD_HOLD_MARGIN=0.12 \
+	        openroad -no_init -threads $(HINGEBACK_CORES) -exit flow/hingeback/add_window.tcl \
+	        > build/hingeback/4_add_window.log || exit 1; \
+	    $(HINGEBACK_CHECK) CHECK_SDC=constraints/hingeback_shift.sdc \
+	        CHECK_ODB=$(HINGEBACK_RESULTS)/4_cts_add.odb CHECK_OUT=$(HINGEBACK_RESULTS)/4_cts_shift.odb \
+	        DONT_USE_CELLS="$(HINGEBACK_DONT_USE)" SHIFT_HOLD_MARGIN=0.10 \
+	        openroad -no_init -threads $(HINGEBACK_CORES) -exit flow/hingeback/shift_hold.tcl \
+	        > build/hingeback/4_shift_hold.log || exit 1; \
+	    mv $(HINGEBACK_RESULTS)/4_cts_shift.odb $(HINGEBACK_RESULTS)/4_cts.odb; \
+	    rm $(HINGEBACK_RESULTS)/4_cts_add.odb; \
+	    touch $(HINGEBACK_TREE_DONE); \
+	fi
 
 hingeback-clean:
 	$(HINGEBACK_FLOW) clean_all
@@ -122,36 +151,45 @@ HINGEBACK_KLAYOUT   = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.te
                       klayout -n sg13g2 -zz
 
 # ============================================================================
-# Routed ECO
+# Routed timing ECO
 # ============================================================================
 
-# Delay cells taken out of the routed add chains, by their names in the
-# base variant's database, to bring a bit back into its window at slow
-# setup. The variant is then reported, streamed, sealed and filled.
-HINGEBACK_ECO_REMOVE = add_delay_add_c1j1_2_05167
+# The last setup, hold and slew misses are repaired on the routed database
+# in a flow variant of its own, against sign-off's extraction of the base
+# variant at each corner. The variant is then reported, streamed, sealed
+# and filled.
 HINGEBACK_ECO        = build/hingeback/results/ihp-sg13g2/hingeback/eco
 HINGEBACK_BASE       = build/hingeback/results/ihp-sg13g2/hingeback/base
+HINGEBACK_BASE_RC    = build/signoff/hingeback_base_rc
 
 .PHONY: hingeback-eco
-hingeback-eco:
+hingeback-eco: hingeback-gds
+	signoff run signoff/hingeback.toml -D variant=base --only parasitics --out $(HINGEBACK_BASE_RC)
 	mkdir -p $(HINGEBACK_ECO) build/hingeback/logs/ihp-sg13g2/hingeback/eco \
 	    build/hingeback/reports/ihp-sg13g2/hingeback/eco
-	ECO_ODB=$(HINGEBACK_BASE)/6_1_fill.odb ECO_REMOVE="$(HINGEBACK_ECO_REMOVE)" \
-	    ECO_OUT=$(HINGEBACK_ECO)/6_1_fill.odb \
+	$(HINGEBACK_CHECK) CHECK_SDC=constraints/hingeback.sdc \
+	    ECO_ODB=$(HINGEBACK_BASE)/6_1_fill.odb ECO_OUT=$(HINGEBACK_ECO)/6_1_fill.odb \
+	    ECO_SLOW_SPEF=$(HINGEBACK_BASE_RC)/parasitics/slow_1p08V_125C.spef \
+	    ECO_FAST_SPEF=$(HINGEBACK_BASE_RC)/parasitics/fast_1p32V_m40C.spef \
+	    ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 \
 	    ECO_DRC=build/hingeback/reports/ihp-sg13g2/hingeback/eco/5_route_drc.rpt \
+	    DONT_USE_CELLS="$(HINGEBACK_DONT_USE)" \
 	    FASTROUTE_TCL=flow/common/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	    openroad -no_init -threads $(HINGEBACK_CORES) -exit flow/hingeback/add_eco.tcl \
-	    > build/hingeback/logs/ihp-sg13g2/hingeback/eco/6_0_add_eco.log
+	    openroad -no_init -threads $(HINGEBACK_CORES) -exit flow/hingeback/timing_eco.tcl \
+	    > build/hingeback/logs/ihp-sg13g2/hingeback/eco/6_0_timing_eco.log
 	cp $(HINGEBACK_BASE)/6_1_fill.sdc $(HINGEBACK_ECO)/
 	$(HINGEBACK_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	$(MAKE) hingeback-seal HINGEBACK_VARIANT=eco
 
-# A variant made by an ECO on the routed database (add_eco.tcl) has no
+# A variant made by an ECO on the routed database (timing_eco.tcl) has no
 # earlier stages, so it is sealed and filled with hingeback-seal alone.
 .PHONY: hingeback-gds hingeback-seal
 hingeback-gds: hingeback-finish
-	$(MAKE) hingeback-seal
+	if [ ! -f $(HINGEBACK_RESULTS)/6_2_sealed.gds ] || \
+	   [ $(HINGEBACK_RESULTS)/6_1_merged.gds -nt $(HINGEBACK_RESULTS)/6_2_sealed.gds ]; then \
+	    $(MAKE) hingeback-seal || exit 1; \
+	fi
 
 hingeback-seal:
 	LAYOUT_ODB=$(HINGEBACK_RESULTS)/6_final.odb openroad -no_init -exit \
@@ -165,3 +203,11 @@ hingeback-seal:
 	    -rd input_file=$(HINGEBACK_RESULTS)/6_2_sealed.gds -rd output_file=$(HINGEBACK_RESULTS)/6_3_keepout.gds
 	$(HINGEBACK_KLAYOUT) -r $(IHP_KLAYOUT_SCRIPTS)/filler.py -rd no_activ \
 	    -rd output_file=$(HINGEBACK_RESULTS)/6_final.gds $(HINGEBACK_RESULTS)/6_3_keepout.gds
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+.PHONY: hingeback-signoff
+hingeback-signoff: hingeback-eco
+	signoff run signoff/hingeback.toml --out build/signoff/hingeback_full
