@@ -183,6 +183,13 @@ set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 
+# No function passes from the bus domain to the SPI domain, but one chain
+# runs from the bus flops on to the SPI flops, and the flops' scan data
+# inputs are timed whatever scan_en holds. That link is bounded like the
+# other crossings.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks drop_clk] -to [get_clocks spi_sclk]
+set_false_path -hold -from [get_clocks drop_clk] -to [get_clocks spi_sclk]
+
 # Soft line resets of the slices: asserted asynchronously from the register
 # file and released through each slice's own line-side synchronizer.
 foreach n $channels {

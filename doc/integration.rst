@@ -9,9 +9,9 @@ Hingeback-MAP is handed over as one chip, ``hingeback``, built at two
 levels. The channel slice ``hb_chan`` is hardened once and placed twelve
 times. The top holds the pad ring, the shared logic, the nine SRAMs of the
 kit's SRAM library (eight two-port 256x16 and one single-port 512x32) and
-the twelve slices. The die is square with 24 pads a side. Its size is
-derived in the Specification, section 6.1, and stays provisional until RTL
-freeze.
+the twelve slices. The die is 2,860 µm square (8.18 mm²) with 24 pads a
+side. Its size was derived at RTL freeze in the Specification, section 6.1,
+from the measured cell areas.
 
 2 Views
 =======
@@ -39,15 +39,18 @@ database.
 Every view is built from a clean checkout with the installed tools. The
 main targets are given in the following table.
 
-====================  =======================================================================
-Target                Result
-====================  =======================================================================
-``make synth``        synthesized netlists of both levels, with scan
-``make place``        placed databases, slice first, then the top
-``make signoff``      every level rebuilt to GDS, the ECO included, and the sign-off checks
-====================  =======================================================================
+=========================  =======================================================================
+Target                     Result
+=========================  =======================================================================
+``make place``             placed databases, slice first
+``make hb_chan-views``     the slice routed to GDS, with its LEF and one Liberty view per corner
+``make hingeback-gds``     the top routed, sealed and filled
+``make hingeback-eco``     the top's timing ECO on the routed database, sealed and filled
+``make signoff``           both levels rebuilt to GDS, the command at each level, the project's
+                           own checks and the shift through every chain
+=========================  =======================================================================
 
-``make signoff`` takes hours and runs outside CI. Its results are recorded
+``make -k signoff`` takes hours and runs outside CI. Its results are recorded
 under ``runs/``. Build outputs are written under ``build/``.
 
 4 Pads and bonding
@@ -63,8 +66,8 @@ bonded.
 
 The south-west corner of the core is left empty for a process monitor that
 is placed at assembly. The keep-out is a square whose side is a fifth of the
-core's side, about 414 µm with the provisional core, and it is blocked for
-cells, fill and routing on every layer.
+core's side, 436 µm, and it is blocked for cells, fill and routing on every
+layer.
 
 5 Board connections
 ===================
@@ -99,3 +102,15 @@ sets each channel up in the following order:
 
 The registers and memory words are given in the Interface document,
 sections 7 and 8.
+
+7 Scan test
+===========
+
+Scan runs with ``test_mode`` and ``scan_en`` high and ``core_clk`` at 40 ns.
+Eight chains enter on ``line_data_1`` to ``line_data_8`` and leave on
+``rx_data_1`` to ``rx_data_8``. The flow records each chain's length in its
+report ``scan_chains.txt``, and all eight are 1,337 to 1,339 flops long. The
+tester samples the outputs against the rising edge of ``core_clk`` at the
+pins and must change the inputs 10 to 20 ns after that edge. ``rst_n`` is
+held high while the chains shift. A shift through every chain of the final
+netlists is simulated by ``make scan-flush-top``.

@@ -122,5 +122,6 @@ export SETUP_SLACK_MARGIN     = 0.10
 
 export PRE_GLOBAL_ROUTE_TCL = $(HINGEBACK_DIR)/route.tcl
 
-# Decap cells break M1.b in the kit's deck.
-export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+# Decap cells break M1.b in the kit's deck. The wider fill cells carry more
+# Activ, which the density window beside the keep-out needs.
+export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

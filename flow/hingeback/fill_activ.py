@@ -72,8 +72,8 @@ area = inside.sized(-margin) - blockage.merged().sized(margin)
 # Fill
 # ============================================================================
 
-# The raster is tied to the die origin, so that neighbouring parts of the
-# area share one grid and the result does not depend on their shapes.
+# The raster starts at the die origin, so that units in neighbouring parts
+# of the area keep their spacing across a narrow blockage.
 footprint = ACTIV_BOX.to_itype(dbu) + GATPOLY_BOX.to_itype(dbu)
 row_step = pya.Vector(int(round(PITCH_X / dbu)), 0)
 column_step = pya.Vector(0, int(round(PITCH_Y / dbu)))

@@ -144,8 +144,9 @@ hingeback-image: hingeback-finish
 # ============================================================================
 
 # The flow's merged GDS gets the kit's seal ring, no-fill marks over the
-# keep-out and the kit's metal fill. Activ and GatPoly fill is left out,
-# because on this die the kit's script for it runs for over half an hour.
+# keep-out and the kit's metal fill. Activ and GatPoly are filled by the
+# project's own script, because the kit's runs for over half an hour on
+# this die.
 IHP_KLAYOUT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 HINGEBACK_KLAYOUT   = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
                       klayout -n sg13g2 -zz
@@ -162,8 +163,12 @@ HINGEBACK_ECO        = build/hingeback/results/ihp-sg13g2/hingeback/eco
 HINGEBACK_BASE       = build/hingeback/results/ihp-sg13g2/hingeback/base
 HINGEBACK_BASE_RC    = build/signoff/hingeback_base_rc
 
+# The wider fill cells carry more Activ. With the narrow ones alone, the
+# 800 um density window beside the keep-out held 23% of Activ against 25%.
+HINGEBACK_FILL       = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
 .PHONY: hingeback-eco
-hingeback-eco: hingeback-gds
+hingeback-eco: hingeback-finish
 	signoff run signoff/hingeback.toml -D variant=base --only parasitics --out $(HINGEBACK_BASE_RC)
 	mkdir -p $(HINGEBACK_ECO) build/hingeback/logs/ihp-sg13g2/hingeback/eco \
 	    build/hingeback/reports/ihp-sg13g2/hingeback/eco
@@ -175,7 +180,7 @@ hingeback-eco: hingeback-gds
 	    ECO_DRC=build/hingeback/reports/ihp-sg13g2/hingeback/eco/5_route_drc.rpt \
 	    DONT_USE_CELLS="$(HINGEBACK_DONT_USE)" \
 	    FASTROUTE_TCL=flow/common/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	    FILL_CELLS="$(HINGEBACK_FILL)" \
 	    openroad -no_init -threads $(HINGEBACK_CORES) -exit flow/hingeback/timing_eco.tcl \
 	    > build/hingeback/logs/ihp-sg13g2/hingeback/eco/6_0_timing_eco.log
 	cp $(HINGEBACK_BASE)/6_1_fill.sdc $(HINGEBACK_ECO)/
@@ -202,7 +207,9 @@ hingeback-seal:
 	    -rd box="$$(awk '/^KEEPOUT/ {print $$2, $$3, $$4, $$5}' $(HINGEBACK_RESULTS)/layout_boxes.txt)" \
 	    -rd input_file=$(HINGEBACK_RESULTS)/6_2_sealed.gds -rd output_file=$(HINGEBACK_RESULTS)/6_3_keepout.gds
 	$(HINGEBACK_KLAYOUT) -r $(IHP_KLAYOUT_SCRIPTS)/filler.py -rd no_activ \
-	    -rd output_file=$(HINGEBACK_RESULTS)/6_final.gds $(HINGEBACK_RESULTS)/6_3_keepout.gds
+	    -rd output_file=$(HINGEBACK_RESULTS)/6_4_metal_fill.gds $(HINGEBACK_RESULTS)/6_3_keepout.gds
+	$(HINGEBACK_KLAYOUT) -r flow/hingeback/fill_activ.py \
+	    -rd input_file=$(HINGEBACK_RESULTS)/6_4_metal_fill.gds -rd output_file=$(HINGEBACK_RESULTS)/6_final.gds
 
 # ============================================================================
 # Sign-off

@@ -99,11 +99,13 @@ foreach net [dict values $touched] {
 puts "timing ECO: [llength $moved] new or resized cells, [dict size $touched] nets routed again"
 
 global_route -end_incremental
-global_connect
 
-detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+# Fill cells go in ahead of the router, which then keeps clear of them.
 filler_placement $::env(FILL_CELLS)
 global_connect
+check_placement
+
+detailed_route -output_drc $::env(ECO_DRC) -verbose 1
 check_antennas
 
 write_db $::env(ECO_OUT)
