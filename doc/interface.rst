@@ -505,8 +505,11 @@ Each rising edge presents the next data bit of the received C-3 stream, in
 order, with the stuff and control bits removed. After a reset of the
 channel's core side, ``rx_clk_N`` stays low until the desynchronizer's bit
 buffer first holds 16 bits. The first rising edge after the reset presents
-0, which is not a data bit, and the data bits follow from the second. The mean bit rate follows
-the receive store fill as given in the Specification, section 2.1.
+0, which is not a data bit, and the data bits follow from the second. The
+same reset clears the desynchronizer's phase accumulator, so the high phases
+after it are spaced from phase 0 by an increment within 64 of the nominal
+one. The mean bit rate follows the receive store fill as given in the
+Specification, section 2.1.
 ``rx_data_N`` is defined only at the rising edges of ``rx_clk_N``.
 
 6 SPI

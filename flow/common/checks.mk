@@ -5,7 +5,7 @@
 
 CHECKS_WORK      = build/checks
 CHECKS_SLICE     = build/hb_chan/results/ihp-sg13g2/hb_chan/base
-CHECKS_TOP       = build/hingeback/results/ihp-sg13g2/hingeback/base
+CHECKS_TOP       = build/hingeback/results/ihp-sg13g2/hingeback/eco
 CHECKS_PLATFORM  = $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECKS_LIB       = $(CHECKS_PLATFORM)/lib
 

@@ -167,22 +167,38 @@ HINGEBACK_BASE_RC    = build/signoff/hingeback_base_rc
 # 800 um density window beside the keep-out held 23% of Activ against 25%.
 HINGEBACK_FILL       = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
+# Functional setup, hold, slew and load and the add window come first,
+# then hold in shift mode, each in a session of its own on sign-off's
+# extraction of the base variant.
+HINGEBACK_ECO_RUN    = $(HINGEBACK_CHECK) \
+                       ECO_SLOW_SPEF=$(HINGEBACK_BASE_RC)/parasitics/slow_1p08V_125C.spef \
+                       ECO_FAST_SPEF=$(HINGEBACK_BASE_RC)/parasitics/fast_1p32V_m40C.spef \
+                       ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 \
+                       DONT_USE_CELLS="$(HINGEBACK_DONT_USE)" \
+                       FASTROUTE_TCL=flow/common/fastroute.tcl MIN_ROUTING_LAYER=Metal2 \
+                       MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(HINGEBACK_FILL)"
+
 .PHONY: hingeback-eco
 hingeback-eco: hingeback-finish
-	signoff run signoff/hingeback.toml -D variant=base --only parasitics --out $(HINGEBACK_BASE_RC)
+	signoff run signoff/hingeback.toml -D variant=base --only parasitics,slack --out $(HINGEBACK_BASE_RC) || true
 	mkdir -p $(HINGEBACK_ECO) build/hingeback/logs/ihp-sg13g2/hingeback/eco \
 	    build/hingeback/reports/ihp-sg13g2/hingeback/eco
-	$(HINGEBACK_CHECK) CHECK_SDC=constraints/hingeback.sdc \
-	    ECO_ODB=$(HINGEBACK_BASE)/6_1_fill.odb ECO_OUT=$(HINGEBACK_ECO)/6_1_fill.odb \
-	    ECO_SLOW_SPEF=$(HINGEBACK_BASE_RC)/parasitics/slow_1p08V_125C.spef \
-	    ECO_FAST_SPEF=$(HINGEBACK_BASE_RC)/parasitics/fast_1p32V_m40C.spef \
-	    ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 \
-	    ECO_DRC=build/hingeback/reports/ihp-sg13g2/hingeback/eco/5_route_drc.rpt \
-	    DONT_USE_CELLS="$(HINGEBACK_DONT_USE)" \
-	    FASTROUTE_TCL=flow/common/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	    FILL_CELLS="$(HINGEBACK_FILL)" \
+	awk -F'\t' 'FNR == NR { if ($$1 == "slack" && $$3 == "output setup" && $$6 ~ /^add_/) setup[$$6] = $$5; next } \
+	    $$1 == "slack" && $$3 == "output hold" && ($$6 in setup) { print $$6, setup[$$6], $$5 }' \
+	    $(HINGEBACK_BASE_RC)/timing/func/slow_1p08V_125C/sta.tsv \
+	    $(HINGEBACK_BASE_RC)/timing/func/fast_1p32V_m40C/sta.tsv > $(HINGEBACK_ECO)/add_slack.txt
+	test $$(wc -l < $(HINGEBACK_ECO)/add_slack.txt) -eq 10
+	$(HINGEBACK_ECO_RUN) ECO_MODE=func CHECK_SDC=constraints/hingeback.sdc \
+	    ECO_ODB=$(HINGEBACK_BASE)/6_1_fill.odb ECO_OUT=$(HINGEBACK_ECO)/6_0_func.odb \
+	    ECO_ADD_SLACK=$(HINGEBACK_ECO)/add_slack.txt ECO_ADD_SETUP=0.08 ECO_ADD_HOLD=0.15 \
+	    ECO_DRC=build/hingeback/reports/ihp-sg13g2/hingeback/eco/6_0_func_drc.rpt \
 	    openroad -no_init -threads $(HINGEBACK_CORES) -exit flow/hingeback/timing_eco.tcl \
-	    > build/hingeback/logs/ihp-sg13g2/hingeback/eco/6_0_timing_eco.log
+	    > build/hingeback/logs/ihp-sg13g2/hingeback/eco/6_0_func_eco.log
+	$(HINGEBACK_ECO_RUN) ECO_MODE=shift CHECK_SDC=constraints/hingeback_shift.sdc \
+	    ECO_ODB=$(HINGEBACK_ECO)/6_0_func.odb ECO_OUT=$(HINGEBACK_ECO)/6_1_fill.odb \
+	    ECO_DRC=build/hingeback/reports/ihp-sg13g2/hingeback/eco/5_route_drc.rpt \
+	    openroad -no_init -threads $(HINGEBACK_CORES) -exit flow/hingeback/timing_eco.tcl \
+	    > build/hingeback/logs/ihp-sg13g2/hingeback/eco/6_0_shift_eco.log
 	cp $(HINGEBACK_BASE)/6_1_fill.sdc $(HINGEBACK_ECO)/
 	$(HINGEBACK_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	$(MAKE) hingeback-seal HINGEBACK_VARIANT=eco

@@ -52,8 +52,87 @@ global_route -start_incremental
 # ============================================================================
 
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+if {$::env(ECO_MODE) eq "func"} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# ============================================================================
+# Add bus window
+# ============================================================================
+
+# With both corners loaded the latency of add_clk mixes them, so the add
+# bits' slack comes from sign-off's own report of each corner. A bit that
+# misses slow setup gets a smaller cell in its delay chain, the change of
+# its data arrival is measured at each corner here, and the smallest step
+# that meets slow setup with fast hold to spare is kept. The chains are
+# kept from repair, so their marks are lifted around the swap.
+set ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+
+proc arrival {port corner delay} {
+    set path [lindex [find_timing_paths -to [get_ports $port] -corner $corner -path_delay $delay] 0]
+    return [get_property [lindex [get_property $path points] end] arrival]
+}
+
+proc chain_cells {port} {
+    regsub -all {[\[\]]} $port {_} base
+    set pin [get_pins [string trimright "u_pad_$base" _]/c2p]
+    set cells {}
+    while {1} {
+        set net [get_nets -of_objects $pin]
+        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        if {[string match */Q [get_full_name $driver]]} {
+            return $cells
+        }
+        set cell [get_cells -of_objects $driver]
+        lappend cells [sta::sta_to_db_inst $cell]
+        set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+    }
+}
+
+if {[info exists ::env(ECO_ADD_SLACK)]} {
+    set tech_db [ord::get_db]
+    foreach line [split [string trim [read [open $::env(ECO_ADD_SLACK)]]] "\n"] {
+        lassign $line port setup hold
+        set need [expr {$::env(ECO_ADD_SETUP) - $setup}]
+        if {$need <= 0} {
+            continue
+        }
+        set slow_before [arrival $port slow max]
+        set fast_before [arrival $port fast min]
+        set best {}
+        foreach inst [chain_cells $port] {
+            set master [[$inst getMaster] getName]
+            set step [lsearch -exact $ladder $master]
+            if {$step < 0} {
+                continue
+            }
+            foreach smaller [lrange $ladder [expr {$step + 1}] end] {
+                $inst setDoNotTouch 0
+                $inst swapMaster [$tech_db findMaster $smaller]
+                set gain [expr {$slow_before - [arrival $port slow max]}]
+                set loss [expr {$fast_before - [arrival $port fast min]}]
+                $inst swapMaster [$tech_db findMaster $master]
+                $inst setDoNotTouch 1
+                if {$gain >= $need && $hold - $loss >= $::env(ECO_ADD_HOLD)} {
+                    if {$best eq "" || $gain < [lindex $best 2]} {
+                        set best [list $inst $smaller $gain $loss]
+                    }
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts [format "add window: %-12s no step meets %.3f ns at slow setup with fast hold kept" $port $need]
+            continue
+        }
+        lassign $best inst smaller gain loss
+        $inst setDoNotTouch 0
+        $inst swapMaster [$tech_db findMaster $smaller]
+        $inst setDoNotTouch 1
+        puts [format "add window: %-12s %s to %s, slow setup %.3f to %.3f, fast hold %.3f to %.3f" \
+            $port [$inst getName] $smaller $setup [expr {$setup + $gain}] $hold [expr {$hold - $loss}]]
+    }
+}
 
 # ============================================================================
 # Placement of new and resized cells
