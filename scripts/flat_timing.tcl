@@ -83,12 +83,27 @@ foreach n $channels {
     }
     set_disable_timing -from A1 -to X $line_mux
 
+    # The top names each gapped clock at the slice's pin, which is a
+    # hierarchical pin here. It is created again on the slice's gate.
+    set gate [get_pins -quiet u_chan_$n/u_rx_clk_gate/X]
+    if {$gate eq ""} {
+        stop "u_chan_$n has no receive clock gate u_rx_clk_gate"
+    }
+    create_generated_clock -name rx_clk_div_$n -source [get_ports core_clk] -divide_by 2 $gate
+    create_generated_clock -name rx_clk_$n -source $gate -combinational [get_ports rx_clk_$n]
+    set_clock_uncertainty -setup 0.515 [get_clocks [list rx_clk_div_$n rx_clk_$n]]
+    set_clock_uncertainty -hold  0.050 [get_clocks [list rx_clk_div_$n rx_clk_$n]]
+    set_output_delay -clock rx_clk_$n -max  3.0 [get_ports rx_data_$n]
+    set_output_delay -clock rx_clk_$n -min -3.0 [get_ports rx_data_$n]
+
     # Capture FIFO pointers cross to the core side as Gray codes through
     # two-flop synchronizers. The top bounds only the other direction.
     set_max_delay $core_period -ignore_clock_latency \
         -from [get_clocks line_clk_$n] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks line_clk_$n] -to [get_clocks core_clk]
 }
+
+set_propagated_clock [all_clocks]
 
 # ============================================================================
 # Annotation
@@ -117,11 +132,20 @@ foreach line [split $annotation_log "\n"] {
     }
     # An output left open, as on the tree's dummy loads, gives the net NULL
     set loads 0
+    # A package pin's net joins the port to its pad's bond pin and has no
+    # wire of its own in the layout, so sign-off extracts none.
+    if {[string match */pad $name]} {
+        continue
+    }
     foreach net $nets {
         if {$net eq "NULL"} {
             continue
         }
-        incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {![string match */pad [get_full_name $load]]} {
+                incr loads
+            }
+        }
         incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
     }
     if {$loads > 0} {
@@ -151,6 +175,23 @@ proc worst_slack {delay} {
 
 set setup [worst_slack max]
 set hold  [worst_slack min]
+
+# The receive outputs have no arc in the slice's timing view, so only this
+# run times them against their gapped clocks at the pins.
+puts "receive output   setup      hold   (ns)"
+foreach n $channels {
+    set port [get_ports rx_data_$n]
+    set late  [find_timing_paths -to $port -path_delay max]
+    set early [find_timing_paths -to $port -path_delay min]
+    if {![llength $late] || ![llength $early]} {
+        stop "rx_data_$n is not timed"
+    }
+    set late_slack  [get_property [lindex $late 0] slack]
+    set early_slack [get_property [lindex $early 0] slack]
+    puts [format "rx_data_%-2d     %7.3f   %7.3f" $n $late_slack $early_slack]
+    set setup [expr {min($setup, $late_slack)}]
+    set hold  [expr {min($hold, $early_slack)}]
+}
 
 report_checks -path_delay max -group_path_count 1 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 3

@@ -103,7 +103,7 @@ levels-report:
 # extraction is the one that sign-off times. The libraries are the top's
 # without the slice's views, so that u_chan_N links to the slice netlist.
 FLAT_WORK        = $(CHECKS_WORK)/flat
-FLAT_SLICE_RUN   = build/signoff/hb_chan_full
+FLAT_SLICE_RUN   = build/signoff/hb_chan
 FLAT_TOP_RUN     = build/signoff/hingeback_full
 FLAT_SLOW_LIBS   = $(filter-out %/hb_chan_slow.lib,$(HINGEBACK_SLOW))
 FLAT_FAST_LIBS   = $(filter-out %/hb_chan_fast.lib,$(HINGEBACK_FAST))

@@ -84,7 +84,7 @@ hb_chan-views: hb_chan-finish
 	fi
 
 hb_chan-signoff: hb_chan-finish
-	signoff run signoff/hb_chan.toml --out build/signoff/hb_chan_full
+	signoff run signoff/hb_chan.toml
 
 # Sign-off does not trace the chain, so a pattern is shifted through the
 # routed netlist. The cell models come from the kit's Liberty.

@@ -173,7 +173,7 @@ HINGEBACK_FILL       = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 HINGEBACK_ECO_RUN    = $(HINGEBACK_CHECK) \
                        ECO_SLOW_SPEF=$(HINGEBACK_BASE_RC)/parasitics/slow_1p08V_125C.spef \
                        ECO_FAST_SPEF=$(HINGEBACK_BASE_RC)/parasitics/fast_1p32V_m40C.spef \
-                       ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03 \
+                       ECO_HOLD_MARGIN=0.03 \
                        DONT_USE_CELLS="$(HINGEBACK_DONT_USE)" \
                        FASTROUTE_TCL=flow/common/fastroute.tcl MIN_ROUTING_LAYER=Metal2 \
                        MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(HINGEBACK_FILL)"
@@ -188,9 +188,14 @@ hingeback-eco: hingeback-finish
 	    $(HINGEBACK_BASE_RC)/timing/func/slow_1p08V_125C/sta.tsv \
 	    $(HINGEBACK_BASE_RC)/timing/func/fast_1p32V_m40C/sta.tsv > $(HINGEBACK_ECO)/add_slack.txt
 	test $$(wc -l < $(HINGEBACK_ECO)/add_slack.txt) -eq 10
+	awk '/VIOLATED/ && $$1 !~ /^u_pad_.*\/pad$$/ { print $$1 }' \
+	    $(HINGEBACK_BASE_RC)/timing/func/slow_1p08V_125C/max_slew.rpt \
+	    $(HINGEBACK_BASE_RC)/timing/func/slow_1p08V_125C/max_capacitance.rpt | sort -u \
+	    > $(HINGEBACK_ECO)/electrical.txt
 	$(HINGEBACK_ECO_RUN) ECO_MODE=func CHECK_SDC=constraints/hingeback.sdc \
 	    ECO_ODB=$(HINGEBACK_BASE)/6_1_fill.odb ECO_OUT=$(HINGEBACK_ECO)/6_0_func.odb \
 	    ECO_ADD_SLACK=$(HINGEBACK_ECO)/add_slack.txt ECO_ADD_SETUP=0.08 ECO_ADD_HOLD=0.15 \
+	    ECO_ELECTRICAL=$(HINGEBACK_ECO)/electrical.txt \
 	    ECO_DRC=build/hingeback/reports/ihp-sg13g2/hingeback/eco/6_0_func_drc.rpt \
 	    openroad -no_init -threads $(HINGEBACK_CORES) -exit flow/hingeback/timing_eco.tcl \
 	    > build/hingeback/logs/ihp-sg13g2/hingeback/eco/6_0_func_eco.log

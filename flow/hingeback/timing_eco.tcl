@@ -51,11 +51,105 @@ global_route -start_incremental
 # Repairs
 # ============================================================================
 
-repair_design -verbose
-if {$::env(ECO_MODE) eq "func"} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+# The resizer's repairs are left out. With extracted parasitics
+# repair_design falls back to wire load models, and on this top it buffered
+# nets for fanout that sign-off does not count (antenna diodes), which cost
+# 0.77 ns of setup. Without it, repair_timing crashed. Its only setup and
+# hold endpoints here were the add bits, which the mixed add_clk latency
+# misplaces and the add window below handles.
+
+# ============================================================================
+# Hold delay
+# ============================================================================
+
+# A delay cell goes in front of each internal endpoint that misses hold at
+# the fast corner, such as a chain's entry behind a slice pin in shift mode.
+set steps {sg13g2_dlygate4sd3_1 0.26 sg13g2_dlygate4sd1_1 0.11 sg13g2_buf_1 0.05}
+set inserted 0
+foreach round {1 2 3} {
+    set left [find_timing_paths -path_delay min -corner fast -slack_max $::env(ECO_HOLD_MARGIN) \
+        -group_path_count 100 -endpoint_path_count 1]
+    set added 0
+    foreach path $left {
+        set pin [get_property $path endpoint]
+        if {[string first / [get_full_name $pin]] < 0} {
+            continue
+        }
+        set need [expr {$::env(ECO_HOLD_MARGIN) - [get_property $path slack]}]
+        set cell sg13g2_buf_1
+        foreach {candidate time} $steps {
+            if {$time <= $need + 0.02} {
+                set cell $candidate
+                break
+            }
+        }
+        set name "eco_hold_[incr inserted]"
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+            -buffer_name $name -net_name "${name}_net"
+        incr added
+    }
+    puts "hold delay round $round: $added cells"
+    if {!$added} break
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# ============================================================================
+# Slew and load misses
+# ============================================================================
+
+# Each pin that sign-off found over its slew or load limit has its net's
+# driver raised to a stronger cell of the same function, or, behind a macro
+# pin, a buffer beside that pin.
+proc stronger {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master all stem drive]} {
+        return ""
+    }
+    foreach size {2 4 8} {
+        if {$size > $drive && [[ord::get_db] findMaster ${stem}_$size] ne "NULL"} {
+            return ${stem}_$size
+        }
+    }
+    return ""
+}
+
+if {[info exists ::env(ECO_ELECTRICAL)]} {
+    set drivers {}
+    foreach name [split [string trim [read [open $::env(ECO_ELECTRICAL)]]] "\n"] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+        if {$driver ne ""} {
+            dict set drivers [get_full_name $driver] $driver
+        }
+    }
+    foreach {name driver} $drivers {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {[$inst isDoNotTouch]} {
+            continue
+        }
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set location [$inst getLocation]
+            lassign $location x y
+            set iterm [$block findITerm $name]
+            if {$iterm ne "NULL"} {
+                lassign [$iterm getAvgXY] found x y
+            }
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name "eco_drive_[incr inserted]"
+            puts "electrical: buffer behind $name"
+            continue
+        }
+        set larger [stronger [$master getName]]
+        if {$larger ne ""} {
+            $inst swapMaster [[ord::get_db] findMaster $larger]
+            puts "electrical: [$inst getName] [$master getName] to $larger"
+        }
+    }
+}
 
 # ============================================================================
 # Add bus window
