@@ -206,6 +206,7 @@ hingeback-eco: hingeback-finish
 	    > build/hingeback/logs/ihp-sg13g2/hingeback/eco/6_0_shift_eco.log
 	cp $(HINGEBACK_BASE)/6_1_fill.sdc $(HINGEBACK_ECO)/
 	$(HINGEBACK_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(HINGEBACK_BASE)/6_final.sdc $(HINGEBACK_ECO)/
 	$(MAKE) hingeback-seal HINGEBACK_VARIANT=eco
 
 # A variant made by an ECO on the routed database (timing_eco.tcl) has no
