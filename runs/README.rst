@@ -26,10 +26,16 @@ run record                      level     stage WNS    TNS     hold   overflow D
 012 top_global_route            hingeback grt   -0.127 -0.195  +0.081 0        --  713,604
 013 top_routed                  hingeback route +0.110 0.000   +0.037 0        0   713,790
 014 top_timing_signoff          hingeback route -0.082 -0.296  -2.259 --       --  --
+015 top_freeze_build            hingeback route --     --      --     0        0   734,796
+016 top_signoff_timing          hingeback route -0.150 -0.273  -0.107 --       --  --
+017 top_timing_eco              hingeback eco   --     --      --     --       0   --
+018 top_whole_signoff           hingeback eco   +0.078 0.000   +0.035 --       --  728,991
+019 top_crossings_equiv         hingeback eco   --     --      --     --       --  --
 020 slice_routed_signoff        hb_chan   route +0.908 0.000   +0.045 0        0   47,639
 021 slice_timing_views          hb_chan   views --     --      --     --       --  --
 030 capture_depth               hb_chan   synth --     --      --     --       --  36,742
 031 slice_whole_signoff         hb_chan   route +0.908 0.000   +0.045 --       0   47,639
+032 slice_signoff_pass          hb_chan   route +0.908 0.000   +0.045 --       0   47,639
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their
@@ -45,3 +51,10 @@ From run 011 the top's slack is read one corner to a session with the
 clocks propagated, because the forwarded ``add_clk`` mixes the corners'
 latencies when both are loaded. Run 013 gives the figures of its ECO
 variant, with nominal extracted RC, and its DRC count is the router's.
+
+Runs 015 to 018 are the top at RTL freeze. Run 015's area is that of its
+cells at the end of the flow, and its DRC count the router's. The slack of
+runs 016 and 018 is sign-off's, worst over both modes and every corner,
+with TNS over the functional setup misses; run 016's worst setup miss is an
+add output and its hold miss is in shift mode. Run 018's area is the cell
+area of the ECO variant from the levels report.

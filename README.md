@@ -11,92 +11,111 @@ the elastic stores, the registers and the trace and counter memory.
 
 <img src="doc/hingeback_routed.png" width="400" alt="hingeback routed">
 
-The picture is the routed top of run 013 (`make hingeback-image`).
-The documents are in `doc/`: the specification, the interface (pins,
+The picture is the routed top after its timing ECO (run 017). The
+documents are in `doc/`: the specification, the interface (pins,
 registers, formats), the design review and the integration notes.
 
 ## Status
 
-The design is **not signed off**. Both levels carry the full RTL. The
-slice is routed to GDS, and a whole `signoff run` of it passes every
-timing, layout, DRC and LVS check, while its bench-driven checks
-(mutants and gate-level runs) are open. The top is routed in detail and
-has a GDS with the seal ring and metal fill; its first sign-off timing run
-(run 014) misses functional setup by 82 ps at max RC and shift-mode hold by
-up to 2.26 ns, and the board-facing pad pins break their Liberty limits. The
-RTL is not frozen. The figures below come from commit 36a282e and the
-runs named; `runs/README.rst` lists every
-run, and `signoff/pending` every open item with its figure.
+The RTL is **frozen at commit 30faefe**. From there on an RTL change needs
+a reason from a report, a review or a failing test. The die was derived at
+freeze from the measured cell areas (Specification, section 6.1): 2,860 by
+2,860 µm, 8.18 mm².
+
+The slice is **signed off**: its whole `signoff run` passes every check
+(run 032). The top is **not signed off**. Both levels are routed to GDS
+with seal ring and fill, and the top carries its eight scan chains. The
+top's open items are listed below and in `signoff/pending`, each with its
+figure. `runs/README.rst` lists every run.
 
 The targets of the requirements against the measured results are given in
-the following table. Top figures rest on the slice's timing views and on
-the flow's nominal extracted parasitics, read one corner to a session.
+the following table. Top timing is sign-off's, with the slice's timing
+views, except where flat timing is named.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slice (slow corner, 5% OCV) | 8.573 ns | +0.908 ns setup slack, routed, sign-off | 020 |
-| core clock, top (slow corner, 5% OCV) | 8.573 ns | +0.770 ns setup slack, routed | 013 |
-| bus clock, top | 12.860 ns | +0.686 ns setup slack, routed | 013 |
-| hold, slice / top (fast corner) | >= 0 | +0.045 ns (both modes) / +0.037 ns | 020 / 013 |
-| add outputs, 5 ns before to 1.5 ns after `add_clk`, 10 pF | window | met at both corners, +0.110 ns slow and +0.355 ns fast at worst | 013 |
-| drop, line and SPI input budgets | specification | constrained; judged only by a whole sign-off run | -- |
-| receive data, 3 ns either side of `rx_clk_N` | window | met at the slice's pins (sign-off); not timed at the top, whose slice view has no `rx_data` arc | 020 |
+| core clock, slice (slow corner, 5% OCV) | 8.573 ns | +0.908 ns setup slack, sign-off | 032 |
+| core and bus clocks, top (slow corner) | 8.573 / 12.860 ns | +0.078 ns setup slack at worst (an add output at the pin); +0.078 ns flat across both levels | 018 |
+| hold, slice / top (every corner, both modes) | >= 0 | +0.045 ns / +0.035 ns (shift mode, fast corner) | 032 / 018 |
+| add outputs, 5 ns before to 1.5 ns after `add_clk`, 10 pF | window | met at every corner, +0.078 ns at slow setup and +0.337 ns at fast hold at worst | 018 |
+| receive data, 3 ns either side of `rx_clk_N` | window | +4.71 ns at worst either side, flat timing at the slow corner (+5.00 ns fast) | 018 |
+| drop, line and SPI budgets | specification | met in both modes at every corner | 018 |
 | add latency, drop pad to add pad | <= 6 bus cycles | 5 | bench `workload` |
 | bus bytes per cycle | >= 1.0 | 1.0 | bench `workload` |
-| bench coverage | 90% of lines and branches | 99.8% of lines, 97.7% of branches | `signoff run --only coverage`, commit 485613a |
-| starting utilization, slice / top | 52% | 49.4% routed / 51.9% placed | 020 / 009 |
-| die | larger of the 52% core with its ring and the pad ring | 2.82 mm square, set by the core; provisional until RTL freeze | 010 |
-| signal routing | Metal1 to Metal5 | both levels routed on Metal2 to Metal5, no router marker | 020, 013 |
-| static IR drop, slice share | 1.0% | 0.078% | 031 |
-| static IR drop, top share | 2.0% | 1.02% (VDD) by the flow's own analysis; sign-off not run | 013 |
-| cells | about 32,000 | about 65,000 (12 x 2,369 + 36,554 at the top) | 030, 010 |
+| bench coverage, slice / top | 90% of lines and branches | 100% and 100% / 99.8% and 99.0% | 032 / `--only coverage` |
+| mutants, slice / top | 26 of 30 | 26 / 27 | 032 / `--only mutants` |
+| utilization, slice / top | 52% at the start | 49.4% / 52.5%, routed | 032 / 018 |
+| die | larger of the 52% core with its ring and the pad ring | 2,860 µm square, set by the core | 015 |
+| signal routing | Metal1 to Metal5 | Metal2 to Metal5 at both levels, no router marker | 032, 017 |
+| static IR drop, slice / top | 1.0% / 2.0% | 0.078% / 1.04% (VDD), 0.83% (VSS) | 032 / 018 |
+| scan | 8 chains, balanced | 1,337 to 1,339 flops a chain, shift simulated through every chain | 015 |
+| cells | about 32,000 | about 55,000 (28,131 at the top and 2,238 in each slice, buffers and ties aside) | 032, 018 |
 
 ## Closed and open
 
 Closed: the specification, interface, design review and integration
-documents; the reference model, its self-test and the generated pointer
-cases; the RTL of every unit at full size; the bench, whose four runs pass
-on the RTL at both levels; constraints for both levels and both modes;
-the slice from RTL to GDS with its scan chain, tree and timing views; the
-top's floorplan, pad ring, keep-out, macro placement, power grid,
-placement, clock tree, detailed route and GDS with seal ring and metal
-fill; the four-state Icarus run.
+documents; the reference model and its generated pointer cases; the RTL of
+every unit at full size, frozen; the bench, whose four runs pass at both
+levels on the RTL and on the synthesized and final netlists; constraints
+for both levels and both modes; the slice from RTL to GDS and its whole
+sign-off; the top's floorplan at the derived die, pad ring, keep-out,
+macros, power grid, placement with stitched chains, clock trees, shift-mode
+hold repair, detailed route, timing ECO, seal ring and fill of every layer;
+the project's own checks (four-state Icarus run, floorplan check, levels
+report, flat timing, scan shift through every chain of both levels).
 
 Open (each row in `signoff/pending` gives its figure):
 
-- mutants: 25 of 30 caught at the slice and 23 of 30 at the top, against
-  26; the control-logic draws pass (19 and 17 of 20);
-- gate-level runs of the bench, which fail from random starts because the
-  bench holds `rst_n` low from time 0 with no reset edge;
-- the top's sign-off: timing misses of run 014, and DRC, LVS, density,
-  power and IR not yet run; its GDS lacks Activ and GatPoly fill, and its scan
-  chains are not stitched;
-- `rx_data_N` is not timed at the top, because the slice's view has no arc
-  for it; `scripts/flat_timing.tcl` is written for it but has not yet run
-  on the routed top;
-- the top's own logic is about 36,500 cells against the plan's 8,000, and
-  the size check allows 24,000;
+- the top's whole run (run 018) misses four checks: its own logic is
+  28,131 cells against the 24,000 that the size check allows; one net made
+  by the routed ECO breaks the antenna rule (ratio 231.8 against 200); 17
+  pins on long nets are over their slew limit at the slow corner (3.0 ns
+  against 2.507 at worst), with every path through them met; and
+  `rx_data_9` to `rx_data_12` are not constrained in the slice's timing
+  view, so only flat timing times them (met, +4.71 ns);
+- the crossings and equivalence checks failed in run 018 for want of
+  entries in the top's configuration, and pass with them (run 019);
+- the top's DRC, LVS, mutant and RTL-comparison checks of run 018 had not
+  finished at this commit; the kit's density deck, run on the freeze
+  build before its ECO, found Metal2 at 34.5% of the die against 35%
+  (M2.j) and 42 windows of Metal1 to Metal5 under 25% (MnFil.h), while
+  Activ and GatPoly pass with the project's own fill;
+- the routed ECO repairs no antennas and uses none of the resizer's repairs
+  (`repair_design` fell back to wire load models and cost 0.77 ns of
+  setup; `repair_timing` then crashed), so its slew fixes are one drive
+  step or one buffer each;
+- the levels report fails its own band at the slice (49.4% against 50% to
+  54% after routing); the plan gives only the starting 52%;
+- the top's clock insertion spreads over 1.3 ns in the levels report
+  (`report_clock_latency`, all sinks, macros included), while sign-off's
+  clocks check of the port registers passes;
 - the E3 C-3 byte layout follows one secondary transcription of ITU-T
   G.707, clause 10.1.2.2, and was not checked against the Recommendation;
-- the RTL freeze and the die derived at it.
+- three mutants at the top and four at the slice survive, each listed with
+  its reason in `tb/README.rst`;
+- the planned ECO (Specification, section 8) is not built;
+- `make signoff` has not been run from a clean checkout in one piece.
 
 ## Test command
 
 The project needs the machine's `signoff` command, which is its sign-off,
-with OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog and the IHP
-SG13G2 kit. CI runs `.ci/run`, which calls:
+with OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog, KLayout and
+the IHP SG13G2 kit. CI runs `.ci/run`, which calls:
 
     make ci
 
 That target runs `signoff run signoff/hb_chan.toml --only
-lock,design,bench,mutants` and the same for `signoff/hingeback.toml`, the
-slice's flow through placement with its placed-database checks, `signoff
-run --early` at both levels (the slice on its placed database, the top on
-its synthesized netlist), and the floorplan check with its deliberate
-failing input. It took 32 minutes on 4 threads on a clean clone.
+lock,design,bench,coverage,mutants` and the same for
+`signoff/hingeback.toml`, the slice's flow through placement with its
+placed-database checks, `signoff run --early` at both levels (the slice on
+its placed database, the top on its synthesized netlist), and the
+floorplan check with its deliberate failing input.
 
-Other targets: `make hb_chan-finish` and `make hb_chan-signoff` (the
-slice to GDS and its whole sign-off run), `make hingeback-route`,
-`make hingeback-eco` and `make hingeback-gds` (the top), and `make checks`
-(the four-state run, the levels report and flat timing). The thread count
-is fixed by `NUM_CORES`.
+`make -k signoff` rebuilds both levels from a clean checkout to GDS, runs
+the timing ECO of the top, runs `signoff run` whole at each level, and then
+the project's checks (`make checks`) and the shift simulations
+(`make hb_chan-scan-flush scan-flush-top`). It takes several hours and
+runs outside CI; it has not yet been run from a clean checkout in one
+piece. Its stages were run one by one for the runs named above. The
+thread count is fixed by `NUM_CORES` (the top's stages by
+`HINGEBACK_CORES`).
