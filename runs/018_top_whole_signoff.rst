@@ -17,6 +17,8 @@ with both modes at all three corners. Every timing group passed.
     PASS  routing      5 of 5 items passed
     PASS  grid         11 of 11 items passed
     PASS  macros       15 of 15 items passed
+    PASS  lvs          24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
     FAIL  size         1 of 2 items passed
       fail cells: 28131 cells (at most 24000), buffers and ties aside; 16000 planned
     FAIL  antenna      0 of 1 items passed
@@ -83,8 +85,10 @@ state in flops.
 Not checked
 -----------
 
-The DRC, LVS, mutant and RTL-comparison checks of this run had not
-finished when this record was written. The kit's density deck, run on the
+LVS passed with the slices as black boxes, each passed in the slice's own
+run (run 032), and the mutants passed (27 of 30 caught). The DRC and
+RTL-comparison checks of this run had not finished when this record was
+written. The kit's density deck, run on the
 freeze build before its ECO by a partial run of the layout checks, found
 Metal2 at 34.518% of the die against 35% (M2.j) and 42 windows of Metal1 to
 Metal5 under 25% (MnFil.h: 4, 13, 13, 9 and 3), which the kit's metal fill

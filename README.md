@@ -25,6 +25,7 @@ freeze from the measured cell areas (Specification, section 6.1): 2,860 by
 The slice is **signed off**: its whole `signoff run` passes every check
 (run 032). The top is **not signed off**. Both levels are routed to GDS
 with seal ring and fill, and the top carries its eight scan chains. The
+top's LVS passes. The
 top's open items are listed below and in `signoff/pending`, each with its
 figure. `runs/README.rst` lists every run.
 
@@ -43,7 +44,7 @@ views, except where flat timing is named.
 | add latency, drop pad to add pad | <= 6 bus cycles | 5 | bench `workload` |
 | bus bytes per cycle | >= 1.0 | 1.0 | bench `workload` |
 | bench coverage, slice / top | 90% of lines and branches | 100% and 100% / 99.8% and 99.0% | 032 / `--only coverage` |
-| mutants, slice / top | 26 of 30 | 26 / 27 | 032 / `--only mutants` |
+| mutants, slice / top | 26 of 30 | 26 / 27 | 032 / 018 |
 | utilization, slice / top | 52% at the start | 49.4% / 52.5%, routed | 032 / 018 |
 | die | larger of the 52% core with its ring and the pad ring | 2,860 µm square, set by the core | 015 |
 | signal routing | Metal1 to Metal5 | Metal2 to Metal5 at both levels, no router marker | 032, 017 |
@@ -75,8 +76,8 @@ Open (each row in `signoff/pending` gives its figure):
   view, so only flat timing times them (met, +4.71 ns);
 - the crossings and equivalence checks failed in run 018 for want of
   entries in the top's configuration, and pass with them (run 019);
-- the top's DRC, LVS, mutant and RTL-comparison checks of run 018 had not
-  finished at this commit; the kit's density deck, run on the freeze
+- the top's DRC and RTL-comparison checks of run 018 had not finished at
+  this commit (its LVS and mutants pass); the kit's density deck, run on the freeze
   build before its ECO, found Metal2 at 34.5% of the die against 35%
   (M2.j) and 42 windows of Metal1 to Metal5 under 25% (MnFil.h), while
   Activ and GatPoly pass with the project's own fill;
