@@ -25,9 +25,8 @@ freeze from the measured cell areas (Specification, section 6.1): 2,860 by
 The slice is **signed off**: its whole `signoff run` passes every check
 (run 032). The top is **not signed off**. Both levels are routed to GDS
 with seal ring and fill, and the top carries its eight scan chains. The
-top's LVS passes. The
-top's open items are listed below and in `signoff/pending`, each with its
-figure. `runs/README.rst` lists every run.
+top meets timing in both modes at every corner and passes LVS. Its open
+items are listed below and in `signoff/pending`, each with its figure. `runs/README.rst` lists every run.
 
 The targets of the requirements against the measured results are given in
 the following table. Top timing is sign-off's, with the slice's timing
