@@ -88,12 +88,15 @@ Not checked
 LVS passed with the slices as black boxes, each passed in the slice's own
 run (run 032), and the mutants passed (27 of 30 caught). The DRC and
 RTL-comparison checks of this run had not finished when this record was
-written. The kit's density deck, run on the
-freeze build before its ECO by a partial run of the layout checks, found
+written. A partial run of the layout checks on the freeze build before its
+ECO (``--only drc,lvs,antenna,grid,ir,power,routing,placement,macros``,
+2 h 36 min on 4 threads) failed the kit's deck on its density rules alone:
 Metal2 at 34.518% of the die against 35% (M2.j) and 42 windows of Metal1 to
 Metal5 under 25% (MnFil.h: 4, 13, 13, 9 and 3), which the kit's metal fill
-leaves, while Activ (AFil) and GatPoly (GFil) pass with the project's own
-fill. The constrained check fails as the early run did: ``rx_data_9`` to
+leaves. Every other rule passed, Activ (AFil) and GatPoly (GFil) among
+them with the project's own fill, and 1,079 markers where bond pads meet
+their I/O cells lie inside the kit's black boxes and are not counted.
+The constrained check fails as the early run did: ``rx_data_9`` to
 ``rx_data_12`` have no arc in the slice's view and are timed flat, and the
 receive clocks are held in shift mode. The stricter antenna deck was not
 run.

@@ -76,10 +76,11 @@ Open (each row in `signoff/pending` gives its figure):
 - the crossings and equivalence checks failed in run 018 for want of
   entries in the top's configuration, and pass with them (run 019);
 - the top's DRC and RTL-comparison checks of run 018 had not finished at
-  this commit (its LVS and mutants pass); the kit's density deck, run on the freeze
-  build before its ECO, found Metal2 at 34.5% of the die against 35%
-  (M2.j) and 42 windows of Metal1 to Metal5 under 25% (MnFil.h), while
-  Activ and GatPoly pass with the project's own fill;
+  this commit (its LVS and mutants pass); on the freeze build before its
+  ECO the kit's deck failed on density alone: Metal2 at 34.5% of the die
+  against 35% (M2.j) and 42 windows of Metal1 to Metal5 under 25%
+  (MnFil.h), which the kit's metal fill leaves, while every other rule
+  passes, Activ and GatPoly density with the project's own fill;
 - the routed ECO repairs no antennas and uses none of the resizer's repairs
   (`repair_design` fell back to wire load models and cost 0.77 ns of
   setup; `repair_timing` then crashed), so its slew fixes are one drive
