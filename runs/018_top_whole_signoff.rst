@@ -82,8 +82,8 @@ ties, against the 24,000 that the size check allows (1.5 times the plan's
 16,000): the stores and the pointer interpreter keep their per-channel
 state in flops.
 
-Not checked
------------
+Layout checks and what was not checked
+--------------------------------------
 
 LVS passed with the slices as black boxes, each passed in the slice's own
 run (run 032), and the mutants passed (27 of 30 caught). The DRC and
