@@ -48,6 +48,7 @@ views, except where flat timing is named.
 | die | larger of the 52% core with its ring and the pad ring | 2,860 µm square, set by the core | 015 |
 | signal routing | Metal1 to Metal5 | Metal2 to Metal5 at both levels, no router marker | 032, 017 |
 | static IR drop, slice / top | 1.0% / 2.0% | 0.078% / 1.04% (VDD), 0.83% (VSS) | 032 / 018 |
+| power on the workload, slice / top | -- | 3.30 mW / 184.6 mW (slices by their Liberty views, an estimate) | 032 / 018 |
 | scan | 8 chains, balanced | 1,337 to 1,339 flops a chain, shift simulated through every chain | 015 |
 | cells | about 32,000 | about 55,000 (28,131 at the top and 2,238 in each slice, buffers and ties aside) | 032, 018 |
 
@@ -75,12 +76,16 @@ Open (each row in `signoff/pending` gives its figure):
   view, so only flat timing times them (met, +4.71 ns);
 - the crossings and equivalence checks failed in run 018 for want of
   entries in the top's configuration, and pass with them (run 019);
-- the top's DRC and RTL-comparison checks of run 018 had not finished at
-  this commit (its LVS and mutants pass); on the freeze build before its
-  ECO the kit's deck failed on density alone: Metal2 at 34.5% of the die
-  against 35% (M2.j) and 42 windows of Metal1 to Metal5 under 25%
-  (MnFil.h), which the kit's metal fill leaves, while every other rule
-  passes, Activ and GatPoly density with the project's own fill;
+  a whole run with that configuration is still to be made;
+- the kit's deck fails the top on density alone (run 018): Metal2 at
+  34.5% of the die against 35% (M2.j) and 42 windows of Metal1 to Metal5
+  under 25% (MnFil.h), which the kit's metal fill leaves short for a cause
+  not yet found, while every other rule passes, Activ and GatPoly density
+  with the project's own fill;
+- the comparison with the RTL failed in run 018 for the same reason as
+  equivalence, and its rerun with the completed configuration had not
+  finished at this commit; the top's figures are not yet recorded in
+  `runs/signoff.csv` (a whole run with `--record`);
 - the routed ECO repairs no antennas and uses none of the resizer's repairs
   (`repair_design` fell back to wire load models and cost 0.77 ns of
   setup; `repair_timing` then crashed), so its slew fixes are one drive
