@@ -92,9 +92,10 @@ Open (each row in `signoff/pending` gives its figure):
   step or one buffer each;
 - the levels report fails its own band at the slice (49.4% against 50% to
   54% after routing); the plan gives only the starting 52%;
-- the top's clock insertion spreads over 1.3 ns in the levels report
-  (`report_clock_latency`, all sinks, macros included), while sign-off's
-  clocks check of the port registers passes;
+- the top's clock trees are wide: sign-off gives 1.62 ns of clock skew
+  and 3.35 ns of latency over the top's registers (run 018), and the
+  levels report 1.3 ns of spread on `core_clk` over every sink; sign-off's
+  clocks check of the port registers passes, and every path meets timing;
 - the E3 C-3 byte layout follows one secondary transcription of ITU-T
   G.707, clause 10.1.2.2, and was not checked against the Recommendation;
 - three mutants at the top and four at the slice survive, each listed with
