@@ -1,5 +1,5 @@
-019 Chip top, crossings and equivalence with the configuration completed
-========================================================================
+019 Chip top, crossings, equivalence and RTL with the configuration completed
+============================================================================
 
 Run 018 failed the crossings and equivalence checks because the top's
 configuration listed no crossing and did not declare the scan that the
@@ -16,6 +16,14 @@ crossings,equiv`` then read the same ECO database.
     PASS  crossings    14 of 14 items passed
             note: listed with a reason, and not verified: other/rst_n, other/rst_n#2,
                   other/u_chan_*.scan_out, other/u_chan_*.rx_data
+
+The comparison with the RTL, which run 018 failed for the same reason, was
+repeated alone (``--only rtl``) with the same configuration and passed.
+
+.. code-block:: text
+
+    PASS  rtl          6 of 6 items passed
+            note: compared only with scan_en = 0, test_mode = 0
 
 The first two attempts failed on the resets. The reset scheme expects
 flip-flops behind ``rst_n``, but ``rst_n`` also reaches the slices' reset

@@ -74,7 +74,7 @@ Open (each row in `signoff/pending` gives its figure):
   against 2.507 at worst), with every path through them met; and
   `rx_data_9` to `rx_data_12` are not constrained in the slice's timing
   view, so only flat timing times them (met, +4.71 ns);
-- the crossings and equivalence checks failed in run 018 for want of
+- the crossings, equivalence and RTL checks failed in run 018 for want of
   entries in the top's configuration, and pass with them (run 019);
   a whole run with that configuration is still to be made;
 - the kit's deck fails the top on density alone (run 018): Metal2 at
@@ -82,10 +82,8 @@ Open (each row in `signoff/pending` gives its figure):
   under 25% (MnFil.h), which the kit's metal fill leaves short for a cause
   not yet found, while every other rule passes, Activ and GatPoly density
   with the project's own fill;
-- the comparison with the RTL failed in run 018 for the same reason as
-  equivalence, and its rerun with the completed configuration had not
-  finished at this commit; the top's figures are not yet recorded in
-  `runs/signoff.csv` (a whole run with `--record`);
+- the top's figures are not yet recorded in `runs/signoff.csv` (a whole
+  run with `--record`);
 - the routed ECO repairs no antennas and uses none of the resizer's repairs
   (`repair_design` fell back to wire load models and cost 0.77 ns of
   setup; `repair_timing` then crashed), so its slew fixes are one drive
