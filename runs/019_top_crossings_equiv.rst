@@ -34,5 +34,11 @@ reason are not verified by the command: the slices' own resets are
 verified in the slice's run (run 032), and the receive outputs by flat
 timing.
 
-The run is partial, so it is no sign-off. The whole run of the top must be
+A further partial run with ``--record`` (bench, size, placement, routing,
+parasitics, slack, power, IR drop and the constraint checks) wrote the
+top's 15 main figures to ``runs/signoff.csv``. Its figures equal run
+018's: setup +0.078 ns, hold +0.035 ns, 735,017 µm² of cells, 2,406 mm of
+wire and 184.6 mW.
+
+These runs are partial, so they are no sign-off. The whole run of the top must be
 repeated with this configuration.

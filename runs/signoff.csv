@@ -14,3 +14,18 @@ hb_chan,setup_slack_ns,0.908482
 hb_chan,synth_cells,2369
 hb_chan,timed_endpoints,2784
 hb_chan,wire_length_um,83321.2
+hingeback,bench_add_latency_cycles,5
+hingeback,bench_bus_bytes_per_cycle,1
+hingeback,cell_area_um2,735017
+hingeback,core_area_um2,4.74577e+06
+hingeback,die_area_um2,8.1796e+06
+hingeback,excepted_endpoints,13810
+hingeback,exceptions,25
+hingeback,hold_slack_ns,0.035178
+hingeback,max_delays_ns,28.573
+hingeback,period_ns,8.573
+hingeback,power_mw,184.623
+hingeback,setup_slack_ns,0.077748
+hingeback,synth_cells,36458
+hingeback,timed_endpoints,37944
+hingeback,wire_length_um,2.40636e+06

@@ -82,8 +82,6 @@ Open (each row in `signoff/pending` gives its figure):
   under 25% (MnFil.h), which the kit's metal fill leaves short for a cause
   not yet found, while every other rule passes, Activ and GatPoly density
   with the project's own fill;
-- the top's figures are not yet recorded in `runs/signoff.csv` (a whole
-  run with `--record`);
 - the routed ECO repairs no antennas and uses none of the resizer's repairs
   (`repair_design` fell back to wire load models and cost 0.77 ns of
   setup; `repair_timing` then crashed), so its slew fixes are one drive
