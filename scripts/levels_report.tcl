@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # levels_report.tcl
-# Utilization, clock skew and insertion delay of one level
+# Utilization, clock skew and insertion delay of a level
 # ----------------------------------------------------------------------------
 
 set failures 0
@@ -70,62 +70,103 @@ proc square_um {width height} {
 }
 
 # ============================================================================
-# Utilization
+# Starting utilization
 # ============================================================================
 
-# The core holds at 52% its own cells and, at the top, the SRAMs and the
-# slices by their outline. Fill and pads are left out.
-set cell_area  0.0
-set sram_area  0.0
-set slice_area 0.0
-set slices     0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name   [$master getName]
-    set area   [square_um [$master getWidth] [$master getHeight]]
-    if {$name eq "hb_chan"} {
-        incr slices
-        set slice_area [expr {$slice_area + $area}]
-    } elseif {[$master isBlock]} {
-        set sram_area [expr {$sram_area + $area}]
-    } elseif {[$master getType] eq "CORE" && ![regexp {^sg13g2_(fill|decap)} $name]} {
-        set cell_area [expr {$cell_area + $area}]
+# The start is the synthesized netlist that the floorplan step reads over
+# the core that it makes: at the top without the synthesis buffers that the
+# floorplan removes, the SRAMs and the slices by their outline. Scan
+# replacement already runs inside the floorplan step, so the cells are
+# counted in the synthesis database and the core in the floorplan's.
+proc level_area {block design} {
+    set dbu [$block getDbUnitsPerMicron]
+    set area(cells) 0.0
+    set area(srams) 0.0
+    set area(slices) 0.0
+    set area(count) 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name   [$master getName]
+        set square [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {$name eq "hb_chan"} {
+            incr area(count)
+            set area(slices) [expr {$area(slices) + $square}]
+        } elseif {[$master isBlock]} {
+            set area(srams) [expr {$area(srams) + $square}]
+        } elseif {[$master getType] ne "CORE" || [regexp {^sg13g2_(fill|decap)} $name]} {
+            continue
+        } elseif {$design eq "hingeback" && [string match sg13g2_buf_* $name]} {
+            continue
+        } else {
+            set area(cells) [expr {$area(cells) + $square}]
+        }
     }
+    return [array get area]
 }
 
-set core        [$block getCoreArea]
-set core_area   [square_um [$core dx] [$core dy]]
-set utilization [expr {100.0 * ($cell_area + $sram_area + $slice_area) / $core_area}]
+set start_results $results
+if {[info exists ::env(LEVEL_START_RESULTS)]} {
+    set start_results $::env(LEVEL_START_RESULTS)
+}
+foreach {label file} {synthesis 1_synth.odb floorplan 2_1_floorplan.odb} {
+    if {![file exists $start_results/$file]} {
+        fail "$design: $file is missing, so the starting utilization is not measured"
+        verdict
+    }
+    set start_db($label) [odb::dbDatabase_create]
+    odb::read_db $start_db($label) $start_results/$file
+}
+
+array set start [level_area [[$start_db(synthesis) getChip] getBlock] $design]
+set floorplan_block [[$start_db(floorplan) getChip] getBlock]
+set floorplan_dbu   [$floorplan_block getDbUnitsPerMicron]
+set floorplan_core  [$floorplan_block getCoreArea]
+set core_width      [expr {double([$floorplan_core dx]) / $floorplan_dbu}]
+set core_height     [expr {double([$floorplan_core dy]) / $floorplan_dbu}]
+set start_total     [expr {$start(cells) + $start(srams) + $start(slices)}]
+set start_use       [expr {100.0 * $start_total / ($core_width * $core_height)}]
+
+# The outline is rounded to whole sites at the slice (width only, at a
+# fixed row count) and to 10 um of die side at the top, which moves the
+# start by at most this much either way.
+set rounding $::env(LEVEL_ROUNDING)
+if {$design eq "hingeback"} {
+    set tolerance [expr {52.0 * $rounding * (1.0 / $core_width + 1.0 / $core_height)}]
+} else {
+    set tolerance [expr {52.0 * 0.5 * $rounding / $core_width}]
+}
+set lowest  [expr {52.0 - $tolerance}]
+set highest [expr {52.0 + $tolerance}]
 
 puts ""
-puts "Area                um2"
-puts [format "  cells        %10.0f" $cell_area]
-puts [format "  SRAMs        %10.0f" $sram_area]
-puts [format "  slices       %10.0f   (%d by outline)" $slice_area $slices]
-puts [format "  core         %10.0f" $core_area]
-puts [format "  utilization  %10.1f %%" $utilization]
+puts "Start, synthesized netlist over the floorplan's core (um2)"
+puts [format "  cells        %10.0f" $start(cells)]
+puts [format "  SRAMs        %10.0f" $start(srams)]
+puts [format "  slices       %10.0f   (%d by outline)" $start(slices) $start(count)]
+puts [format "  core         %10.0f   (%.2f x %.2f um)" [expr {$core_width * $core_height}] $core_width $core_height]
+puts [format "  utilization  %10.2f %%" $start_use]
 
-if {$design eq "hingeback" && $slices != 12} {
-    fail "hingeback holds $slices slices, 12 expected"
+if {$design eq "hingeback" && $start(count) != 12} {
+    fail "hingeback holds $start(count) slices, 12 expected"
 }
-
-# The tree and repair add several points after placement, so a placed
-# level is held to the floorplan check's wider band below the plan.
-set planned 52.0
-if {$stage eq "3_place"} {
-    set lowest [expr {$planned - 10.0}]
+if {$start_use >= $lowest && $start_use <= $highest} {
+    puts [format "PASS  starting utilization %.2f%% within %.2f%% to %.2f%%" $start_use $lowest $highest]
 } else {
-    set lowest [expr {$planned - 2.0}]
+    fail [format "starting utilization %.2f%% outside %.2f%% to %.2f%%" $start_use $lowest $highest]
 }
-set highest [expr {$planned + 2.0}]
 
-if {$utilization >= $lowest && $utilization <= $highest} {
-    puts [format "PASS  utilization %.1f%% within %.0f%% to %.0f%% at %s" \
-        $utilization $lowest $highest $stage]
-} else {
-    fail [format "utilization %.1f%% outside %.0f%% to %.0f%% at %s" \
-        $utilization $lowest $highest $stage]
-}
+# ============================================================================
+# Utilization at the latest stage
+# ============================================================================
+
+# Scan, the tree and repair grow the cells inside the same core. The figure
+# is reported beside the start and has no band of its own.
+array set grown [level_area $block $design]
+set core      [$block getCoreArea]
+set core_area [square_um [$core dx] [$core dy]]
+set grown_use [expr {100.0 * ($grown(cells) + $grown(srams) + $grown(slices)) / $core_area}]
+puts ""
+puts [format "Utilization at %s  %.1f %%  (cells %.0f um2)" $stage $grown_use $grown(cells)]
 
 # ============================================================================
 # Clock tree

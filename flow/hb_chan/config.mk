@@ -36,11 +36,10 @@ export CORNERS          = slow fast
 # Floorplan
 # ============================================================================
 
-# Outline rule: the slice's own cells after scan, tree and repair fill 52%
-# of the core. The tree and repair add about 18% to the area after scan.
-export SLICE_HEIGHT        = 250
+# Outline rule: the synthesized cells fill 52% of the core. Fifty-six rows
+# let six slices, seven channels and the keep-out share a top column.
+export SLICE_ROWS          = 56
 export SLICE_UTILIZATION   = 52
-export SLICE_REPAIR_GROWTH = 1.18
 
 export PRE_FLOORPLAN_TCL   = $(SLICE_DIR)/floorplan.tcl
 export IO_CONSTRAINTS      = $(SLICE_DIR)/pins.tcl
@@ -57,7 +56,8 @@ export MAX_ROUTING_LAYER   = Metal5
 # ============================================================================
 
 export GPL_TIMING_DRIVEN     = 1
-export PLACE_DENSITY         = 0.60
+# Scan replacement alone takes the slice to about 61%.
+export PLACE_DENSITY         = 0.70
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/global_connect.tcl
 
 # The chain is stitched on the first placement, so that the placer and the

@@ -8,9 +8,11 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ============================================================================
-# Cell area after scan, tree and repair
+# Synthesized cell area
 # ============================================================================
 
+# The outline holds the synthesized cells at the starting utilization. Scan
+# replacement, the tree and repair grow them afterwards, inside the outline.
 set synth_area 0.0
 set scan_extra 0.0
 foreach inst [$block getInsts] {
@@ -28,17 +30,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-set growth      $::env(SLICE_REPAIR_GROWTH)
 set utilization [expr {$::env(SLICE_UTILIZATION) / 100.0}]
-set cell_area   [expr {($synth_area + $scan_extra) * $growth}]
-set core_needed [expr {$cell_area / $utilization}]
+set core_needed [expr {$synth_area / $utilization}]
 
 # ============================================================================
 # Outline
 # ============================================================================
 
-# The height is fixed by the top's slice columns, and the width follows the
-# area. Margins leave room for the edge pins outside the rows.
+# The row count is fixed by the top's slice columns, and the width follows
+# the area. Margins leave room for the edge pins outside the rows.
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} {
@@ -50,12 +50,13 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set margin_x   [expr {10 * $site_width}]
 set margin_y   $row_height
 
-set rows        [expr {int(($::env(SLICE_HEIGHT) - 2 * $margin_y) / $row_height)}]
+set rows        $::env(SLICE_ROWS)
 set core_height [expr {$rows * $row_height}]
-set sites       [expr {int(ceil($core_needed / $core_height / $site_width))}]
+set sites       [expr {int(round($core_needed / $core_height / $site_width))}]
 set core_width  [expr {$sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
+set core_area   [expr {$core_width * $core_height}]
 
 set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
@@ -63,9 +64,8 @@ set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
 
 puts "Slice outline"
 puts [format "  synthesized cells   %9.0f um2" $synth_area]
-puts [format "  scan flops add      %9.0f um2" $scan_extra]
-puts [format "  tree and repair     %9.2f x" $growth]
-puts [format "  cells expected      %9.0f um2" $cell_area]
 puts [format "  core at %2.0f%%         %9.0f um2" [expr {100 * $utilization}] $core_needed]
-puts [format "  core                %6.2f x %6.2f um (%d rows)" $core_width $core_height $rows]
+puts [format "  core                %6.2f x %6.2f um (%d rows, %.0f um2)" $core_width $core_height $rows $core_area]
 puts [format "  die                 %6.2f x %6.2f um" $die_width $die_height]
+puts [format "  starting use        %9.1f %%" [expr {100.0 * $synth_area / $core_area}]]
+puts [format "  after scan swap     %9.1f %%" [expr {100.0 * ($synth_area + $scan_extra) / $core_area}]]

@@ -13,13 +13,6 @@ set utilization  0.52
 set ring_space   20.0
 set channel_min  20.0
 
-# The synthesized area, without the buffers that the floorplan removes, grows
-# by scan replacement and by the tree, repairs, hold delay and diodes. The
-# growth is measured on the first routed top: 708,342 um2 of cells against
-# 495,719 um2 synthesized.
-set cell_growth         1.429
-set planned_cells_um2   230000.0
-
 set slice_count 0
 set slice_width 0.0
 set slice_height 0.0
@@ -48,9 +41,11 @@ if { $slice_count != 12 || $pad_count != 96 } {
   error "expected 12 slices and 96 pads, found $slice_count and $pad_count"
 }
 
+# The core holds the synthesized netlist at the starting utilization: the
+# top's own cells without the buffers that the floorplan removes, the SRAMs
+# and the slices by their outline. Scan, the trees and repair grow it later.
 set slice_um2   [expr { $slice_count * $slice_width * $slice_height }]
-set grown_um2   [expr { $cell_um2 * $cell_growth }]
-set top_um2     [expr { max($grown_um2, $planned_cells_um2) }]
+set start_um2   [expr { $slice_um2 + $macro_um2 + $cell_um2 }]
 
 # ============================================================================
 # Pad ring
@@ -76,7 +71,7 @@ set die_ring [expr { 2 * ($io_offset + $corner_side)
 # Core
 # ============================================================================
 
-set core_area_need [expr { ($slice_um2 + $macro_um2 + $top_um2) / $utilization }]
+set core_area_need [expr { $start_um2 / $utilization }]
 set core_by_area   [expr { sqrt($core_area_need) }]
 
 # A column holds half the slices with a channel above and below each, over a
@@ -95,8 +90,15 @@ set core_by_column [expr { ($column_slices * $slice_height
 set core_side      [expr { max($core_by_area, $core_by_column) }]
 set margin         [expr { $io_offset + $pad_length + $ring_space }]
 set die_core       [expr { $core_side + 2 * $margin }]
-set die_side       [expr { 10.0 * ceil(max($die_core, $die_ring) / 10.0) }]
+
+# The die is rounded to the nearest 10 um, so that the start stays at 52%,
+# but never below what the pad ring needs.
+set die_side       [expr { 10.0 * round($die_core / 10.0) }]
+if { $die_side < $die_ring } {
+  set die_side [expr { 10.0 * ceil($die_ring / 10.0) }]
+}
 set core_side      [expr { $die_side - 2 * $margin }]
+set start_use      [expr { 100.0 * $start_um2 / ($core_side * $core_side) }]
 
 # ============================================================================
 # Derivation
@@ -106,8 +108,7 @@ puts "Die derivation (um, um2)"
 puts [format "  %-40s %12.0f" "slices, $slice_count outlines of [format %.1f $slice_width] x [format %.1f $slice_height]" $slice_um2]
 puts [format "  %-40s %12.0f" "SRAM macros" $macro_um2]
 puts [format "  %-40s %12.0f" "top cells synthesized, no buffers" $cell_um2]
-puts [format "  %-40s %12.0f" "top cells x $cell_growth" $grown_um2]
-puts [format "  %-40s %12.0f" "top cells taken" $top_um2]
+puts [format "  %-40s %12.0f" "synthesized netlist" $start_um2]
 puts [format "  %-40s %12.1f" "core side at $utilization" $core_by_area]
 puts [format "  %-40s %12.1f" "core side for a slice column" $core_by_column]
 puts [format "  %-40s %12.1f" "margin, io $io_offset + pad $pad_length + ring $ring_space" $margin]
@@ -116,6 +117,7 @@ puts [format "  %-40s %12.1f" "die from the pad ring" $die_ring]
 puts [format "  %-40s %12.1f" "die side" $die_side]
 puts [format "  %-40s %12.1f" "core side" $core_side]
 puts [format "  %-40s %12.1f" "keep-out side" [expr { $core_side / 5.0 }]]
+puts [format "  %-40s %12.1f" "starting utilization, %" $start_use]
 
 set ::env(DIE_AREA)  [list 0 0 $die_side $die_side]
 set ::env(CORE_AREA) [list $margin $margin [expr { $die_side - $margin }] [expr { $die_side - $margin }]]
