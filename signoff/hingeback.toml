@@ -6,9 +6,9 @@
 include = "signoff/hingeback.limits.toml"
 design  = "design.json"
 
-# The routed top is signed off as its timing ECO left it
+# The routed top is signed off as its final timing repair left it
 [vars]
-variant = "eco"
+variant = "final"
 
 [files]
 synth = "build/hingeback/results/ihp-sg13g2/hingeback/base/1_2_yosys.v"

@@ -5,7 +5,7 @@
 
 CHECKS_WORK      = build/checks
 CHECKS_SLICE     = build/hb_chan/results/ihp-sg13g2/hb_chan/base
-CHECKS_TOP       = build/hingeback/results/ihp-sg13g2/hingeback/eco
+CHECKS_TOP       = build/hingeback/results/ihp-sg13g2/hingeback/final
 CHECKS_PLATFORM  = $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECKS_LIB       = $(CHECKS_PLATFORM)/lib
 
@@ -76,19 +76,25 @@ LEVELS_SLOW      = $(CHECKS_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
 LEVELS_FAST      = $(CHECKS_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib
 LEVELS_REPORT    = PLATFORM_DIR=$(CHECKS_PLATFORM) openroad -no_init -exit scripts/levels_report.tcl
 
+# Rounding of the outlines: one site of slice width, 10 um of die side,
+# half of which is the most that either can move the start.
+LEVELS_SLICE     = LEVEL_DESIGN=hb_chan LEVEL_RESULTS=$(CHECKS_SLICE) LEVEL_ROUNDING=0.48
+LEVELS_TOP       = LEVEL_DESIGN=hingeback LEVEL_RESULTS=$(CHECKS_TOP) LEVEL_ROUNDING=5.0 \
+                   LEVEL_START_RESULTS=build/hingeback/results/ihp-sg13g2/hingeback/base
+
 # Every level and corner runs, so the report is complete, and any failure
 # fails the target afterwards.
 .PHONY: levels-report
 levels-report:
 	mkdir -p $(LEVELS_WORK)
 	status=0; \
-	LEVEL_DESIGN=hb_chan LEVEL_RESULTS=$(CHECKS_SLICE) LEVEL_CORNER=slow LEVEL_LIBS="$(LEVELS_SLOW)" \
+	$(LEVELS_SLICE) LEVEL_CORNER=slow LEVEL_LIBS="$(LEVELS_SLOW)" \
 	    $(LEVELS_REPORT) > $(LEVELS_WORK)/hb_chan_slow.log 2>&1 || status=1; \
-	LEVEL_DESIGN=hb_chan LEVEL_RESULTS=$(CHECKS_SLICE) LEVEL_CORNER=fast LEVEL_LIBS="$(LEVELS_FAST)" \
+	$(LEVELS_SLICE) LEVEL_CORNER=fast LEVEL_LIBS="$(LEVELS_FAST)" \
 	    $(LEVELS_REPORT) > $(LEVELS_WORK)/hb_chan_fast.log 2>&1 || status=1; \
-	LEVEL_DESIGN=hingeback LEVEL_RESULTS=$(CHECKS_TOP) LEVEL_CORNER=slow LEVEL_LIBS="$(HINGEBACK_SLOW)" \
+	$(LEVELS_TOP) LEVEL_CORNER=slow LEVEL_LIBS="$(HINGEBACK_SLOW)" \
 	    $(LEVELS_REPORT) > $(LEVELS_WORK)/hingeback_slow.log 2>&1 || status=1; \
-	LEVEL_DESIGN=hingeback LEVEL_RESULTS=$(CHECKS_TOP) LEVEL_CORNER=fast LEVEL_LIBS="$(HINGEBACK_FAST)" \
+	$(LEVELS_TOP) LEVEL_CORNER=fast LEVEL_LIBS="$(HINGEBACK_FAST)" \
 	    $(LEVELS_REPORT) > $(LEVELS_WORK)/hingeback_fast.log 2>&1 || status=1; \
 	for log in hb_chan_slow hb_chan_fast hingeback_slow hingeback_fast; do \
 	    sed -n '/^Levels report/,$$p' $(LEVELS_WORK)/$$log.log; \

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 SCAN_WORK     = build/scan
-SCAN_NETLIST ?= build/hingeback/results/ihp-sg13g2/hingeback/eco/6_final.v
+SCAN_NETLIST ?= build/hingeback/results/ihp-sg13g2/hingeback/final/6_final.v
 SCAN_SLICE   ?= build/hb_chan/results/ihp-sg13g2/hb_chan/base/6_final.v
 SCAN_CHAINS  ?= build/hingeback/reports/ihp-sg13g2/hingeback/base/scan_chains.txt
 SCAN_ARGS    ?=

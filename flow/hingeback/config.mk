@@ -92,7 +92,11 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/global_connect.tcl
 export POST_GLOBAL_PLACE_TCL = $(HINGEBACK_DIR)/scan_chain.tcl
 export SLICE_CHAIN_LENGTH   ?= $(shell wc -l < build/hb_chan/reports/ihp-sg13g2/hb_chan/base/scan_chain.txt)
 
-# Every repair sees the wire RC that sign-off extracts at each corner.
+# Every repair sees the wire RC that sign-off extracts at each corner. The
+# estimates still read long nets lighter than the extraction: run 018 had
+# 17 pins at up to 3.0 ns against a 2.507 ns limit, 20% over, after repair.
+export SLEW_MARGIN = 25
+export CAP_MARGIN  = 25
 export HINGEBACK_DIR
 export PRE_RESIZE_TCL                   = $(HINGEBACK_DIR)/resize.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/signoff_rc.tcl

@@ -152,14 +152,14 @@ HINGEBACK_KLAYOUT   = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.te
                       klayout -n sg13g2 -zz
 
 # ============================================================================
-# Routed timing ECO
+# Final timing repair
 # ============================================================================
 
-# The last setup, hold and slew misses are repaired on the routed database
-# in a flow variant of its own, against sign-off's extraction of the base
-# variant at each corner. The variant is then reported, streamed, sealed
-# and filled.
-HINGEBACK_ECO        = build/hingeback/results/ihp-sg13g2/hingeback/eco
+# The last setup, hold, slew and antenna misses are repaired on the routed
+# database in a flow variant of its own, final, against sign-off's
+# extraction of the base variant at each corner. The variant is then
+# reported, streamed, sealed and filled.
+HINGEBACK_FINAL        = build/hingeback/results/ihp-sg13g2/hingeback/final
 HINGEBACK_BASE       = build/hingeback/results/ihp-sg13g2/hingeback/base
 HINGEBACK_BASE_RC    = build/signoff/hingeback_base_rc
 
@@ -170,46 +170,46 @@ HINGEBACK_FILL       = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Functional setup, hold, slew and load and the add window come first,
 # then hold in shift mode, each in a session of its own on sign-off's
 # extraction of the base variant.
-HINGEBACK_ECO_RUN    = $(HINGEBACK_CHECK) \
-                       ECO_SLOW_SPEF=$(HINGEBACK_BASE_RC)/parasitics/slow_1p08V_125C.spef \
-                       ECO_FAST_SPEF=$(HINGEBACK_BASE_RC)/parasitics/fast_1p32V_m40C.spef \
-                       ECO_HOLD_MARGIN=0.03 \
+HINGEBACK_FINAL_RUN    = $(HINGEBACK_CHECK) \
+                       FINAL_SLOW_SPEF=$(HINGEBACK_BASE_RC)/parasitics/slow_1p08V_125C.spef \
+                       FINAL_FAST_SPEF=$(HINGEBACK_BASE_RC)/parasitics/fast_1p32V_m40C.spef \
+                       FINAL_HOLD_MARGIN=0.03 \
                        DONT_USE_CELLS="$(HINGEBACK_DONT_USE)" \
                        FASTROUTE_TCL=flow/common/fastroute.tcl MIN_ROUTING_LAYER=Metal2 \
                        MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(HINGEBACK_FILL)"
 
-.PHONY: hingeback-eco
-hingeback-eco: hingeback-finish
+.PHONY: hingeback-final
+hingeback-final: hingeback-finish
 	signoff run signoff/hingeback.toml -D variant=base --only parasitics,slack --out $(HINGEBACK_BASE_RC) || true
-	mkdir -p $(HINGEBACK_ECO) build/hingeback/logs/ihp-sg13g2/hingeback/eco \
-	    build/hingeback/reports/ihp-sg13g2/hingeback/eco
+	mkdir -p $(HINGEBACK_FINAL) build/hingeback/logs/ihp-sg13g2/hingeback/final \
+	    build/hingeback/reports/ihp-sg13g2/hingeback/final
 	awk -F'\t' 'FNR == NR { if ($$1 == "slack" && $$3 == "output setup" && $$6 ~ /^add_/) setup[$$6] = $$5; next } \
 	    $$1 == "slack" && $$3 == "output hold" && ($$6 in setup) { print $$6, setup[$$6], $$5 }' \
 	    $(HINGEBACK_BASE_RC)/timing/func/slow_1p08V_125C/sta.tsv \
-	    $(HINGEBACK_BASE_RC)/timing/func/fast_1p32V_m40C/sta.tsv > $(HINGEBACK_ECO)/add_slack.txt
-	test $$(wc -l < $(HINGEBACK_ECO)/add_slack.txt) -eq 10
+	    $(HINGEBACK_BASE_RC)/timing/func/fast_1p32V_m40C/sta.tsv > $(HINGEBACK_FINAL)/add_slack.txt
+	test $$(wc -l < $(HINGEBACK_FINAL)/add_slack.txt) -eq 10
 	awk '/VIOLATED/ && $$1 !~ /^u_pad_.*\/pad$$/ { print $$1 }' \
 	    $(HINGEBACK_BASE_RC)/timing/func/slow_1p08V_125C/max_slew.rpt \
 	    $(HINGEBACK_BASE_RC)/timing/func/slow_1p08V_125C/max_capacitance.rpt | sort -u \
-	    > $(HINGEBACK_ECO)/electrical.txt
-	$(HINGEBACK_ECO_RUN) ECO_MODE=func CHECK_SDC=constraints/hingeback.sdc \
-	    ECO_ODB=$(HINGEBACK_BASE)/6_1_fill.odb ECO_OUT=$(HINGEBACK_ECO)/6_0_func.odb \
-	    ECO_ADD_SLACK=$(HINGEBACK_ECO)/add_slack.txt ECO_ADD_SETUP=0.08 ECO_ADD_HOLD=0.15 \
-	    ECO_ELECTRICAL=$(HINGEBACK_ECO)/electrical.txt \
-	    ECO_DRC=build/hingeback/reports/ihp-sg13g2/hingeback/eco/6_0_func_drc.rpt \
-	    openroad -no_init -threads $(HINGEBACK_CORES) -exit flow/hingeback/timing_eco.tcl \
-	    > build/hingeback/logs/ihp-sg13g2/hingeback/eco/6_0_func_eco.log
-	$(HINGEBACK_ECO_RUN) ECO_MODE=shift CHECK_SDC=constraints/hingeback_shift.sdc \
-	    ECO_ODB=$(HINGEBACK_ECO)/6_0_func.odb ECO_OUT=$(HINGEBACK_ECO)/6_1_fill.odb \
-	    ECO_DRC=build/hingeback/reports/ihp-sg13g2/hingeback/eco/5_route_drc.rpt \
-	    openroad -no_init -threads $(HINGEBACK_CORES) -exit flow/hingeback/timing_eco.tcl \
-	    > build/hingeback/logs/ihp-sg13g2/hingeback/eco/6_0_shift_eco.log
-	cp $(HINGEBACK_BASE)/6_1_fill.sdc $(HINGEBACK_ECO)/
-	$(HINGEBACK_FLOW) FLOW_VARIANT=eco do-6_report do-gds
-	cp $(HINGEBACK_BASE)/6_final.sdc $(HINGEBACK_ECO)/
-	$(MAKE) hingeback-seal HINGEBACK_VARIANT=eco
+	    > $(HINGEBACK_FINAL)/electrical.txt
+	$(HINGEBACK_FINAL_RUN) FINAL_MODE=func CHECK_SDC=constraints/hingeback.sdc \
+	    FINAL_ODB=$(HINGEBACK_BASE)/6_1_fill.odb FINAL_OUT=$(HINGEBACK_FINAL)/6_0_func.odb \
+	    FINAL_ADD_SLACK=$(HINGEBACK_FINAL)/add_slack.txt FINAL_ADD_SETUP=0.08 FINAL_ADD_HOLD=0.15 \
+	    FINAL_ELECTRICAL=$(HINGEBACK_FINAL)/electrical.txt \
+	    FINAL_DRC=build/hingeback/reports/ihp-sg13g2/hingeback/final/6_0_func_drc.rpt \
+	    openroad -no_init -threads $(HINGEBACK_CORES) -exit flow/hingeback/timing_final.tcl \
+	    > build/hingeback/logs/ihp-sg13g2/hingeback/final/6_0_func_final.log
+	$(HINGEBACK_FINAL_RUN) FINAL_MODE=shift CHECK_SDC=constraints/hingeback_shift.sdc \
+	    FINAL_ODB=$(HINGEBACK_FINAL)/6_0_func.odb FINAL_OUT=$(HINGEBACK_FINAL)/6_1_fill.odb \
+	    FINAL_DRC=build/hingeback/reports/ihp-sg13g2/hingeback/final/5_route_drc.rpt \
+	    openroad -no_init -threads $(HINGEBACK_CORES) -exit flow/hingeback/timing_final.tcl \
+	    > build/hingeback/logs/ihp-sg13g2/hingeback/final/6_0_shift_final.log
+	cp $(HINGEBACK_BASE)/6_1_fill.sdc $(HINGEBACK_FINAL)/
+	$(HINGEBACK_FLOW) FLOW_VARIANT=final do-6_report do-gds
+	cp $(HINGEBACK_BASE)/6_final.sdc $(HINGEBACK_FINAL)/
+	$(MAKE) hingeback-seal HINGEBACK_VARIANT=final
 
-# A variant made by an ECO on the routed database (timing_eco.tcl) has no
+# A variant made on the routed database (timing_final.tcl) has no
 # earlier stages, so it is sealed and filled with hingeback-seal alone.
 .PHONY: hingeback-gds hingeback-seal
 hingeback-gds: hingeback-finish
@@ -238,5 +238,5 @@ hingeback-seal:
 # ============================================================================
 
 .PHONY: hingeback-signoff
-hingeback-signoff: hingeback-eco
+hingeback-signoff: hingeback-final
 	signoff run signoff/hingeback.toml --out build/signoff/hingeback_full

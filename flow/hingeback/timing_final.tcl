@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# timing_eco.tcl
+# timing_final.tcl
 # Last setup, hold and slew repairs on the routed top
 # ----------------------------------------------------------------------------
 
@@ -14,15 +14,15 @@ foreach lib $::env(CHECK_SLOW_LIBS) {
 foreach lib $::env(CHECK_FAST_LIBS) {
     read_liberty -corner fast $lib
 }
-read_db $::env(ECO_ODB)
+read_db $::env(FINAL_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/common/signoff_rc.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_SLOW_SPEF)
-read_spef -corner fast $::env(ECO_FAST_SPEF)
+read_spef -corner slow $::env(FINAL_SLOW_SPEF)
+read_spef -corner fast $::env(FINAL_FAST_SPEF)
 
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -32,7 +32,7 @@ proc worst {} {
     set hold  [get_property [lindex [find_timing_paths -path_delay min -corner fast] 0] slack]
     return [format "setup %.3f, hold %.3f" $setup $hold]
 }
-puts "before the ECO: [worst]"
+puts "before the repairs: [worst]"
 
 # ============================================================================
 # Cells as they stand
@@ -67,7 +67,7 @@ global_route -start_incremental
 set steps {sg13g2_dlygate4sd3_1 0.26 sg13g2_dlygate4sd1_1 0.11 sg13g2_buf_1 0.05}
 set inserted 0
 foreach round {1 2 3} {
-    set left [find_timing_paths -path_delay min -corner fast -slack_max $::env(ECO_HOLD_MARGIN) \
+    set left [find_timing_paths -path_delay min -corner fast -slack_max $::env(FINAL_HOLD_MARGIN) \
         -group_path_count 100 -endpoint_path_count 1]
     set added 0
     foreach path $left {
@@ -75,7 +75,7 @@ foreach round {1 2 3} {
         if {[string first / [get_full_name $pin]] < 0} {
             continue
         }
-        set need [expr {$::env(ECO_HOLD_MARGIN) - [get_property $path slack]}]
+        set need [expr {$::env(FINAL_HOLD_MARGIN) - [get_property $path slack]}]
         set cell sg13g2_buf_1
         foreach {candidate time} $steps {
             if {$time <= $need + 0.02} {
@@ -83,7 +83,7 @@ foreach round {1 2 3} {
                 break
             }
         }
-        set name "eco_hold_[incr inserted]"
+        set name "final_hold_[incr inserted]"
         insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
             -buffer_name $name -net_name "${name}_net"
         incr added
@@ -111,9 +111,9 @@ proc stronger {master} {
     return ""
 }
 
-if {[info exists ::env(ECO_ELECTRICAL)]} {
+if {[info exists ::env(FINAL_ELECTRICAL)]} {
     set drivers {}
-    foreach name [split [string trim [read [open $::env(ECO_ELECTRICAL)]]] "\n"] {
+    foreach name [split [string trim [read [open $::env(FINAL_ELECTRICAL)]]] "\n"] {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
             continue
@@ -139,7 +139,7 @@ if {[info exists ::env(ECO_ELECTRICAL)]} {
             }
             insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name "eco_drive_[incr inserted]"
+                -buffer_name "final_drive_[incr inserted]"
             puts "electrical: buffer behind $name"
             continue
         }
@@ -184,11 +184,11 @@ proc chain_cells {port} {
     }
 }
 
-if {[info exists ::env(ECO_ADD_SLACK)]} {
+if {[info exists ::env(FINAL_ADD_SLACK)]} {
     set tech_db [ord::get_db]
-    foreach line [split [string trim [read [open $::env(ECO_ADD_SLACK)]]] "\n"] {
+    foreach line [split [string trim [read [open $::env(FINAL_ADD_SLACK)]]] "\n"] {
         lassign $line port setup hold
-        set need [expr {$::env(ECO_ADD_SETUP) - $setup}]
+        set need [expr {$::env(FINAL_ADD_SETUP) - $setup}]
         if {$need <= 0} {
             continue
         }
@@ -208,7 +208,7 @@ if {[info exists ::env(ECO_ADD_SLACK)]} {
                 set loss [expr {$fast_before - [arrival $port fast min]}]
                 $inst swapMaster [$tech_db findMaster $master]
                 $inst setDoNotTouch 1
-                if {$gain >= $need && $hold - $loss >= $::env(ECO_ADD_HOLD)} {
+                if {$gain >= $need && $hold - $loss >= $::env(FINAL_ADD_HOLD)} {
                     if {$best eq "" || $gain < [lindex $best 2]} {
                         set best [list $inst $smaller $gain $loss]
                     }
@@ -269,7 +269,7 @@ foreach net [dict values $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "timing ECO: [llength $moved] new or resized cells, [dict size $touched] nets routed again"
+puts "final timing: [llength $moved] new or resized cells, [dict size $touched] nets routed again"
 
 global_route -end_incremental
 
@@ -278,7 +278,22 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-detailed_route -output_drc $::env(ECO_DRC) -verbose 1
-check_antennas
+detailed_route -output_drc $::env(FINAL_DRC) -verbose 1
 
-write_db $::env(ECO_OUT)
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# New wires behind an SRAM read pin broke the antenna rule once, so every
+# round ends with diodes where needed and the touched nets routed again.
+set round 0
+while {[check_antennas] && [incr round] <= 3} {
+    repair_antennas
+    detailed_route -output_drc $::env(FINAL_DRC) -verbose 1
+}
+set antenna_nets [check_antennas]
+if {$antenna_nets} {
+    error "final timing: $antenna_nets nets still break the antenna rule after $round rounds"
+}
+
+write_db $::env(FINAL_OUT)
