@@ -16,3 +16,4 @@ include $(wildcard flow/hb_chan/rules.mk)
 include $(wildcard flow/hingeback/rules.mk)
 include flow/common/checks.mk
 include flow/common/scan.mk
+include flow/common/units.mk

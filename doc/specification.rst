@@ -9,19 +9,32 @@ Hingeback-MAP maps twelve DS3 (44.736 Mbit/s) or E3 (34.368 Mbit/s) line
 signals into the twelve TU-3s of an STM-4 and recovers them in the other
 direction. The STM-4 is carried on a framer's byte-wide Telecom bus at
 77.76 MHz. The chip is built in IHP SG13G2 with 96 pads, nine SRAMs and about
-32,000 cells, and runs its shared logic on a core clock of 116.64 MHz.
+57,000 cells, and runs its shared logic on a core clock of 116.64 MHz.
 
 The chip is built at two levels. The channel slice ``hb_chan`` is hardened
 once and placed twelve times. The chip top ``hingeback`` holds the pad ring,
 the logic shared by all channels, the nine SRAMs and the twelve slices. The
-planned sizes are given in the following table.
+sizes are given in the following table, counted without buffers and ties.
 
-===============  ======================================================  =========  ===================
-Level            Contents                                                Instances  Own cells, estimate
-===============  ======================================================  =========  ===================
-``hingeback``    pads, bus logic, stores, registers, maintenance memory  1          8,000
-``hb_chan``      capture, mapper, demapper, desynchronizer               12         2,000 each
-===============  ======================================================  =========  ===================
+===============  ======================================================  =========  ============  ============
+Level            Contents                                                Instances  Own cells,    Own cells,
+                                                                                    first plan    at freeze
+===============  ======================================================  =========  ============  ============
+``hingeback``    pads, bus logic, stores, registers, maintenance memory  1          8,000         28,131
+``hb_chan``      capture, mapper, demapper, desynchronizer               12         2,000 each    2,369 each
+===============  ======================================================  =========  ============  ============
+
+The first plan put the chip at 32,000 cells. The sizes were corrected at RTL
+freeze from the synthesized netlists of both levels, with the slice at a
+``CAPTURE_DEPTH`` of 8, and the chip now holds about 57,000 cells. Most of
+the difference is at the top, which keeps the state of the shared logic for
+all twelve channels in flops, 6,006 of them. The SRAMs hold only payload
+bytes, traces and counters. The pointer interpreter holds 77 bits for each channel, the
+pointer generator a sent and an NDF pointer for each channel, every store a
+set of pointers per channel in each clock domain with the synchronizers
+between them, and the registers a block of fields per channel. The cells of
+each unit are given in section 1.1. The specification's limit for the top's
+own cells is 56,000, twice the corrected 28,000.
 
 The capture FIFO depth ``CAPTURE_DEPTH`` is a parameter of ``hb_chan``
 whose default is the value used, because a hardened block is instantiated
@@ -31,6 +44,98 @@ functional minimum of section 5 and 16.
 Pins, bus formats, pointer rules, C-3 layouts, registers and the SPI
 protocol are given in the Hingeback-MAP Interface document. The numbers
 there are the ones verification uses, and they are not repeated here.
+
+1.1 Top units
+-------------
+
+The top's units were synthesized from the freeze RTL with the flow's mapping
+and each unit kept whole (``make unit-table``). The wrappers and
+synchronizers inside a unit are counted with it. Cells and area exclude
+buffers and ties, and the flops are those of the flow's flat netlist. The
+figures are given in the following table.
+
+=====================  ======  =====  ===========  ==========
+Unit                   Cells   Flops  Area, µm²    Macros
+=====================  ======  =====  ===========  ==========
+``u_clock_reset``          88     22        1,666
+``u_spi``                 325     91        6,381
+``u_regs``              3,833    698       60,369
+``u_maint``             2,381    493       40,049  1P SRAM
+``u_frame_8k``             90     19        1,540
+``u_drop_frame``          537     99        8,400
+``u_ptr_interp``        5,720  1,347      108,998
+``u_rx_store_w1``       2,264    436       37,500  2P SRAM
+``u_rx_store_w2``       2,257    436       37,456  2P SRAM
+``u_rx_store_e1``       2,302    436       37,953  2P SRAM
+``u_rx_store_e2``       2,233    444       37,237  2P SRAM
+``u_tx_store_w1``       1,606    264       24,452  2P SRAM
+``u_tx_store_w2``       1,594    264       24,394  2P SRAM
+``u_tx_store_e1``       1,577    264       24,229  2P SRAM
+``u_tx_store_e2``       1,592    264       24,309  2P SRAM
+``u_ptr_gen``           2,267    419       36,428
+``u_add_frame``            26     10          670
+top level, own cells       25      0          267  96 pads
+Units summed           30,717  6,006      512,298
+Flat synthesis         28,131  6,006      494,119
+=====================  ======  =====  ===========  ==========
+
+The units sum to 2,586 cells (9.2%) and 18,179 µm² (3.7%) more than the
+flow's flat synthesis. ABC maps each unit on its own, where the flat run
+maps the whole top at once. The flat run uses 5,649 more buffers and a mix
+of larger gates (``o21ai``, ``a22oi``, ``mux2``), while the units use about
+3,300 more two- and three-input NANDs. The flat run also merges 24 flops
+across units. The receive stores all register the same interpreter byte for
+their SRAM write, so ``u_rx_store_e2`` keeps the only copy and the kept-unit
+run has 8 more flops in each of the other three stores. The flat count is
+the one the flow builds and the limit applies to.
+
+The state held in each unit's flops is given in the following table. Each
+synchronizer has two flops per bit.
+
+=================  ===========  ===========================================================================
+Module             Flops each   State held
+=================  ===========  ===========================================================================
+``hb_ptr_interp``  1,347        A 77-bit entry per channel (924), which holds the pointer and candidate
+                                pointer (10 bits each), the J1 byte, B3 accumulator and previous B3
+                                (8 bits each), the B3 byte index (7), the H1 flags held for H2 (5), the
+                                NDF, invalid, AIS, candidate and frame counters with the pending step
+                                (14) and seven state flags, LOP and AIS among them. The entry in the
+                                write-back stage (77), the held report of each channel with its J1
+                                byte, B3 count, five events and a pending flag (216), and the pipeline stages and
+                                report outputs (130).
+``hb_ptr_gen``     419          The sent pointer and NDF pointer of each channel (10 bits each), its
+                                2-bit quiet frame count and four flags (312), the add slot counter
+                                (24), and the read-ahead and slot pipeline (83).
+``hb_rx_store``    436 or 444   For each of three channels, six 7-bit pointers, fills and addresses on
+                                the read side, three on the bus side and the 7-bit Gray write pointer
+                                synchronizer (231), a 4-byte read buffer and staged byte (120), and nine
+                                flags (27). The hold and J1 toggle synchronizers (21), and the SRAM
+                                write and read registers and rotation (45, of which 8 are merged away
+                                in all stores but ``u_rx_store_e2``).
+``hb_tx_store``    264          For each of three channels, an 8-bit write count, its Gray and last
+                                copies and the Gray synchronizer (120), the read pointer, fill, J1
+                                address and J1 mark of 7 bits each (84), and eight flags (24). The
+                                release and J1 toggle synchronizers (12), and the SRAM write registers
+                                and read turn (24).
+``hb_regs``        698          For each channel, ``CHAN_CTRL`` (4), the event, mask and transmit
+                                pointer fields (10 bits each) and three flags (444 in all). The AIS and
+                                LOP synchronizers (48), the SPI command and read data (86), the memory
+                                request (44), ``SCRATCH`` (32), the bus status snapshot (29), and the
+                                interrupt and global fields and three handshake synchronizers (15).
+``hb_maint``       493          For each channel, the last report's pointer, J1 byte, trace position,
+                                REI count and NORM flag (324). The SRAM address, data and read
+                                registers (75), and the report and sweep sequencer (94).
+``hb_spi``         91           The 32-bit shift register and 6-bit bit counter, the held request
+                                (15-bit address, 32-bit data and four flags), and the acknowledge
+                                synchronizer.
+``hb_drop_frame``  99           The pad registers (11), the slot tag and byte (24), the row, TUG and
+                                column counters of the four VC-4s (60), and the phase,
+                                frame mark and parity error (4).
+``hb_clock_reset`` 22           Six reset and release synchronizers (12), and the drop clock divider
+                                and watchdog (10).
+``hb_frame_8k``    19           The 14-bit cycle counter, the 4-bit frame count and the frame strobe.
+``hb_add_frame``   10           The add bus output registers (``add_data``, ``add_c1j1``, ``add_par``).
+=================  ===========  ===========================================================================
 
 2 Data flow
 ===========
