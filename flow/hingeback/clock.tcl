@@ -11,6 +11,7 @@ source $::env(COMMON_DIR)/signoff_rc.tcl
 
 # Clocks created again by the SDC are ideal until they are propagated anew.
 set_propagated_clock [all_clocks]
+source $::env(HINGEBACK_DIR)/tree.tcl
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -114,6 +114,10 @@ export MAX_ROUTING_LAYER     = Metal5
 # The kit's fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+
+# The SRAM, slice and clock mux pins are taken off the register nets before
+# the tree is built and hung back on it after, where the arrival matches.
+export PRE_CTS_TCL            = $(HINGEBACK_DIR)/tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HINGEBACK_DIR)/clock.tcl
 export HINGEBACK_SDC          = $(SDC_FILE)
