@@ -8,6 +8,8 @@
 # again here, and timing is repaired after that rather than in the stock
 # tree step.
 set ::clock_tree_built 1
+source flow/common/clock_fanout.tcl
+
 read_sdc $::env(SLICE_SDC)
 
 estimate_parasitics -placement
