@@ -68,13 +68,16 @@ hb_chan-early: hb_chan-place
 # ============================================================================
 
 # One session for each corner, so that each view has its own corner's clock
-# to output. The views are written again only for a newer routed database. The views read the routed database and its parasitics under a
-# stem of their own, whose constraints have no driving cell on the clocks.
+# to output. The views are written again for a newer routed database or
+# newer view constraints. They read the routed database and its parasitics
+# under a stem of their own, whose constraints have no driving cell on the
+# clocks and define the gapped clock on the rx_clk port as well.
 SLICE_VIEWS      = $(SLICE_RESULTS)/6_views
 
 .PHONY: hb_chan-views hb_chan-signoff
 hb_chan-views: hb_chan-finish
-	if [ ! -f $(SLICE_RESULTS)/hb_chan.lef ] || [ $(SLICE_RESULTS)/6_final.odb -nt $(SLICE_RESULTS)/hb_chan.lef ]; then \
+	if [ ! -f $(SLICE_RESULTS)/hb_chan.lef ] || [ $(SLICE_RESULTS)/6_final.odb -nt $(SLICE_RESULTS)/hb_chan.lef ] \
+	        || [ flow/hb_chan/views_sdc.tcl -nt $(SLICE_RESULTS)/hb_chan.lef ]; then \
 	    ln -sf 6_final.odb $(SLICE_VIEWS).odb && \
 	    ln -sf 6_final.spef $(SLICE_VIEWS).spef && \
 	    tclsh flow/hb_chan/views_sdc.tcl $(SLICE_RESULTS)/6_final.sdc $(SLICE_VIEWS).sdc || exit 1; \
