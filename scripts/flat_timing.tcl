@@ -176,17 +176,23 @@ proc worst_slack {delay} {
 set setup [worst_slack max]
 set hold  [worst_slack min]
 
-# The receive outputs have no arc in the slice's timing view, so only this
-# run times them against their gapped clocks at the pins.
+# The receive outputs are timed here against their gapped clocks at the
+# pins across both netlists, beside the slice view's own arcs.
 puts "receive output   setup      hold   (ns)"
 foreach n $channels {
     set port [get_ports rx_data_$n]
-    set late  [find_timing_paths -to $port -path_delay max]
-    set early [find_timing_paths -to $port -path_delay min]
-    if {![llength $late] || ![llength $early]} {
-        stop "rx_data_$n is not timed"
+
+    # A search frees the paths of the one before it, so each slack is read
+    # straight after its own search.
+    set late [find_timing_paths -to $port -path_delay max]
+    if {![llength $late]} {
+        stop "rx_data_$n has no setup path"
     }
-    set late_slack  [get_property [lindex $late 0] slack]
+    set late_slack [get_property [lindex $late 0] slack]
+    set early [find_timing_paths -to $port -path_delay min]
+    if {![llength $early]} {
+        stop "rx_data_$n has no hold path"
+    }
     set early_slack [get_property [lindex $early 0] slack]
     puts [format "rx_data_%-2d     %7.3f   %7.3f" $n $late_slack $early_slack]
     set setup [expr {min($setup, $late_slack)}]
