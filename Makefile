@@ -17,3 +17,4 @@ include $(wildcard flow/hingeback/rules.mk)
 include flow/common/checks.mk
 include flow/common/scan.mk
 include flow/common/units.mk
+include flow/common/handoff.mk

@@ -2,74 +2,216 @@
 Hingeback-MAP: Integration
 =============================
 
-1 Levels
+1 Design
 ========
 
-Hingeback-MAP is handed over as one chip, ``hingeback``, built at two
-levels. The channel slice ``hb_chan`` is hardened once and placed twelve
-times. The top holds the pad ring, the shared logic, the nine SRAMs of the
-kit's SRAM library (eight two-port 256x16 and one single-port 512x32) and
-the twelve slices. The die is 2,860 µm square (8.18 mm²) with 24 pads a
-side. Its size was derived at RTL freeze in the Specification, section 6.1,
-from the measured cell areas.
+Hingeback-MAP is a full chip in IHP SG13G2, built at two levels. The channel
+slice ``hb_chan`` is hardened once and placed twelve times. The chip top
+``hingeback`` holds the pad ring of 96 pads, the shared logic, the nine SRAMs
+of the kit's SRAM library (eight two-port 256x16 and one single-port 512x32)
+and the twelve slices. The die is 2,860 by 2,860 µm (run 018) and its core
+2,179.68 by 2,177.28 µm (run 018).
 
-2 Views
-=======
+Two chips are handed over. The frozen chip is built from the frozen RTL,
+and the ECO chip carries the one functional change of the Specification,
+section 8, made on the routed database of the frozen chip. Outline, pads,
+macros and pins are the same in both, so everything below applies to both
+unless a figure is marked otherwise.
 
-The views produced for each level are given in the following table.
+2 Hand-off views
+================
 
-============  ============================================  ============================================
-View          ``hb_chan``                                   ``hingeback``
-============  ============================================  ============================================
-GDS           block layout, used inside the top             chip layout with seal ring and fill
-LEF           abstract used by the top's floorplan          abstract of the whole die
-Liberty       timing model used by the top's timing         timing model of the chip's pins
-Netlist       final gate-level Verilog                      final gate-level Verilog, slices as blocks
-SPEF          parasitics of the routed block                parasitics of the routed top
-SDC           constraints of modes ``func`` and ``shift``   constraints of modes ``func`` and ``shift``
-============  ============================================  ============================================
+2.1 Contents
+------------
 
-Timing and IR-drop reports are handed over for the frozen chip and for the
-chip after the planned ECO, which is applied as a script to the frozen
-database.
+Each level is handed over in a separate folder under ``build/handoff/``:
+``frozen`` and ``eco`` for the two chips and ``slice`` for ``hb_chan``.
+Each file of a folder is listed in its ``manifest.tsv`` with its SHA-256 and
+size. The manifest also gives the git commit that built it, marked when the
+working tree differed from that commit, and the verdict of the sign-off run
+that the views come from. For a chip it also names the slice views that the
+chip was timed with. The views and how each is made are given in the
+following table, with ``NAME`` for the level's design and ``CORNER`` for
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
-3 Building
-==========
+=================================  ============================================================
+File                               Made by
+=================================  ============================================================
+``gds/NAME.gds``                   the final GDS as signed off. The chips carry the kit's seal
+                                   ring, no-fill marks over the keep-out and the fill of every
+                                   layer. The slice's GDS has neither, because it is sealed and
+                                   filled only as part of the chip.
+``lef/NAME.lef``                   ``write_abstract_lef -bloat_occupied_layers`` on the final
+                                   database
+``lib/NAME_CORNER.lib``            ``write_timing_model`` in mode ``func``, in a session of its
+                                   own for each corner with only that corner's Liberty and
+                                   parasitics loaded
+``netlist/NAME.v``                 ``write_verilog`` on the final database, without the cells
+                                   that have no signal pin (fill, pad fillers and corners). The
+                                   antenna diodes and bond pads stay, as in sign-off's export.
+``netlist/NAME.pg.v``              as ``NAME.v``, with the supply pins
+``spef/NAME_CORNER.spef``          sign-off's extraction of the final layout at that corner
+``sdc/NAME_func.sdc``,             the project's constraints of each mode, read on the final
+``sdc/NAME_shift.sdc``             database at the slow corner and written back by
+                                   ``write_sdc``, so that each value is a number
+``timing/MODE/CORNER/*.rpt``       sign-off's reports of each mode and corner: the five worst
+                                   setup and hold paths of every path group, and the slew,
+                                   capacitance, fanout and pulse width checks
+``timing/MODE/CORNER/ports.rpt``   the worst setup and hold slack of each port that is not a
+                                   clock, followed by its worst paths
+``ir/VDD.rpt``, ``ir/VSS.rpt``     sign-off's static IR-drop report of each core supply net,
+                                   with the voltage at each cell in ``ir/NET.voltage.csv``
+``signoff/report.json``            the record of the sign-off run
+=================================  ============================================================
 
-Every view is built from a clean checkout with the installed tools. The
-main targets are given in the following table.
+The Liberty views are written against the functional constraints with the
+driving cells of the clock ports left out, because ``write_timing_model``
+would fold such a driver into each arc and the reader counts its driver
+again. The SDC files source no helper. For the slice, each port budget names
+the register of its clock tree that the project's constraints chose at the
+slow corner. The sessions at the typical and fast corners read the written
+SDC back, so the port reports of those corners are timed with the handed-over
+files.
 
-=========================  =======================================================================
-Target                     Result
-=========================  =======================================================================
-``make place``             placed databases, slice first
-``make hb_chan-views``     the slice routed to GDS, with its LEF and one Liberty view per corner
-``make hingeback-gds``     the top routed, sealed and filled
-``make hingeback-eco``     the top's timing ECO on the routed database, sealed and filled
-``make signoff``           both levels rebuilt to GDS, the command at each level, the project's
-                           own checks and the shift through every chain
-=========================  =======================================================================
+2.2 Building
+------------
 
-``make -k signoff`` takes hours and runs outside CI. Its results are recorded
-under ``runs/``. Build outputs are written under ``build/``.
+``make handoff`` builds all three folders, and ``handoff-frozen``,
+``handoff-eco`` and ``handoff-slice`` build one each. A target stops on a
+missing input. It also stops when the database or GDS is not the one that
+the sign-off run judged, as recorded in that run's ``report.json``, and when a
+clock of the constraints has no source in the design. The manifest is
+written last, so a folder without one is incomplete. Each OpenROAD session
+uses at most two threads. Each input is a make variable and can be pointed
+elsewhere. The inputs are given in the following table.
 
-4 Pads and bonding
+=======================  ===============================================================
+Variable                 Default
+=======================  ===============================================================
+``HANDOFF_FROZEN``       ``build/hingeback/results/ihp-sg13g2/hingeback/final``
+``HANDOFF_FROZEN_RUN``   ``build/signoff/hingeback_final``
+``HANDOFF_ECO``          ``build/hingeback/results/ihp-sg13g2/hingeback/eco``
+``HANDOFF_ECO_RUN``      ``build/signoff/hingeback_eco``
+``HANDOFF_SLICE``        ``build/hb_chan/results/ihp-sg13g2/hb_chan/base``
+``HANDOFF_SLICE_RUN``    ``build/signoff/hb_chan``
+``HANDOFF_SLICE_VIEWS``  ``build/hingeback/slice``, the slice views the chip is timed with
+``HANDOFF_DIR``          ``build/handoff``
+=======================  ===============================================================
+
+``make pad-list`` writes the pad list and the bond diagram of the Pad List
+document from the frozen chip's database.
+
+3 Clocks
+========
+
+All clocks entering the chip are mutually asynchronous, and the board needs
+no relation between any two of them. The clocks of mode ``func`` are given in
+the following table.
+
+======================  =============  ===========================  ==========================================
+Clock                   Pin            Period                       Relation
+======================  =============  ===========================  ==========================================
+``core_clk``            in             8.573 ns (116.64 MHz)        asynchronous
+``drop_clk``            in             12.860 ns (77.76 MHz)        asynchronous
+``add_clk``             out            12.860 ns                    ``drop_clk`` forwarded by the chip
+``line_clk_1`` to 12    in             22.353 ns (44.736 MHz)       asynchronous, one for each line
+``spi_sclk``            in             100 ns (10 MHz)              asynchronous, runs only during a transfer
+``rx_clk_1`` to 12      out            at least 17.146 ns           gapped, derived from ``core_clk``
+======================  =============  ===========================  ==========================================
+
+E3 lines (34.368 MHz) are timed at the DS3 period. Setup uncertainty is 3% of
+each period and hold uncertainty 50 ps, with a derate of 5% either way on
+cells and wires. A signal that crosses between clocks passes a two-flop
+synchronizer or is held and qualified by a synchronized toggle, and its
+path is bounded by one core period with no hold check. In mode ``shift`` only
+``core_clk`` is defined, at 40 ns, and ``add_clk`` follows it.
+
+4 Port budgets
+==============
+
+The budgets apply at the package pins and are defined in the Interface
+document, section 1.2. In the constraints each input is driven by the kit's
+``sg13g2_buf_4`` and each output carries 10 pF. The slacks are the worst
+over the three corners in the hand-off port reports. The budgets of mode
+``func`` and their slacks in ns are given in the following table.
+
+==================================  =======================  ==================================  ============  ============
+Pins                                Reference                Budget                              Setup         Hold
+                                                                                                 (run 018)     (run 018)
+==================================  =======================  ==================================  ============  ============
+``drop_data``, ``drop_par``,        ``drop_clk`` rising      changes 1.5 to 6.0 ns after the     +5.356        +0.311
+``drop_pl``, ``drop_c1j1``                                   edge
+``add_data``, ``add_par``,          ``add_clk`` rising       valid from 5.0 ns before to 1.5 ns  +0.078        +0.337
+``add_c1j1``                                                 after the edge
+``line_data_N``                     ``line_clk_N`` rising    changes 2.0 to 11.0 ns after the    +9.497        +1.647
+                                                             edge
+``rx_data_N``                       ``rx_clk_N`` rising      stable 3.0 ns either side of the    +4.71         +4.71
+                                                             edge
+``spi_csn``, ``spi_mosi``           ``spi_sclk`` rising      changes 0 to 40 ns after the edge   +55.100       +0.168
+``spi_miso``                        ``spi_sclk`` rising      valid 40 ns before the host's       +50.068       +2.218
+                                                             sampling edge
+``rst_n``                           none                     reaches every flop within 8.573 ns  +2.941        none
+``irq_n``                           none                     reaches the pin within 8.573 ns     +1.784        none
+==================================  =======================  ==================================  ============  ============
+
+The ``rx_data_N`` figures (run 018) come from the flat timing of both levels
+at the slow corner, because the chip's timing of run 018 does not reach
+those pins (section 10). ``test_mode`` and ``scan_en`` are static and have no budget.
+
+5 Pads and bonding
 ==================
 
-The pad list, with the order on each side, direction, clock, budget and pad
-cell, is the table in the Interface document, section 1.1. The bond diagram
-follows that order, with position 1 of each side at its north end (west and
-east) or west end (north and south). Every side carries one core supply pair
-(``VDD``, ``VSS``) at positions 11 and 12 and one IO supply pair (``IOVDD``,
-``IOVSS``) at positions 13 and 14. All four pairs of each kind must be
-bonded.
+The pins, their pads, supply domains and bond pad centres are listed in the
+Pad List document, section 1, which also shows the bond diagram. That list
+numbers the pads 1 to 96 counter-clockwise from the north end of the west
+side. The Interface document, section 1.1, gives the same pads by side and
+position. Each side carries one core supply pair and one IO supply pair,
+and all 16 supply pads must be bonded.
 
 The south-west corner of the core is left empty for a process monitor that
-is placed at assembly. The keep-out is a square whose side is a fifth of the
-core's side, 436 µm, and it is blocked for cells, fill and routing on every
-layer.
+is placed at assembly. The keep-out is the box from (340.32, 340.20) to
+(775.776, 775.656) µm in die coordinates (run 018), a square of 435.456 µm
+(run 018). It holds a placement blockage, routing obstructions on Metal1 to
+TopMetal2 and no-fill marks on Activ and on Metal1 to TopMetal2. The GDS of
+run 018 holds no shape in the box on any drawn layer, only the die-wide
+boundary marks and the no-fill marks.
 
-5 Board connections
+6 Supplies and IR drop
+======================
+
+The pad numbers below are those of the Pad List document. The supplies are
+given in the following table.
+
+==========  =======  ================  ==================================================
+Net         Voltage  Pads              Feeds
+==========  =======  ================  ==================================================
+``VDD``     1.2 V    11, 35, 62, 86    core grid, slices and SRAMs
+``VSS``     0 V      12, 36, 61, 85    core grid, slices and SRAMs
+``IOVDD``   3.3 V    13, 37, 60, 84    pad ring only
+``IOVSS``   0 V      14, 38, 59, 83    pad ring only
+==========  =======  ================  ==================================================
+
+The core grid is a ring and mesh on TopMetal1 and TopMetal2. Each slice has
+its supply pins on TopMetal1, which the top joins from TopMetal2, and the
+SRAM supply pins on Metal4 are crossed by a Metal5 macro grid.
+
+The static IR drop of the specification is 3% on each rail. The drops of the
+two levels add, so the limit is shared as given in the following table with
+the measured drops.
+
+===============  =====  =================================================  ======================  ======================
+Level            Share  Measured from                                      ``VDD``                 ``VSS``
+===============  =====  =================================================  ======================  ======================
+``hingeback``    2.0%   the supply pads to the slice and macro pins        1.04%, 12.5 mV          0.83%, 9.98 mV
+                                                                           (run 018)               (run 018)
+``hb_chan``      1.0%   the slice's supply pins to its cells               0.078%, 0.93 mV         0.061%, 0.73 mV
+                                                                           (run 032)               (run 032)
+===============  =====  =================================================  ======================  ======================
+
+The drop is computed at the power of the simulated workload, 184.6 mW for
+the chip (run 018), with ideal supplies at the supply pad pins.
+
+7 Board connections
 ===================
 
 The board connections are given in the following table.
@@ -79,16 +221,16 @@ Pins                              Connection
 ================================  ==============================================================
 ``core_clk``                      116.64 MHz oscillator
 ``drop_*``, ``add_*``             framer Telecom bus at 77.76 MHz. The framer samples the add bus
-                                  on ``add_clk``, which is ``drop_clk`` forwarded by the chip.
+                                  on ``add_clk``.
 ``line_clk_N``, ``line_data_N``   line interface receive side, DS3 or E3
 ``rx_clk_N``, ``rx_data_N``       line interface transmit side, through a jitter attenuator that
                                   accepts a gapped clock
 ``spi_*``, ``irq_n``              host processor, SPI mode 0 at up to 10 MHz
 ``rst_n``                         power-on reset, low active
-``test_mode``, ``scan_en``        tied low in the application
+``test_mode``, ``scan_en``        tied low
 ================================  ==============================================================
 
-6 Start-up
+8 Start-up
 ==========
 
 After ``rst_n`` every channel is held in reset by ``CORE_RESET`` and
@@ -103,14 +245,81 @@ sets each channel up in the following order:
 The registers and memory words are given in the Interface document,
 sections 7 and 8.
 
-7 Scan test
+9 Scan test
 ===========
 
-Scan runs with ``test_mode`` and ``scan_en`` high and ``core_clk`` at 40 ns.
-Eight chains enter on ``line_data_1`` to ``line_data_8`` and leave on
-``rx_data_1`` to ``rx_data_8``. The flow records each chain's length in its
-report ``scan_chains.txt``, and all eight are 1,337 to 1,339 flops long. The
-tester samples the outputs against the rising edge of ``core_clk`` at the
-pins and must change the inputs 10 to 20 ns after that edge. ``rst_n`` is
-held high while the chains shift. A shift through every chain of the final
-netlists is simulated by ``make scan-flush-top``.
+9.1 Test mode pins
+------------------
+
+Both test mode pins must be tied low in the application. Their functions
+are given in the following table.
+
+=============  ==============================================================================
+Pin            Function when high
+=============  ==============================================================================
+``test_mode``  selects ``core_clk`` at every clock multiplexer, bypasses the reset
+               synchronizers, holds the receive clocks ``rx_clk_N`` low and turns
+               ``rx_data_1`` to ``rx_data_8`` over to the scan chains
+``scan_en``    selects the scan input of every flop
+=============  ==============================================================================
+
+9.2 Chains
+----------
+
+Eight chains run through the chip. The chains and their lengths are given in
+the following table.
+
+=====  ================  ================  ======================  =================
+Chain  Scan in           Scan out          Slices, in order        Flops (run 018)
+=====  ================  ================  ======================  =================
+1      ``line_data_1``   ``rx_data_1``     1, 9                    1,339
+2      ``line_data_2``   ``rx_data_2``     2, 10                   1,339
+3      ``line_data_3``   ``rx_data_3``     3, 11                   1,339
+4      ``line_data_4``   ``rx_data_4``     4, 12                   1,337
+5      ``line_data_5``   ``rx_data_5``     5                       1,339
+6      ``line_data_6``   ``rx_data_6``     6                       1,339
+7      ``line_data_7``   ``rx_data_7``     7                       1,339
+8      ``line_data_8``   ``rx_data_8``     8                       1,339
+=====  ================  ================  ======================  =================
+
+The flops of the top follow the last slice of each chain. ``rx_data_9`` to
+``rx_data_12`` keep their function in test mode.
+
+9.3 Shifting
+------------
+
+To shift, ``test_mode`` and ``scan_en`` are driven high, ``rst_n`` is held
+high and ``core_clk`` runs at 40 ns (25 MHz). The tester changes the inputs
+10 to 20 ns after the rising edge of ``core_clk`` at the pins, because the
+flops behind the pads see that edge about 3 ns late. The outputs settle within
+20 ns of the rising edge and hold until the next one. A chain is loaded or
+unloaded in as many cycles as it has flops. A shift through every chain of
+the final netlists is simulated by ``make scan-flush-top``.
+
+10 Not modelled
+===============
+
+The following are not covered by the hand-off views:
+
+- In the views of run 018 the chip's timing does not reach ``rx_data_N`` in
+  mode ``func``, because the slice's view has no arc from the gapped clock
+  that launches them. The chip's Liberty then has no arc on ``rx_data_N``,
+  and its ``rx_clk_N`` arcs are related to ``rx_clk_N`` itself. OpenSTA's
+  timing update does not end on such arcs, so a reader must drop them, as
+  the top does with the slice's view. The window at those pins is met in the
+  flat timing of both levels.
+- The Liberty views model mode ``func`` only. Mode ``shift`` is timed in the
+  reports, and capture (``test_mode`` high, ``scan_en`` low) is not timed.
+- In mode ``shift`` the chip's timing has no path from ``line_data_N``,
+  ``line_clk_N`` or ``spi_csn``. The flops behind ``line_data_N`` sit inside
+  the slices, whose own sign-off times ``line_data`` and ``scan_in`` in that
+  mode.
+- The 10 pF board load is above the maximum capacitance of the kit's output
+  pads (0.66 to 2.63 pF), whose delay tables reach it. The pads are timed
+  from those tables.
+- The parasitics of the three corners come from one extraction, with the
+  capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
+  The fast corner uses the kit's SRAM views at -55 °C, the nearest it has.
+- The IR drop is static. The current of the pads, ``IOVDD`` and ``IOVSS``, the
+  package and the bond wires are left out.
+- The process monitor is in no view. Its keep-out is empty.
