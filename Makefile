@@ -18,3 +18,4 @@ include flow/common/checks.mk
 include flow/common/scan.mk
 include flow/common/units.mk
 include flow/common/handoff.mk
+include flow/common/eco.mk

@@ -512,6 +512,10 @@ one. The mean bit rate follows the receive store fill as given in the
 Specification, section 2.1.
 ``rx_data_N`` is defined only at the rising edges of ``rx_clk_N``.
 
+With the ECO applied and ``RX_AIS_ENABLE`` set, each rising edge presents 1
+while the all-ones substitute runs, and the bit rate settles at the nominal
+line rate (Specification, section 8).
+
 6 SPI
 =====
 
@@ -611,7 +615,9 @@ Register           Bit    Name                   Function
 ``CHAN_CTRL``      0      ``E3``                 1 for E3, 0 for DS3
 ``CHAN_CTRL``      1      ``CORE_RESET``         holds the slice's core side in reset while 1
 ``CHAN_CTRL``      2      ``LINE_RESET``         holds the slice's line side in reset while 1
-``CHAN_CTRL``      3      ``RX_AIS_ENABLE``      stored, with no function in the frozen design
+``CHAN_CTRL``      3      ``RX_AIS_ENABLE``      1 sends all ones on ``rx_data_N`` during ``TU_AIS`` or
+                                                 ``TU_LOP`` once the ECO is applied, and is only stored
+                                                 in the frozen design
 ``CHAN_STATUS``    0      ``TU_AIS``             drop side in AIS
 ``CHAN_STATUS``    1      ``TU_LOP``             drop side in LOP, or drop clock lost, or a receive store
                                                  underflow in the current or the previous 8 kHz frame
@@ -638,6 +644,14 @@ rest of the 8 kHz frame in which it occurred and for the whole next one.
 ``E3`` must be changed only while ``CORE_RESET`` and ``LINE_RESET`` are both
 1. Software releases a channel after choosing DS3 or E3, and may clear both
 reset bits in one write or in either order.
+
+``RX_AIS_ENABLE`` is 0 after ``rst_n`` and may be written at any time. With
+the ECO applied, a channel whose bit is 1 replaces its received VC-3 by an
+all-ones VC-3 at the nominal rate from the next frame after ``TU_AIS`` or
+``TU_LOP`` is set, and returns to the received data at the first J1 that its
+receive store delivers after both have cleared. The rules, timing and reset
+behaviour are given in the Specification, section 8. The bit changes no
+other register, event or counter.
 
 7.4 Interrupt
 -------------
@@ -768,3 +782,7 @@ outcome is as given in the following table.
      - The old or the new value is returned, never a mix of both.
    * - First transfer after ``rst_n``
      - Handled normally once ``spi_csn`` falls after ``rst_n`` rises.
+   * - SPI write of ``RX_AIS_ENABLE``, and a change of ``TU_AIS`` or
+       ``TU_LOP`` in the same core cycle (with the ECO applied)
+     - Both act together with their new values, as given in the
+       Specification, section 8.4.

@@ -92,50 +92,50 @@ the one the flow builds and the limit applies to.
 The state held in each unit's flops is given in the following table. Each
 synchronizer has two flops per bit.
 
-=================  ===========  ===========================================================================
-Module             Flops each   State held
-=================  ===========  ===========================================================================
-``hb_ptr_interp``  1,347        A 77-bit entry per channel (924), which holds the pointer and candidate
-                                pointer (10 bits each), the J1 byte, B3 accumulator and previous B3
-                                (8 bits each), the B3 byte index (7), the H1 flags held for H2 (5), the
-                                NDF, invalid, AIS, candidate and frame counters with the pending step
-                                (14) and seven state flags, LOP and AIS among them. The entry in the
-                                write-back stage (77), the held report of each channel with its J1
-                                byte, B3 count, five events and a pending flag (216), and the pipeline stages and
-                                report outputs (130).
-``hb_ptr_gen``     419          The sent pointer and NDF pointer of each channel (10 bits each), its
-                                2-bit quiet frame count and four flags (312), the add slot counter
-                                (24), and the read-ahead and slot pipeline (83).
-``hb_rx_store``    436 or 444   For each of three channels, six 7-bit pointers, fills and addresses on
-                                the read side, three on the bus side and the 7-bit Gray write pointer
-                                synchronizer (231), a 4-byte read buffer and staged byte (120), and nine
-                                flags (27). The hold and J1 toggle synchronizers (21), and the SRAM
-                                write and read registers and rotation (45, of which 8 are merged away
-                                in all stores but ``u_rx_store_e2``).
-``hb_tx_store``    264          For each of three channels, an 8-bit write count, its Gray and last
-                                copies and the Gray synchronizer (120), the read pointer, fill, J1
-                                address and J1 mark of 7 bits each (84), and eight flags (24). The
-                                release and J1 toggle synchronizers (12), and the SRAM write registers
-                                and read turn (24).
-``hb_regs``        698          For each channel, ``CHAN_CTRL`` (4), the event, mask and transmit
-                                pointer fields (10 bits each) and three flags (444 in all). The AIS and
-                                LOP synchronizers (48), the SPI command and read data (86), the memory
-                                request (44), ``SCRATCH`` (32), the bus status snapshot (29), and the
-                                interrupt and global fields and three handshake synchronizers (15).
-``hb_maint``       493          For each channel, the last report's pointer, J1 byte, trace position,
-                                REI count and NORM flag (324). The SRAM address, data and read
-                                registers (75), and the report and sweep sequencer (94).
-``hb_spi``         91           The 32-bit shift register and 6-bit bit counter, the held request
-                                (15-bit address, 32-bit data and four flags), and the acknowledge
-                                synchronizer.
-``hb_drop_frame``  99           The pad registers (11), the slot tag and byte (24), the row, TUG and
-                                column counters of the four VC-4s (60), and the phase,
-                                frame mark and parity error (4).
-``hb_clock_reset`` 22           Six reset and release synchronizers (12), and the drop clock divider
-                                and watchdog (10).
-``hb_frame_8k``    19           The 14-bit cycle counter, the 4-bit frame count and the frame strobe.
-``hb_add_frame``   10           The add bus output registers (``add_data``, ``add_c1j1``, ``add_par``).
-=================  ===========  ===========================================================================
+==================  ===========  ===========================================================================
+Module              Flops each   State held
+==================  ===========  ===========================================================================
+``hb_ptr_interp``   1,347        A 77-bit entry per channel (924), which holds the pointer and candidate
+                                 pointer (10 bits each), the J1 byte, B3 accumulator and previous B3
+                                 (8 bits each), the B3 byte index (7), the H1 flags held for H2 (5), the
+                                 NDF, invalid, AIS, candidate and frame counters with the pending step
+                                 (14) and seven state flags, LOP and AIS among them. The entry in the
+                                 write-back stage (77), the held report of each channel with its J1
+                                 byte, B3 count, five events and a pending flag (216), and the pipeline stages and
+                                 report outputs (130).
+``hb_ptr_gen``      419          The sent pointer and NDF pointer of each channel (10 bits each), its
+                                 2-bit quiet frame count and four flags (312), the add slot counter
+                                 (24), and the read-ahead and slot pipeline (83).
+``hb_rx_store``     436 or 444   For each of three channels, six 7-bit pointers, fills and addresses on
+                                 the read side, three on the bus side and the 7-bit Gray write pointer
+                                 synchronizer (231), a 4-byte read buffer and staged byte (120), and nine
+                                 flags (27). The hold and J1 toggle synchronizers (21), and the SRAM
+                                 write and read registers and rotation (45, of which 8 are merged away
+                                 in all stores but ``u_rx_store_e2``).
+``hb_tx_store``     264          For each of three channels, an 8-bit write count, its Gray and last
+                                 copies and the Gray synchronizer (120), the read pointer, fill, J1
+                                 address and J1 mark of 7 bits each (84), and eight flags (24). The
+                                 release and J1 toggle synchronizers (12), and the SRAM write registers
+                                 and read turn (24).
+``hb_regs``         698          For each channel, ``CHAN_CTRL`` (4), the event, mask and transmit
+                                 pointer fields (10 bits each) and three flags (444 in all). The AIS and
+                                 LOP synchronizers (48), the SPI command and read data (86), the memory
+                                 request (44), ``SCRATCH`` (32), the bus status snapshot (29), and the
+                                 interrupt and global fields and three handshake synchronizers (15).
+``hb_maint``        493          For each channel, the last report's pointer, J1 byte, trace position,
+                                 REI count and NORM flag (324). The SRAM address, data and read
+                                 registers (75), and the report and sweep sequencer (94).
+``hb_spi``          91           The 32-bit shift register and 6-bit bit counter, the held request
+                                 (15-bit address, 32-bit data and four flags), and the acknowledge
+                                 synchronizer.
+``hb_drop_frame``   99           The pad registers (11), the slot tag and byte (24), the row, TUG and
+                                 column counters of the four VC-4s (60), and the phase,
+                                 frame mark and parity error (4).
+``hb_clock_reset``  22           Six reset and release synchronizers (12), and the drop clock divider
+                                 and watchdog (10).
+``hb_frame_8k``     19           The 14-bit cycle counter, the 4-bit frame count and the frame strobe.
+``hb_add_frame``    10           The add bus output registers (``add_data``, ``add_c1j1``, ``add_par``).
+==================  ===========  ===========================================================================
 
 2 Data flow
 ===========
@@ -554,34 +554,52 @@ the flow's synthesis 8 entries gave 2,369 cells per slice, against 2,389 at
 6.1 Sizes
 ---------
 
-The starting utilization of 52% applies at each level. A slice's core holds
-its own cells at 52%. The top's core holds at 52% its own cells, the SRAMs
-and the slices counted by their outline, which is how the tools see them.
-The sizes are derived with the following symbols: A for an area, S for the
-side of a square, and u = 0.52.
+The starting utilization of 52% applies at each level. It is the cell area
+of the synthesized netlist that the floorplan step reads, before scan
+replacement, the clock tree, repair and fill, over the core area. A slice's
+core holds its own synthesized cells at 52%. The top's core holds at 52%
+its own synthesized cells without the buffers that the floorplan removes,
+the SRAMs and the slices counted by their outline, which is how the tools
+see them. Scan, the trees and repair then grow the cells inside the same
+outlines. The sizes are derived with the following symbols: A for an area,
+S for the side of a square, and u = 0.52.
 
-The slice outline is A_slice = A_cells,slice / u. With about 63,000 µm² of
-cells after scan and repair, A_slice was estimated at 0.121 mm². The first
-synthesis fixed the outline at 408.0 by 249.5 µm (0.102 mm²), which holds the
-routed slice's 47,639 µm² of cells at 46.8% of its outline and 49.4% of its
-core (run 020).
+The first outlines were sized from the cell area after scan, tree and repair
+(a growth of 1.18 at the slice and 1.429 at the top), which started the
+slice at 38% and made a die of 2,860 µm (runs 030 and 018). Both outlines
+are now derived from the freeze netlists.
 
-The top core is A_core = (12 A_slice + A_SRAM + A_cells,top) / u. The top's
-cells are measured rather than estimated. The first routed top held
-708,342 µm² of cells, scan, tree, repair, hold delay and antenna diodes
-included, against 495,719 µm² in its synthesized netlist without buffers, a
-growth of 1.429 (run 013). At RTL freeze the synthesized netlist holds
-494,217 µm² without buffers, so the derivation is as follows.
+The slice core is A_core,slice = A_cells,slice / u. Its row count is fixed
+first, so that six slices fit a column of the top with the keep-out, and its
+width follows the area, rounded to a whole site (0.48 µm). Ten sites on each
+side and one row at the top and bottom are left for the edge pins. The
+slice figures are given in the following table (run 033).
+
+==========================================  ======================
+Item                                        Figure
+==========================================  ======================
+synthesized cells, A_cells,slice            36,743 µm²
+A_core,slice at 52%                         70,660 µm²
+rows                                        56 (211.68 µm)
+core                                        333.60 x 211.68 µm
+outline                                     343.20 x 219.24 µm
+starting utilization                        52.0%
+==========================================  ======================
+
+The top core is A_core = (12 A_slice + A_SRAM + A_cells,top) / u, with
+A_slice the outline. The figures are given in the following table (run
+034).
 
 ==========================================  ============
 Item                                        Figure
 ==========================================  ============
-12 slice outlines, 408.0 x 249.5 µm         1.221 mm²
+12 slice outlines, 343.20 x 219.24 µm       0.903 mm²
 9 SRAMs                                     0.540 mm²
-top cells, 494,217 µm² x 1.429              0.706 mm²
-A_core at 52%                               4.745 mm²
-S_core                                      2.178 mm
-S_core for a column of six slices           2.051 mm
+top cells, synthesized, no buffers          0.494 mm²
+synthesized netlist                         1.937 mm²
+A_core at 52%                               3.725 mm²
+S_core                                      1,930 µm
+S_core for a column of six slices           1,824 µm
 ==========================================  ============
 
 The process monitor keep-out is a square of side S_core / 5 at the south-west
@@ -590,23 +608,32 @@ layer.
 
 The west column must hold six slices, seven channels of at least 20 µm and
 the keep-out, with one row to spare, so S_core must be at least
-(6 x 249.5 + 7 x 20 + 3.78) / 0.8 = 2,051 µm. The area sets the larger side.
+(6 x 219.24 + 7 x 20 + 3.78) / 0.8 = 1,824 µm. The area sets the larger side,
+and the slice channels come to 32.4 µm.
 
 The die is the larger of the core with its ring and the pad ring alone. Each
 side adds 340 µm: 140 µm for the bond pad and seal ring, 180 µm for the pad
-and 20 µm for the core ring. The core gives 2,178 + 2 x 340 = 2,858 µm. The
+and 20 µm for the core ring. The core gives 1,930 + 2 x 340 = 2,610 µm. The
 pad ring needs 24 pads of 80 µm, 25 fillers of 1 µm, two corners of 180 µm
-and 140 µm at each end, 2,585 µm. The die is core-limited and is rounded up
-to 10 µm. The die fixed at RTL freeze is given in the following table.
+and 140 µm at each end, 2,585 µm. The die is core-limited and is rounded to
+the nearest 10 µm, so the start stays at 52% (a die rounded up to 2,620 µm
+would start the top at 51.5%). The die fixed from the freeze netlists is
+given in the following table.
 
 ================  ==================
 Item              Figure
 ================  ==================
-die               2,860 x 2,860 µm
-die area          8.180 mm²
-core              2,180 x 2,180 µm
-keep-out side     436 µm
+die               2,610 x 2,610 µm
+die area          6.812 mm²
+core              1,930 x 1,930 µm
+keep-out side     386 µm
 ================  ==================
+
+The rounding of an outline moves its start by at most half a step: a slice
+by half a site of width, 0.04 points, and the top by 5 µm of die side on
+both axes, 0.27 points. The levels report (``make levels-report``) holds the
+start to 52% within these and reports the utilization after routing beside
+it.
 
 6.2 Placement
 -------------
@@ -660,25 +687,173 @@ Level            Share         Measured
 One change is planned as an ECO after the frozen design is closed. On TU-AIS
 or loss of pointer, a channel's receive output carries all ones from the next
 frame. It is enabled per channel by ``RX_AIS_ENABLE`` (``CHAN_CTRL`` bit 3),
-which the frozen design stores without function. The change sits at the read
-side of the receive stores, in ``hb_rx_store``. Outline, pads, macros and
-pins stay as frozen. The ECO is not built yet.
+which the frozen design stores without function. Outline, pads, macros and
+pins stay as frozen, and the slices are not changed.
+
+The change is kept as a patch against the frozen RTL, which itself stays as
+it is. It touches ``hb_regs``, ``hb_rx_store`` and ``hingeback`` only. The
+substitute is placed in each receive store after the channel's staging
+register, which follows the registered SRAM output, so no net at an SRAM
+pin changes.
+
+8.1 Enable and request
+----------------------
+
+The enable bit is given in the following table.
+
+=============  ===  =================  =====  =================================================
+Register       Bit  Name               Reset  Function
+=============  ===  =================  =====  =================================================
+``CHAN_CTRL``  3    ``RX_AIS_ENABLE``  0      1 enables the all-ones substitute of the channel
+=============  ===  =================  =====  =================================================
+
+With the bit at 0, as after ``rst_n``, the chip behaves exactly as the
+frozen design. A channel requests the substitute while ``RX_AIS_ENABLE`` is
+1 and its ``CHAN_STATUS`` shows ``TU_AIS`` or ``TU_LOP`` (Interface, section
+7.3). The request therefore also follows drop clock loss and a receive store
+underflow in the current or the previous 8 kHz frame. The store samples the
+bit and the request once every core cycle.
+
+8.2 Substitute
+--------------
 
 Forcing the read bytes to all ones would also set every justification
 control bit, and the output would run 536 ppm slow for DS3 (5,589 bits a
-frame) and 698 ppm slow for E3 (4,293 bits). The read side therefore
-substitutes a complete C-3 at the nominal rate with every data bit at one,
-and the control bits set for data in one DS3 row in three, or in three of
-the six E3 opportunities of a frame. It frames the substitute from its own
-765-byte counter, because J1 marks stop when no pointer is valid, and it
-reports a centred fill (64 bytes) while the substitute runs, so the
-desynchronizer holds its rate.
+frame) and 698 ppm slow for E3 (4,293 bits). The store therefore hands the
+slice a complete VC-3 in which the opportunities at the nominal rate carry
+data: S in DS3 rows 2, 5 and 8, and S2 in every E3 subframe with S1 as
+stuff. Every other bit is 1. The VC-3 carries 5,592 (DS3) or 4,296 (E3)
+data bits, all of them 1, and follows the channel's ``E3`` bit.
 
-The substitute source runs as soon as the channel's core half is released.
-Its read port is ready for substitute bytes whatever the reset state of the
-write half, so the all-ones output also starts when the chip leaves reset
-without a drop clock and the bus side never leaves reset.
+Every byte of the substitute is 0xFF except those given in the following
+table, with rows and columns counted from its J1 at row 0, column 0.
 
-The frozen design is ready for this change. The read side's 765-byte counter
-flywheels, the alarms and the drop clock loss already reach the core domain,
-and the enable bit is reserved. The change touches only the top level.
+=====  ======================  =========================  ======
+Mode   VC-3 rows               VC-3 column (C-3 column)   Byte
+=====  ======================  =========================  ======
+DS3    2, 5, 8                 3 (2)                      0xDF
+DS3    2, 5, 8                 30 (29), 58 (57)           0x3F
+E3     0 to 8                  39 (38)                    0xFE
+E3     0, 1, 3, 4, 6, 7        81 (80)                    0xFE
+=====  ======================  =========================  ======
+
+The substitute's J1 is marked to the slice, and every substitute byte is
+offered with a fill of 64 bytes. The desynchronizer samples that fill at the
+J1, so its increment moves towards the nominal value of section 2.1 by at
+most 64 a frame and then holds it. At the nominal increment the substitute
+is taken at one VC-3 per 125 µs, within 0.1 ppm.
+
+8.3 Start and end
+-----------------
+
+Each channel's read side counts the bytes that the slice takes in a 765-byte
+count, which is set to 1 after every byte taken with a J1 mark (stored or
+substitute) and otherwise wraps from 764 to 0. The slice's demapper counts
+the same bytes, so position 0 is its frame boundary.
+
+The substitute starts with the first byte taken at position 0 while the
+request stands. That byte is the substitute's J1. When the store's own read
+side has not started and holds no byte, the substitute starts at once with
+its J1 instead. This covers the chip leaving reset without a drop clock, in
+which case the bus side never leaves reset, and the time after
+``BUS_RESET`` or ``CORE_RESET``.
+
+While the substitute runs, the store's own read side sees every byte taken
+by the slice and discards the byte it holds. It keeps its own rules of
+section 2.3, so its re-centre and underflow events are still reported. No
+desynchronizer underflow occurs, because a substitute byte is always ready.
+
+When the request falls while ``RX_AIS_ENABLE`` is still 1, the substitute
+ends at the first byte marked J1 that the store's own read side holds. That
+J1 is the next byte taken, so the demapper is framed by it and the line data
+are bit exact from its first C-3 data bit. The substitute VC-3 that is cut
+short carries fewer bits, all of them 1. During an alarm the store
+underflows repeatedly, and each underflow holds ``TU_LOP`` for the rest of
+its 8 kHz frame and the whole next one. The request therefore falls one or
+two frames after the pointer is accepted. A store that re-centred during
+the alarm can hand over a J1 of stale bytes first, with the output that the
+frozen design gives in that case, until the next J1 of new bytes.
+
+When ``RX_AIS_ENABLE`` is 0, the substitute also ends after its byte at
+position 764, whichever comes first. The bytes of the store's own read side
+follow, framed as in the frozen design, or none if it holds none. Without
+a drop side, the bit is the only way to end the substitute other than a
+reset.
+
+The figures that verification uses are given in the following table. A VC-3
+taken at the nominal rate lasts 125 µs.
+
+==========================================  ==========================================================
+Event                                       Result at ``rx_data_N``
+==========================================  ==========================================================
+request rises                               every bit is 1 from 130 µs after ``CHAN_STATUS`` shows
+                                            the alarm until the request falls
+request falls, ``RX_AIS_ENABLE`` still 1    line data bit exact from the first C-3 data bit after the
+                                            first stored J1, within 130 µs, when the drop side stays
+                                            in NORM and the store does not re-centre
+``RX_AIS_ENABLE`` set to 0                  the substitute ends within 130 µs of the write
+substitute running                          5,592 (DS3) or 4,296 (E3) rising edges of ``rx_clk_N``,
+                                            within one, in every 125 µs once the increment has
+                                            settled, which takes at most 16 frames
+==========================================  ==========================================================
+
+8.4 Writes, resets and ordering
+-------------------------------
+
+A write of ``CHAN_CTRL`` is applied in the core domain as given in the
+Interface document, section 6.1. Its effect on the substitute is given in
+the following table.
+
+===========================================  ================================================================
+Write                                        Result
+===========================================  ================================================================
+bit set while the alarm stands               the substitute starts at the next position 0, or at once when
+                                             the store's read side is idle (section 8.3)
+bit set without an alarm                     no change at the pins until an alarm comes
+bit cleared while the substitute runs        the substitute ends at a stored J1 or after its byte 764,
+                                             whichever comes first
+bit cleared and set again within one VC-3    the substitute runs on, because the bit is judged only at a
+                                             stored J1 and at byte 764
+other ``CHAN_CTRL`` bits only                no effect on the substitute (``E3`` is changed only in reset)
+===========================================  ================================================================
+
+The effect of each reset alone while the substitute runs is given in the
+following table. The core domain has no reset of its own other than
+``rst_n``, which resets every domain.
+
+=====================  ================================================================================
+Reset                  Effect on the substitute
+=====================  ================================================================================
+``rst_n``              Everything stops with the rest of the chip, and ``RX_AIS_ENABLE`` returns to 0,
+                       so after release the chip behaves as frozen until software sets the bit again.
+``BUS_RESET``          The substitute runs on. ``TU_LOP`` is 1 in every channel while the bus domain is
+                       in reset, so a channel with the bit set that was not substituting starts at once
+                       when its read side, held by the reset, has handed over its last byte. After
+                       release every pointer restarts in LOP, and the substitute runs until the request
+                       falls and the store delivers its first J1.
+``CORE_RESET[N]``      ``rx_clk_N`` is low and the channel's substitute state and count are cleared.
+                       After release, if the request stands, the first byte taken is the substitute's
+                       J1. ``rx_data_N`` presents the 0 of Interface, section 5.2, then ones.
+``LINE_RESET[N]``      No effect. It acts on the add direction only.
+``spi_csn`` high       No effect. A transfer discarded by it writes nothing.
+=====================  ================================================================================
+
+The store takes ``RX_AIS_ENABLE`` and the request in the same core cycle,
+so a write of the bit and a change of ``TU_AIS`` or ``TU_LOP`` in the same
+cycle act together with their new values, as given in the following table.
+The order of a write and an alarm change in different cycles is free at the
+pins, because the alarm crosses from the bus domain through
+synchronizers, and each order has the outcome of the rules above.
+
+===============================================  ==============================================================
+Same core cycle                                  Outcome
+===============================================  ==============================================================
+alarm starts, bit written to 1                   substitute from the next position 0
+alarm starts, bit written to 0                   no substitute, or a running one ends as for a cleared bit
+alarm ends, bit written to 1                     no substitute starts, and a running one ends at a stored J1
+alarm ends, bit written to 0                     a running one ends at a stored J1 or after its byte 764
+===============================================  ==============================================================
+
+The substitute changes no register, status bit, event, counter or add bus
+byte. In ``shift`` its flops are scanned like the top's other flops, and
+``rx_data_1`` to ``rx_data_8`` carry the chains as before.

@@ -16,6 +16,8 @@ from .pointer import (Tu3Source, VC3Stream, PointerInterpreter, FillJustifier, e
                       decode_pointer, classify, recover_vc3s, NDF_NORMAL, NDF_ENABLED,
                       I_BITS, D_BITS, OFFSETS, NORM, STATE_NAMES)
 from .prbs import Prbs15, channel_seed
+from .substitute import (FILL, NOMINAL_INCREMENT, OutputSelect, StreamDemapper, LoopFilter,
+                         bits_per_frame, carry_cycles, decisions, substitute_vc3, substitute_container)
 
 
 class Results:
@@ -371,6 +373,140 @@ def check_traces(results):
 
 
 # ----------------------------------------------------------------------------
+# All-ones substitute
+# ----------------------------------------------------------------------------
+
+# Bytes other than 0xFF, by VC-3 row and column, as the Specification lists them
+SUBSTITUTE_BYTES = {
+    "DS3": {(row, column): value for row in (2, 5, 8)
+            for column, value in ((3, 0xDF), (30, 0x3F), (58, 0x3F))},
+    "E3": dict([((row, 39), 0xFE) for row in range(9)]
+               + [((row, 81), 0xFE) for row in (0, 1, 3, 4, 6, 7)]),
+}
+
+
+def substitute_under_test(layout, inject_fault):
+    vc3 = substitute_vc3(layout)
+    if inject_fault and layout is DS3:
+        # row 0 made to carry data as well: one bit too many a frame
+        for column in (3, 30, 58):
+            vc3[column] = 0xDF if column == 3 else 0x3F
+    return vc3
+
+
+def check_substitute_bytes(results, inject_fault):
+    for layout in (DS3, E3):
+        vc3 = substitute_under_test(layout, inject_fault)
+        found = {divmod(index, 85): byte for index, byte in enumerate(vc3) if byte != 0xFF}
+        results.check("%s substitute bytes as specified" % layout.name,
+                      len(vc3) == VC3_BYTES and found == SUBSTITUTE_BYTES[layout.name],
+                      "differs at %s" % sorted(set(found.items()) ^ set(SUBSTITUTE_BYTES[layout.name].items()))[:4])
+
+        bits, decided = Demapper(layout).demap_frame(substitute_container(vc3))
+        nominal = Mapper(layout, Prbs15(1), RateJustifier(layout)).map_frame()[1]
+        streamed = StreamDemapper(layout)
+        streamed_bits = [bit for index, byte in enumerate(vc3) for bit in streamed.take(byte, index == 0)]
+        results.check("%s substitute carries %d ones at the nominal pattern" % (layout.name, layout.bits_per_frame),
+                      len(bits) == layout.bits_per_frame and all(bits) and decided == nominal == decisions(layout)
+                      and streamed_bits == bits,
+                      "%d bits, %d ones, decisions %s" % (len(bits), sum(bits), decided))
+
+        stored = stored_stream(layout, 0x0F0F, 0)
+        streamed = StreamDemapper(layout)
+        received = [bit for _ in range(3 * VC3_BYTES) for bit in streamed.take(*next(stored))]
+        results.check("%s byte stream demapper against the PRBS" % layout.name,
+                      received == Prbs15(0x0F0F).bits(len(received))
+                      and abs(len(received) - 3 * layout.bits_per_frame) <= 3,
+                      "%d bits" % len(received))
+
+
+def check_loop_filter(results):
+    for layout in (DS3, E3):
+        settled = True
+        for offset in range(-1024, 1009, 16):
+            loop = LoopFilter(layout, offset)
+            increments = [loop.sample(FILL) for _ in range(20)]
+            nominal = [value == NOMINAL_INCREMENT[layout.name] for value in increments]
+            needed = nominal.index(True) + 1 if offset else 0
+            settled &= needed == -(-abs(offset) // 64) and all(nominal[max(needed - 1, 0):])
+        rate = bits_per_frame(NOMINAL_INCREMENT[layout.name])
+        carries = carry_cycles(NOMINAL_INCREMENT[layout.name], 10 * layout.bits_per_frame + 1)
+        in_ten_frames = sum(1 for cycle in carries if cycle <= 10 * 14580)
+        spaced = all(later - earlier >= 2 for earlier, later in zip(carries, carries[1:]))
+        results.check("%s centred fill settles at the nominal rate" % layout.name,
+                      settled and spaced and abs(rate - layout.bits_per_frame) < 0.01
+                      and abs(in_ten_frames - 10 * layout.bits_per_frame) <= 1,
+                      "%.3f bits a frame, %d carries in ten frames" % (rate, in_ten_frames))
+
+
+def stored_stream(layout, seed, start):
+    """Endless (byte, j1) pairs of mapped VC-3s, from byte start of the first."""
+    mapper = Mapper(layout, Prbs15(seed))
+    stream = VC3Stream(lambda: mapper.map_frame()[0], channel_trace(1))
+    window = 0
+    while True:
+        stream.start(window)
+        for index in range(VC3_BYTES):
+            byte = stream.next_byte()
+            if window > 0 or index >= start:
+                yield byte, index == 0
+        window += 1
+
+
+def run_select(layout, schedule, take_count, seed=0x3C3C, start=0, idle_until=0):
+    """schedule(byte number) gives (enabled, alarm); the store has no byte before idle_until."""
+    select = OutputSelect(layout, substitute_under_test(layout, False))
+    demapper = StreamDemapper(layout)
+    stored = stored_stream(layout, seed, start)
+    record = []
+    for number in range(take_count):
+        enabled, alarm = schedule(number)
+        offered = next(stored) if number >= idle_until else None
+        out = select.take(enabled, alarm, offered, idle=offered is None)
+        if out is None:
+            record.append(None)
+            continue
+        byte, j1, fill, source = out
+        record.append((source, j1, fill, demapper.take(byte, j1)))
+    return record
+
+
+def check_output_select(results):
+    for layout in (DS3, E3):
+        # alarm from byte 1000 to byte 4000, the store framed 300 bytes into its VC-3
+        record = run_select(layout, lambda number: (True, 1000 <= number < 4000), 6000, start=300)
+        sources = [entry[0] for entry in record]
+        first = sources.index("ones")
+        last = len(sources) - 1 - sources[::-1].index("ones")
+        ones_bits = [bit for entry in record[first:last + 1] for bit in entry[3]]
+        handed_back = record[last + 1]
+        frames = (last + 1 - first) / VC3_BYTES
+        results.check("%s substitute from the next VC-3 after the alarm" % layout.name,
+                      first == 1000 + (VC3_BYTES - (1000 + 300) % VC3_BYTES) % VC3_BYTES
+                      and record[first][1] and record[first][2] == FILL and all(ones_bits)
+                      and abs(len(ones_bits) - frames * layout.bits_per_frame) < layout.bits_per_frame,
+                      "first %d, %d bits over %.2f VC-3s" % (first, len(ones_bits), frames))
+        results.check("%s stored data back from its first J1 after the alarm" % layout.name,
+                      last >= 4000 and handed_back[0] == "store" and handed_back[1]
+                      and handed_back[2] is None and "ones" not in sources[last + 1:],
+                      "last substitute byte %d, next %s" % (last, handed_back[:3]))
+
+        # no drop side from reset, then the bit cleared at byte 2000
+        record = run_select(layout, lambda number: (number < 2000, True), 3000, idle_until=10 ** 6)
+        sources = [entry and entry[0] for entry in record]
+        last = len(sources) - 1 - sources[::-1].index("ones")
+        results.check("%s substitute at once without a store, ended by the bit at a VC-3 end" % layout.name,
+                      sources[0] == "ones" and record[0][1] and last == 2 * VC3_BYTES + VC3_BYTES - 1
+                      and all(entry is None for entry in record[last + 1:]),
+                      "last substitute byte %d" % last)
+
+        # never enabled: every byte is the store's own
+        record = run_select(layout, lambda number: (False, True), 2000)
+        results.check("%s bit off leaves the stored bytes alone" % layout.name,
+                      all(entry[0] == "store" for entry in record))
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -378,6 +514,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Reference model self-test")
     parser.add_argument("--inject-fault", action="store_true",
                         help="corrupt three C bits of one DS3 opportunity; the test must fail")
+    parser.add_argument("--inject-substitute-fault", action="store_true",
+                        help="let DS3 row 0 of the all-ones substitute carry data; the test must fail")
     arguments = parser.parse_args(argv)
 
     results = Results()
@@ -396,6 +534,9 @@ def main(argv=None):
     check_new_pointer_runs(results)
     check_stm4(results)
     check_traces(results)
+    check_substitute_bytes(results, arguments.inject_substitute_fault)
+    check_loop_filter(results)
+    check_output_select(results)
 
     if results.failures:
         print("SELFTEST FAILED: %d of %d checks" % (results.failures, results.failures + results.passes))
