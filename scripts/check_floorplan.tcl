@@ -162,15 +162,17 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "  cells %8.0f um2, macros and slices %8.0f um2, core %8.0f um2" \
     $cell_area $macro_area $core_area]
 
-# The plan sizes each core for 52% once scan, the tree and repair are in.
-# Placement alone reaches about seven points less, so a reading outside
-# 42% to 54% means the outline no longer follows the rule.
+# Each outline starts at 52% on its synthesized netlist. Scan replacement
+# and the placer's repair then add up to about nine points at the slice and
+# four at the top, so a placed reading outside 51.5% to 64% means the
+# outline no longer follows the rule.
 set planned 52.0
-if {$utilization >= $planned - 10.0 && $utilization <= $planned + 2.0} {
-    pass [format "utilization %.1f%% against the planned %.0f%%" $utilization $planned]
+set lowest  51.5
+set highest 64.0
+if {$utilization >= $lowest && $utilization <= $highest} {
+    pass [format "utilization %.1f%% placed, from the planned %.0f%% start" $utilization $planned]
 } else {
-    fail [format "utilization %.1f%% is outside %.0f%% to %.0f%%" $utilization \
-        [expr {$planned - 10.0}] [expr {$planned + 2.0}]]
+    fail [format "utilization %.1f%% is outside %.1f%% to %.1f%%" $utilization $lowest $highest]
 }
 
 # ============================================================================
@@ -216,11 +218,15 @@ if {$design eq "hb_chan"} {
         pass "$placed slice pins: line and scan pins west, all others east"
     }
 
-    # Six slices and their channels stack in each column of the top
-    if {[um [$die dy]] <= 250.0} {
-        pass [format "slice height %.2f um fits the top's columns (250 um)" [um [$die dy]]]
+    # Six slices, seven channels and the keep-out share a column of the
+    # top, which leaves a slice at most 59 rows of core and one row above
+    # and below for its pins.
+    set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set tallest [expr {61 * $row_height}]
+    if {[um [$die dy]] <= $tallest + 0.001} {
+        pass [format "slice height %.2f um fits the top's columns (%.2f um)" [um [$die dy]] $tallest]
     } else {
-        fail [format "slice height %.2f um exceeds 250 um" [um [$die dy]]]
+        fail [format "slice height %.2f um exceeds %.2f um" [um [$die dy]] $tallest]
     }
 }
 
