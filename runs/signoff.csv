@@ -1,19 +1,19 @@
 name,figure,value
 hb_chan,bench_add_latency_cycles,5
 hb_chan,bench_bus_bytes_per_cycle,1
-hb_chan,cell_area_um2,47638.9
-hb_chan,core_area_um2,96380.9
-hb_chan,die_area_um2,101788
+hb_chan,cell_area_um2,47604.4
+hb_chan,core_area_um2,70616.4
+hb_chan,die_area_um2,75243.2
 hb_chan,excepted_endpoints,1036
 hb_chan,exceptions,12
-hb_chan,hold_slack_ns,0.044902
+hb_chan,hold_slack_ns,0.022475
 hb_chan,max_delays_ns,32.8595
 hb_chan,period_ns,8.573
-hb_chan,power_mw,3.29531
-hb_chan,setup_slack_ns,0.908482
+hb_chan,power_mw,3.31544
+hb_chan,setup_slack_ns,0.918959
 hb_chan,synth_cells,2369
 hb_chan,timed_endpoints,2784
-hb_chan,wire_length_um,83321.2
+hb_chan,wire_length_um,84593.5
 hingeback,bench_add_latency_cycles,5
 hingeback,bench_bus_bytes_per_cycle,1
 hingeback,cell_area_um2,735017
