@@ -394,6 +394,30 @@ that edge. The flops behind the pads see the edge about 3 ns late, through
 the clock multiplexers and the trees, so an input that changed with the edge
 would reach them too early.
 
+3.4 Clock tree budgets
+----------------------
+
+Each clock's tree is balanced over every register it reaches at the top,
+the SRAM clock pins and the slices' registers, whose arrival is the slice
+pin's plus the tree insertion of the slice's view (0.75 to 0.83 ns on
+``core_clk`` at the slow corner). The SRAM and slice pins hang on the
+register tree where its arrival matches, less that insertion. The budgets
+are given in the following table, at the slow corner in functional mode.
+
+==============  ===========  =========================================================
+Clock           Skew budget  Sinks
+==============  ===========  =========================================================
+``core_clk``    0.5 ns       top registers, 9 SRAM pins, 12 slices' registers
+``drop_clk``    0.5 ns       bus domain registers, 8 SRAM pins
+``spi_sclk``    0.5 ns       SPI shift registers
+``line_clk_N``  0.2 ns       inside slice N only
+==============  ===========  =========================================================
+
+Shift mode runs every top register on ``core_clk`` through the clock
+multiplexers, and the bus domain's registers are then clocked up to 0.7 ns
+after the core domain's. That skew is not budgeted, and hold repair in
+shift mode covers it.
+
 4 Timing budgets
 ================
 
