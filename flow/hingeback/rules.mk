@@ -195,6 +195,7 @@ hingeback-final: hingeback-finish
 	$(HINGEBACK_FINAL_RUN) FINAL_MODE=func CHECK_SDC=constraints/hingeback.sdc \
 	    FINAL_ODB=$(HINGEBACK_BASE)/6_1_fill.odb FINAL_OUT=$(HINGEBACK_FINAL)/6_0_func.odb \
 	    FINAL_ADD_SLACK=$(HINGEBACK_FINAL)/add_slack.txt FINAL_ADD_SETUP=0.08 FINAL_ADD_HOLD=0.15 \
+	    FINAL_SETUP_MARGIN=0.10 \
 	    FINAL_ELECTRICAL=$(HINGEBACK_FINAL)/electrical.txt \
 	    FINAL_DRC=build/hingeback/reports/ihp-sg13g2/hingeback/final/6_0_func_drc.rpt \
 	    openroad -no_init -threads $(HINGEBACK_CORES) -exit flow/hingeback/timing_final.tcl \

@@ -59,6 +59,65 @@ global_route -start_incremental
 # misplaces and the add window below handles.
 
 # ============================================================================
+# Setup on slow stages
+# ============================================================================
+
+# The flow repaired setup on estimated parasitics, and some fanout buffers
+# of size 1 were left driving 150 to 220 fF of routed wire, over 1 ns a
+# stage at the slow corner. Each internal path short of the setup margin
+# has every stage slower than 0.5 ns raised to a stronger cell of the same
+# function, and the paths are timed again.
+proc stronger {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master all stem drive]} {
+        return ""
+    }
+    foreach size {2 4 8 16} {
+        if {$size > $drive && [[ord::get_db] findMaster ${stem}_$size] ne "NULL"} {
+            return ${stem}_$size
+        }
+    }
+    return ""
+}
+
+if {[info exists ::env(FINAL_SETUP_MARGIN)]} {
+    foreach round {1 2 3} {
+        set paths [find_timing_paths -path_delay max -corner slow -slack_max $::env(FINAL_SETUP_MARGIN) \
+            -group_path_count 200 -endpoint_path_count 1]
+        set slow_stages {}
+        foreach path $paths {
+            if {[string first / [get_full_name [get_property $path endpoint]]] < 0} {
+                continue
+            }
+            set previous ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                if {$previous ne "" && [get_property $pin direction] eq "output"
+                        && $arrival - $previous > 0.5} {
+                    dict set slow_stages [get_full_name [get_cells -of_objects $pin]] 1
+                }
+                set previous $arrival
+            }
+        }
+        set resized 0
+        foreach name [dict keys $slow_stages] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]
+                    || [[$inst getMaster] isPad]} {
+                continue
+            }
+            set larger [stronger [[$inst getMaster] getName]]
+            if {$larger ne ""} {
+                $inst swapMaster [[ord::get_db] findMaster $larger]
+                incr resized
+            }
+        }
+        puts "setup round $round: [llength $paths] paths short of the margin, $resized cells raised, [worst]"
+        if {!$resized} break
+    }
+}
+
+# ============================================================================
 # Hold delay
 # ============================================================================
 
@@ -97,20 +156,9 @@ foreach round {1 2 3} {
 # ============================================================================
 
 # Each pin that sign-off found over its slew or load limit has its net's
-# driver raised to a stronger cell of the same function, or, behind a macro
-# pin, a buffer beside that pin.
-proc stronger {master} {
-    if {![regexp {^(.*)_([0-9]+)$} $master all stem drive]} {
-        return ""
-    }
-    foreach size {2 4 8} {
-        if {$size > $drive && [[ord::get_db] findMaster ${stem}_$size] ne "NULL"} {
-            return ${stem}_$size
-        }
-    }
-    return ""
-}
-
+# driver raised to a stronger cell of the same function. A driver with no
+# stronger cell (the kit's complex gates come in one size) or a macro pin
+# gets a buffer beside it, which then drives the net.
 if {[info exists ::env(FINAL_ELECTRICAL)]} {
     set drivers {}
     foreach name [split [string trim [read [open $::env(FINAL_ELECTRICAL)]]] "\n"] {
@@ -130,24 +178,26 @@ if {[info exists ::env(FINAL_ELECTRICAL)]} {
             continue
         }
         set master [$inst getMaster]
-        if {[$master isBlock]} {
-            set location [$inst getLocation]
-            lassign $location x y
-            set iterm [$block findITerm $name]
-            if {$iterm ne "NULL"} {
-                lassign [$iterm getAvgXY] found x y
-            }
-            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name "final_drive_[incr inserted]"
-            puts "electrical: buffer behind $name"
-            continue
+        set larger ""
+        if {![$master isBlock]} {
+            set larger [stronger [$master getName]]
         }
-        set larger [stronger [$master getName]]
         if {$larger ne ""} {
             $inst swapMaster [[ord::get_db] findMaster $larger]
             puts "electrical: [$inst getName] [$master getName] to $larger"
+            continue
         }
+        set location [$inst getLocation]
+        lassign $location x y
+        set iterm [$block findITerm $name]
+        if {$iterm ne "NULL"} {
+            lassign [$iterm getAvgXY] found x y
+        }
+        set buffer "final_drive_[incr inserted]"
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name $buffer -net_name "${buffer}_net"
+        puts "electrical: buffer behind $name ([$master getName])"
     }
 }
 
