@@ -9,8 +9,9 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans and the design's own
 hazards. Each fault below was shown with a failing case, and the plan was
-fixed. Rows R1 to R13 come from the review of the first plan, and rows N1 to
-N4 from a second review of the fixed plan. Testbench runs are named by their
+fixed. Rows R1 to R13 come from the review of the first plan, rows N1 to
+N4 from a second review of the fixed plan, and rows R14 to R18 from a review
+of the outlines after the first full pass. Testbench runs are named by their
 ``+test`` argument, and sign-off runs by their number in ``runs/``.
 
 The findings are given in the following table.
@@ -139,6 +140,55 @@ The findings are given in the following table.
      - ``signoff timing`` (hold at every SRAM pin, every corner): +0.354 ns
        (slow) and +0.167 ns (fast) at worst in run 018, and the floorplan
        check in CI (keep-out 436 µm, a fifth of the core side)
+   * - R14
+     - The outlines were sized from the cells after scan, tree and repair,
+       so the slice started at 38% and the die came to 2,860 µm, where 52%
+       of the freeze netlists gives a core of about 1,930 µm.
+     - serious
+     - Both outlines are derived from the synthesized netlists at 52%
+       (Specification, section 6.1), and the die is rounded to the nearest
+       10 µm.
+     - the levels report and the floorplan step: the slice starts at 52.0%
+       (run 033) and the top at 52.0% on a 2,610 µm die (run 034);
+       sign-off's ``die_area_um2`` goal of at most a 2,640 µm square in the
+       top's whole run (run 038)
+   * - R15
+     - The utilization check held the routed figure to 50 to 54%, which a
+       52% start fails by construction at both levels, and the placement
+       density of the slice lay below its placed utilization.
+     - serious
+     - The levels report measures the start on the synthesized netlist over
+       the floorplan's core, within the outline's rounding, and reports the
+       routed figure beside it. The slice's placement density is 0.70.
+     - the levels report: fails on run 032's outline (38.12% against
+       51.97 to 52.03%), passes on the rebuilt levels (run 038); the
+       floorplan check in CI (slice 61.1% and top 55.7% placed)
+   * - R16
+     - With the keep-out empty, Metal2 covered 34.5% of the die against
+       35%, and 42 windows of 800 µm held less than 25% of Metal1 to
+       Metal5, around the keep-out and the ring's corners.
+     - serious
+     - The keep-out stays empty on every layer. The project's own tiled
+       fill sets per-layer and per-region targets, denser near the keep-out
+       and the ring's corners.
+     - the kit's DRC deck with density in the top's whole run (run 038)
+   * - R17
+     - A buffer added after routing behind an SRAM read data pin made a
+       Metal4 net with antenna ratio 231.8 against 200, and an ECO that
+       rewires read data pins could expose up to 64 such nets.
+     - serious
+     - The ECO's substitute follows the read data register, so no SRAM pin
+       net changes (Specification, section 8). Every routed change ends with
+       antenna repair and an incremental route, and fails if a net is left.
+     - sign-off's antenna check in the top's whole run (run 038); the kit's
+       stricter antenna deck on the final GDS (run 038)
+   * - R18
+     - Section 6's figures were rounded the wrong way: a die rounded up to
+       2,620 µm starts the top at 51.5%.
+     - minor
+     - Figures corrected, and the die rounded to the nearest 10 µm.
+     - the derivation in Specification, section 6.1, from the floorplan
+       steps of runs 033 and 034
    * - N1
      - After the drop frame moves or a transmit store re-centres, the add
        side keeps sending the old TU-3 pointer while the J1s land at
@@ -173,6 +223,6 @@ The findings are given in the following table.
      - serious
      - The substitute source runs once the core half is released, and the
        read port is ready for substitute bytes whatever the write half's
-       reset state (Specification, section 8). The ECO is not built yet.
+       reset state (Specification, section 8).
      - the ECO's own testbench run with no drop clock from reset, written
        with the ECO

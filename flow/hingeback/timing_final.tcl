@@ -28,8 +28,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 proc worst {} {
-    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow] 0] slack]
-    set hold  [get_property [lindex [find_timing_paths -path_delay min -corner fast] 0] slack]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
+    set hold  [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack]
     return [format "setup %.3f, hold %.3f" $setup $hold]
 }
 puts "before the repairs: [worst]"
@@ -338,7 +338,11 @@ detailed_route -output_drc $::env(FINAL_DRC) -verbose 1
 # round ends with diodes where needed and the touched nets routed again.
 set round 0
 while {[check_antennas] && [incr round] <= 3} {
+    # The diodes need free sites, so the fill cells come out around them.
+    remove_fillers
     repair_antennas
+    filler_placement $::env(FILL_CELLS)
+    global_connect
     detailed_route -output_drc $::env(FINAL_DRC) -verbose 1
 }
 set antenna_nets [check_antennas]
