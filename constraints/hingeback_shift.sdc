@@ -31,6 +31,11 @@ set_clock_uncertainty -hold  0.050 [get_clocks add_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The slices' timing views are written in functional mode, where rx_clk is
+# their gapped clock. In this mode test_mode closes each slice's receive
+# clock gate, so the pin is held low here.
+set_case_analysis 0 [get_pins u_chan_*/rx_clk]
+
 # ============================================================================
 # Electrical
 # ============================================================================

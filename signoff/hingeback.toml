@@ -156,7 +156,7 @@ reason = "chain links between slices, which carry data only in shift mode, where
 scheme = "other"
 from   = ["u_chan_*.rx_data"]
 to     = ["rx_data_*"]
-reason = "the receive data leave on the falling edge of the gapped clock rx_clk_N, generated after its register, and are timed at the pins against that clock by the flat timing script"
+reason = "the receive data leave on the falling edge of the gapped clock rx_clk_N, generated after its register, and are timed at the pins against that clock through the slice's timing view, whose rx_data arc is related to the rx_clk pin"
 
 # ----------------------------------------------------------------------------
 # Board-facing output pins

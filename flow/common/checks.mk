@@ -132,3 +132,29 @@ flat-timing:
 	    $(FLAT_TIMING) > $(FLAT_WORK)/fast.log 2>&1 || status=1; \
 	grep -h -E "^(FAIL|corner|slow|fast|FLAT TIMING)" $(FLAT_WORK)/slow.log $(FLAT_WORK)/fast.log; \
 	exit $$status
+
+# ============================================================================
+# Stricter antenna deck on the final top GDS
+# ============================================================================
+
+# The kit's antenna deck counts a gate as protected when any diode shares
+# its net, even one that only a higher metal joins. A run-time copy of the
+# deck counts the diode only by its own area check, so the slice diodes
+# that the top adds must hold the ratio on their own. It is not part of
+# sign-off, and its result is recorded in the run that made it.
+ANTENNA_WORK     = $(CHECKS_WORK)/antenna
+ANTENNA_DECKS    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict
+antenna-strict:
+	mkdir -p $(ANTENNA_WORK)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
+	    $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_WORK)/strict.drc
+	cmp -s $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_WORK)/strict.drc && \
+	    { echo "antenna-strict: the deck was not changed"; exit 1; } || true
+	klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(CHECKS_TOP)/6_final.gds \
+	    -rd topcell=hingeback -rd report=$(ANTENNA_WORK)/hingeback.lyrdb > $(ANTENNA_WORK)/hingeback.log 2>&1
+	python3 -c "import xml.etree.ElementTree as tree; \
+	    items = tree.parse('$(ANTENNA_WORK)/hingeback.lyrdb').getroot().find('items'); \
+	    print('antenna-strict:', len(items) if items is not None else 0, 'markers')"

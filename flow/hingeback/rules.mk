@@ -144,9 +144,11 @@ hingeback-image: hingeback-finish
 # ============================================================================
 
 # The flow's merged GDS gets the kit's seal ring, no-fill marks over the
-# keep-out and the kit's metal fill. Activ and GatPoly are filled by the
-# project's own script, because the kit's runs for over half an hour on
-# this die.
+# keep-out and the kit's TopMetal fill. Metal1 to Metal5, Activ and GatPoly
+# are filled by the project's own tiled scripts: the kit's metal fill left
+# Metal2 at 34.5% of the die and 42 windows of 800 um under 25% around the
+# empty keep-out and the ring's corners, and its Activ fill runs for over
+# half an hour on this die.
 IHP_KLAYOUT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 HINGEBACK_KLAYOUT   = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
                       klayout -n sg13g2 -zz
@@ -229,8 +231,12 @@ hingeback-seal:
 	$(HINGEBACK_KLAYOUT) -r flow/hingeback/keepout.py \
 	    -rd box="$$(awk '/^KEEPOUT/ {print $$2, $$3, $$4, $$5}' $(HINGEBACK_RESULTS)/layout_boxes.txt)" \
 	    -rd input_file=$(HINGEBACK_RESULTS)/6_2_sealed.gds -rd output_file=$(HINGEBACK_RESULTS)/6_3_keepout.gds
-	$(HINGEBACK_KLAYOUT) -r $(IHP_KLAYOUT_SCRIPTS)/filler.py -rd no_activ \
-	    -rd output_file=$(HINGEBACK_RESULTS)/6_4_metal_fill.gds $(HINGEBACK_RESULTS)/6_3_keepout.gds
+	$(HINGEBACK_KLAYOUT) -r $(IHP_KLAYOUT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
+	    -rd output_file=$(HINGEBACK_RESULTS)/6_4_top_fill.gds $(HINGEBACK_RESULTS)/6_3_keepout.gds
+	$(HINGEBACK_KLAYOUT) -r flow/hingeback/fill_metal.py \
+	    -rd die="$$(awk '/^DIE/ {print $$2, $$3}' $(HINGEBACK_RESULTS)/layout_boxes.txt)" \
+	    -rd keepout="$$(awk '/^KEEPOUT/ {print $$2, $$3, $$4, $$5}' $(HINGEBACK_RESULTS)/layout_boxes.txt)" \
+	    -rd input_file=$(HINGEBACK_RESULTS)/6_4_top_fill.gds -rd output_file=$(HINGEBACK_RESULTS)/6_4_metal_fill.gds
 	$(HINGEBACK_KLAYOUT) -r flow/hingeback/fill_activ.py \
 	    -rd input_file=$(HINGEBACK_RESULTS)/6_4_metal_fill.gds -rd output_file=$(HINGEBACK_RESULTS)/6_final.gds
 
