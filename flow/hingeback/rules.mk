@@ -203,10 +203,15 @@ hingeback-final: hingeback-finish
 	    openroad -no_init -threads $(HINGEBACK_CORES) -exit flow/hingeback/timing_final.tcl \
 	    > build/hingeback/logs/ihp-sg13g2/hingeback/final/6_0_func_final.log
 	$(HINGEBACK_FINAL_RUN) FINAL_MODE=shift CHECK_SDC=constraints/hingeback_shift.sdc \
-	    FINAL_ODB=$(HINGEBACK_FINAL)/6_0_func.odb FINAL_OUT=$(HINGEBACK_FINAL)/6_1_fill.odb \
+	    FINAL_ODB=$(HINGEBACK_FINAL)/6_0_func.odb FINAL_OUT=$(HINGEBACK_FINAL)/6_0_shift.odb \
 	    FINAL_DRC=build/hingeback/reports/ihp-sg13g2/hingeback/final/5_route_drc.rpt \
 	    openroad -no_init -threads $(HINGEBACK_CORES) -exit flow/hingeback/timing_final.tcl \
 	    > build/hingeback/logs/ihp-sg13g2/hingeback/final/6_0_shift_final.log
+	$(HINGEBACK_FINAL_RUN) CHECK_SDC=constraints/hingeback.sdc \
+	    FINAL_ODB=$(HINGEBACK_FINAL)/6_0_shift.odb FINAL_OUT=$(HINGEBACK_FINAL)/6_1_fill.odb \
+	    FINAL_DRC=build/hingeback/reports/ihp-sg13g2/hingeback/final/6_0_loads_drc.rpt \
+	    openroad -no_init -threads $(HINGEBACK_CORES) -exit flow/hingeback/clock_loads.tcl \
+	    > build/hingeback/logs/ihp-sg13g2/hingeback/final/6_0_clock_loads.log
 	cp $(HINGEBACK_BASE)/6_1_fill.sdc $(HINGEBACK_FINAL)/
 	$(HINGEBACK_FLOW) FLOW_VARIANT=final do-6_report do-gds
 	cp $(HINGEBACK_BASE)/6_final.sdc $(HINGEBACK_FINAL)/
