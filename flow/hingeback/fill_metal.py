@@ -44,7 +44,7 @@ TARGETS = {
 SIZES       = [4.0, 2.0, 1.0]
 FILL_SPACE  = 0.6
 METAL_SPACE = 0.425
-TRANS_SPACE = 1.0
+TRANS_SPACE = 1.005
 MAX_SHARE   = 0.64
 GRID        = 0.005
 
@@ -59,6 +59,7 @@ layout = pya.Layout()
 layout.read(input_file)
 top = layout.top_cell()
 dbu = layout.dbu
+grid = int(round(GRID / dbu))
 
 width, height = (float(value) for value in die.split())
 x0, y0, x1, y1 = (float(value) for value in keepout.split())
@@ -71,7 +72,7 @@ keepout_box = pya.DBox(math.floor(x0 / GRID) * GRID, math.floor(y0 / GRID) * GRI
 
 seal = layout.find_layer(*SEAL)
 inside = pya.Region(top.begin_shapes_rec(seal)).merged().holes()
-inside -= pya.Region(keepout_box.to_itype(dbu))
+inside -= pya.Region(keepout_box.enlarged(GRID, GRID).to_itype(dbu))
 if inside.is_empty():
     raise RuntimeError("no seal ring (%d/%d) in %s" % (SEAL + (input_file,)))
 
@@ -115,12 +116,12 @@ layer_input(processor, "pad", *PAD)
 
 free_areas = {}
 drawn_areas = {}
-edge = int(round(FILL_SPACE / 2 / dbu))
+edge = int(round((FILL_SPACE / 2 + GRID) / dbu))
 metal_space = int(round(METAL_SPACE / dbu))
-fill_space = int(round(FILL_SPACE / dbu))
+fill_space = int(round(FILL_SPACE / dbu)) + grid
 trans_space = int(round(TRANS_SPACE / dbu))
-script = "var common = (_tile.sized(-%d) & inside) - (trans.sized(%d) + no_fill + pad.sized(%d));" \
-         % (edge, trans_space, metal_space)
+script = "var common = (_tile.sized(-%d) & inside) - (trans.sized(%d) + no_fill.sized(%d) + pad.sized(%d));" \
+         % (edge, trans_space, grid, metal_space)
 for layer in TARGETS:
     layer_input(processor, "drawn%d" % layer, layer, 0)
     layer_input(processor, "filler%d" % layer, layer, FILLER)
@@ -143,10 +144,6 @@ area_time = time.time() - start
 # Fill
 # ============================================================================
 
-# The fill tool places arrays. Each pass goes to a scratch cell, where its
-# squares are counted, and the arrays are kept aside for the holder.
-arrays = []
-
 # The fill is built in a layout of its own and copied in at the end, since
 # every change to the chip's layout makes the next pass update all of it.
 fill_layout = pya.Layout()
@@ -161,9 +158,16 @@ for layer in TARGETS:
         cell.shapes(fill_layout.layer(layer, FILLER)).insert(pya.DBox(0, 0, size, size))
         squares[(layer, size)] = cell.cell_index()
 
+# The fill tool places arrays. Each pass goes to a scratch cell, where its
+# squares are counted, and the arrays are kept aside for the holder. An
+# array's origin follows the free area's corners, which are off the kit's
+# 5 nm grid next to slanted edges (seal ring, pads), so it is rounded to
+# the grid. Every clearance has one grid step to spare for this.
+arrays = []
+
 near_tiles = {key for key, (tile, free) in free_areas[next(iter(TARGETS))].values.items()
               if not near.interacting(pya.Region(tile)).is_empty()}
-margin = pya.DVector(FILL_SPACE, FILL_SPACE).to_itype(dbu)
+margin = pya.DVector(FILL_SPACE + GRID, FILL_SPACE + GRID).to_itype(dbu)
 summary = []
 for layer, (base, dense) in TARGETS.items():
     placed_area = 0.0
@@ -181,6 +185,7 @@ for layer, (base, dense) in TARGETS.items():
             # what the tile still needs, and never closer than the fill space.
             share = min(MAX_SHARE, 1.2 * need / free_area)
             pitch = max(size + FILL_SPACE, math.ceil(size / math.sqrt(share) / GRID) * GRID)
+
             # Polygons that take no square at all come back apart from the
             # rest of what is left, and both go on to the next size.
             left = pya.Region()
@@ -192,7 +197,11 @@ for layer, (base, dense) in TARGETS.items():
             count = 0
             for instance in scratch.each_inst():
                 count += instance.size()
-                arrays.append(instance.cell_inst)
+                array = instance.cell_inst
+                shift = array.trans.disp
+                array.trans = pya.Trans(pya.Vector(round(shift.x / grid) * grid,
+                                                   round(shift.y / grid) * grid))
+                arrays.append(array)
             scratch.clear_insts()
             added = count * size * size
             need -= added

@@ -145,10 +145,11 @@ hingeback-image: hingeback-finish
 
 # The flow's merged GDS gets the kit's seal ring, no-fill marks over the
 # keep-out and the kit's TopMetal fill. Metal1 to Metal5, Activ and GatPoly
-# are filled by the project's own tiled scripts: the kit's metal fill left
-# Metal2 at 34.5% of the die and 42 windows of 800 um under 25% around the
-# empty keep-out and the ring's corners, and its Activ fill runs for over
-# half an hour on this die.
+# are filled by the project's own tiled scripts. The kit's metal fill fits
+# its fixed grid of squares into few of the narrow gaps between routed
+# wires, so it left Metal2 at 34.5% of the die and 42 windows of 800 um
+# under 25% in the core and over the empty keep-out. Its Activ fill runs for
+# over half an hour on this die.
 IHP_KLAYOUT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 HINGEBACK_KLAYOUT   = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
                       klayout -n sg13g2 -zz
