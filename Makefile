@@ -19,3 +19,4 @@ include flow/common/scan.mk
 include flow/common/units.mk
 include flow/common/handoff.mk
 include flow/common/eco.mk
+include flow/common/eco_layout.mk

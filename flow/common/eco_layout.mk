@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# eco_layout.mk
+# Receive all-ones ECO on the frozen top's layout
+# ----------------------------------------------------------------------------
+
+ECO_CORES         = 4
+ECO_WORK_HOME    ?= build/hingeback
+ECO_RESULTS       = $(ECO_WORK_HOME)/results/ihp-sg13g2/hingeback/eco
+ECO_LOGS          = $(ECO_WORK_HOME)/logs/ihp-sg13g2/hingeback/eco
+ECO_REPORTS       = $(ECO_WORK_HOME)/reports/ihp-sg13g2/hingeback/eco
+
+# The frozen top and sign-off's extraction of it at each corner
+ECO_START        ?= build/hingeback/results/ihp-sg13g2/hingeback/final/6_final.odb
+ECO_START_DIR     = $(dir $(ECO_START))
+ECO_START_RC     ?= build/signoff/hingeback_final_rc
+ECO_SLOW_SPEF     = $(ECO_START_RC)/parasitics/slow_1p08V_125C.spef
+ECO_FAST_SPEF     = $(ECO_START_RC)/parasitics/fast_1p32V_m40C.spef
+
+ECO_FLOW          = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(HINGEBACK_CONFIG) \
+                    SLICE_DIR=$(HINGEBACK_SLICE) NUM_CORES=$(ECO_CORES) \
+                    FLOW_VARIANT=eco WORK_HOME=$(ECO_WORK_HOME)
+ECO_PYTHON        = openroad -no_init -no_splash -python -exit flow/hingeback/eco_netlist.py \
+                    --netlist $(ECO_RESULTS)/1_synth.odb \
+                    --liberty $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    --hold u_pad_scan_en/p2c --hold u_pad_test_mode/p2c
+
+# ============================================================================
+# Patched netlist, patch and layout
+# ============================================================================
+
+# The patched RTL goes through the flow's own synthesis as variant eco.
+# The patch is then taken against a copy of the frozen database, applied
+# and routed there, and the result is simulated against the new netlist
+# once more before the flow's report and GDS steps.
+.PHONY: hingeback-eco
+hingeback-eco: eco-rtl
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	$(ECO_FLOW) VERILOG_FILES="$$(ls $(ECO_RTL_DIR)/*.v | LC_ALL=C sort | tr '\n' ' ')" synth
+	if [ ! -f $(ECO_SLOW_SPEF) ] || [ $(ECO_START) -nt $(ECO_SLOW_SPEF) ]; then \
+	    signoff run signoff/hingeback.toml -D variant=$(notdir $(patsubst %/,%,$(ECO_START_DIR))) \
+	        --only parasitics --out $(ECO_START_RC) || true; \
+	fi
+	test -f $(ECO_SLOW_SPEF) -a -f $(ECO_FAST_SPEF)
+	cp $(ECO_START) $(ECO_RESULTS)/6_0_frozen.odb
+	$(ECO_PYTHON) --layout $(ECO_RESULTS)/6_0_frozen.odb \
+	    --patch $(ECO_RESULTS)/eco_patch.txt --report $(ECO_REPORTS)/eco_patch.rpt \
+	    > $(ECO_LOGS)/6_0_patch.log
+	$(HINGEBACK_CHECK) CHECK_SDC=constraints/hingeback.sdc \
+	    ECO_ODB=$(ECO_RESULTS)/6_0_frozen.odb ECO_PATCH=$(ECO_RESULTS)/eco_patch.txt \
+	    ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) ECO_HOLD_MARGIN=0.03 \
+	    DONT_USE_CELLS="$(HINGEBACK_DONT_USE)" FASTROUTE_TCL=flow/common/fastroute.tcl \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(HINGEBACK_FILL)" \
+	    ECO_DRC=$(ECO_REPORTS)/6_1_eco_drc.rpt ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	    openroad -no_init -threads $(ECO_CORES) -exit flow/hingeback/eco_layout.tcl \
+	    > $(ECO_LOGS)/6_1_eco_layout.log
+	$(ECO_PYTHON) --layout $(ECO_RESULTS)/6_1_fill.odb --verify > $(ECO_LOGS)/6_1_verify.log
+	cp $(ECO_START_DIR)6_1_fill.sdc $(ECO_RESULTS)/
+	$(ECO_FLOW) do-6_report do-gds
+	cp $(ECO_START_DIR)6_final.sdc $(ECO_RESULTS)/
+	$(MAKE) hingeback-seal HINGEBACK_RESULTS=$(ECO_RESULTS)
+
+# ============================================================================
+# Slack of the result
+# ============================================================================
+
+# One corner to a session in each mode, from the flow's extraction of the
+# ECO
+.PHONY: hingeback-eco-corners
+hingeback-eco-corners:
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        $(HINGEBACK_CHECK) CHECK_CORNER=$$corner CHECK_ROLE=$$corner \
+	            CHECK_LIBS="$$(if [ $$corner = slow ]; then echo $(HINGEBACK_SLOW); else echo $(HINGEBACK_FAST); fi)" \
+	            CHECK_SDC=constraints/$$(if [ $$mode = func ]; then echo hingeback; else echo hingeback_shift; fi).sdc \
+	            CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	            openroad -no_init -threads $(ECO_CORES) -exit flow/hingeback/corner_timing.tcl \
+	            > $(ECO_REPORTS)/6_final_$${mode}_$$corner.rpt || exit 1; \
+	    done; \
+	done
+	grep -h -v STA-1062 $(ECO_REPORTS)/6_final_*_*.rpt | grep -A20 '^corner'
