@@ -800,9 +800,11 @@ frozen design gives in that case, until the next J1 of new bytes.
 
 When ``RX_AIS_ENABLE`` is 0, the substitute also ends after its byte at
 position 764, whichever comes first. The bytes of the store's own read side
-follow, framed as in the frozen design, or none if it holds none. Without
-a drop side, the bit is the only way to end the substitute other than a
-reset.
+follow, framed as in the frozen design. When it holds none, the slice's
+desynchronizer underflows as in the frozen design: ``rx_clk_N`` keeps its
+rate and ``rx_data_N`` presents 0 at each rising edge until stored bytes
+arrive. Without a drop side, the bit is the only way to end the substitute
+other than a reset.
 
 The figures that verification uses are given in the following table. A VC-3
 taken at the nominal rate lasts 125 µs.

@@ -154,7 +154,7 @@ antenna-strict:
 	cmp -s $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_WORK)/strict.drc && \
 	    { echo "antenna-strict: the deck was not changed"; exit 1; } || true
 	klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(CHECKS_TOP)/6_final.gds \
-	    -rd topcell=hingeback -rd report=$(ANTENNA_WORK)/hingeback.lyrdb > $(ANTENNA_WORK)/hingeback.log 2>&1
+	    -rd topcell=hingeback -rd report=$(CURDIR)/$(ANTENNA_WORK)/hingeback.lyrdb > $(ANTENNA_WORK)/hingeback.log 2>&1
 	python3 -c "import xml.etree.ElementTree as tree; \
 	    items = tree.parse('$(ANTENNA_WORK)/hingeback.lyrdb').getroot().find('items'); \
 	    print('antenna-strict:', len(items) if items is not None else 0, 'markers')"
