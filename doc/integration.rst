@@ -9,8 +9,8 @@ Hingeback-MAP is a full chip in IHP SG13G2, built at two levels. The channel
 slice ``hb_chan`` is hardened once and placed twelve times. The chip top
 ``hingeback`` holds the pad ring of 96 pads, the shared logic, the nine SRAMs
 of the kit's SRAM library (eight two-port 256x16 and one single-port 512x32)
-and the twelve slices. The die is 2,860 by 2,860 µm (run 018) and its core
-2,179.68 by 2,177.28 µm (run 018).
+and the twelve slices. The die is 2,610 by 2,610 µm and its core 1,929.60 by
+1,927.80 µm (run 038).
 
 Two chips are handed over. The frozen chip is built from the frozen RTL,
 and the ECO chip carries the one functional change of the Specification,
@@ -170,11 +170,11 @@ and all 16 supply pads must be bonded.
 
 The south-west corner of the core is left empty for a process monitor that
 is placed at assembly. The keep-out is the box from (340.32, 340.20) to
-(775.776, 775.656) µm in die coordinates (run 018), a square of 435.456 µm
-(run 018). It holds a placement blockage, routing obstructions on Metal1 to
-TopMetal2 and no-fill marks on Activ and on Metal1 to TopMetal2. The GDS of
-run 018 holds no shape in the box on any drawn layer, only the die-wide
-boundary marks and the no-fill marks.
+(725.88, 725.76) µm in die coordinates, a square of 385.56 µm (run 038). It
+holds a placement blockage, routing obstructions on Metal1 to TopMetal2 and
+no-fill marks on Activ and on Metal1 to TopMetal2. The project's metal fill
+leaves it empty, and the windows that hold it keep at least 32% of each
+metal layer (run 039).
 
 6 Supplies and IR drop
 ======================
@@ -270,7 +270,7 @@ Eight chains run through the chip. The chains and their lengths are given in
 the following table.
 
 =====  ================  ================  ======================  =================
-Chain  Scan in           Scan out          Slices, in order        Flops (run 018)
+Chain  Scan in           Scan out          Slices, in order        Flops (run 034)
 =====  ================  ================  ======================  =================
 1      ``line_data_1``   ``rx_data_1``     1, 9                    1,339
 2      ``line_data_2``   ``rx_data_2``     2, 10                   1,339
@@ -301,13 +301,12 @@ the final netlists is simulated by ``make scan-flush-top``.
 
 The following are not covered by the hand-off views:
 
-- In the views of run 018 the chip's timing does not reach ``rx_data_N`` in
-  mode ``func``, because the slice's view has no arc from the gapped clock
-  that launches them. The chip's Liberty then has no arc on ``rx_data_N``,
-  and its ``rx_clk_N`` arcs are related to ``rx_clk_N`` itself. OpenSTA's
-  timing update does not end on such arcs, so a reader must drop them, as
-  the top does with the slice's view. The window at those pins is met in the
-  flat timing of both levels.
+- The slice's views give ``rx_data`` an arc related to the ``rx_clk`` pin
+  and ``rx_clk`` an arc from ``core_clk``, both taken from the tool's own
+  view by ``flow/hingeback/slice_lib.py``. A view of the whole chip
+  written by ``write_timing_model`` still relates ``rx_clk_N`` to itself,
+  and OpenSTA's timing update does not end on such arcs, so a reader must
+  drop them, as the top does with the slice's raw view.
 - The Liberty views model mode ``func`` only. Mode ``shift`` is timed in the
   reports, and capture (``test_mode`` high, ``scan_en`` low) is not timed.
 - In mode ``shift`` the chip's timing has no path from ``line_data_N``,
