@@ -132,31 +132,31 @@ path is bounded by one core period with no hold check. In mode ``shift`` only
 The budgets apply at the package pins and are defined in the Interface
 document, section 1.2. In the constraints each input is driven by the kit's
 ``sg13g2_buf_4`` and each output carries 10 pF. The slacks are the worst
-over the three corners in the hand-off port reports. The budgets of mode
+over the three corners in sign-off's timing of the frozen chip (run 038). The budgets of mode
 ``func`` and their slacks in ns are given in the following table.
 
 ==================================  =======================  ==================================  ============  ============
 Pins                                Reference                Budget                              Setup         Hold
-                                                                                                 (run 018)     (run 018)
+                                                                                                 (run 038)     (run 038)
 ==================================  =======================  ==================================  ============  ============
-``drop_data``, ``drop_par``,        ``drop_clk`` rising      changes 1.5 to 6.0 ns after the     +5.356        +0.311
+``drop_data``, ``drop_par``,        ``drop_clk`` rising      changes 1.5 to 6.0 ns after the     +5.743        +0.350
 ``drop_pl``, ``drop_c1j1``                                   edge
-``add_data``, ``add_par``,          ``add_clk`` rising       valid from 5.0 ns before to 1.5 ns  +0.078        +0.337
+``add_data``, ``add_par``,          ``add_clk`` rising       valid from 5.0 ns before to 1.5 ns  +0.629        +0.186
 ``add_c1j1``                                                 after the edge
-``line_data_N``                     ``line_clk_N`` rising    changes 2.0 to 11.0 ns after the    +9.497        +1.647
+``line_data_N``                     ``line_clk_N`` rising    changes 2.0 to 11.0 ns after the    +9.469        +1.593
                                                              edge
-``rx_data_N``                       ``rx_clk_N`` rising      stable 3.0 ns either side of the    +4.71         +4.71
+``rx_data_N``                       ``rx_clk_N`` rising      stable 3.0 ns either side of the    +3.630        +4.675
                                                              edge
-``spi_csn``, ``spi_mosi``           ``spi_sclk`` rising      changes 0 to 40 ns after the edge   +55.100       +0.168
-``spi_miso``                        ``spi_sclk`` rising      valid 40 ns before the host's       +50.068       +2.218
+``spi_csn``, ``spi_mosi``           ``spi_sclk`` rising      changes 0 to 40 ns after the edge   +54.825       +0.101
+``spi_miso``                        ``spi_sclk`` rising      valid 40 ns before the host's       +49.726       +2.279
                                                              sampling edge
-``rst_n``                           none                     reaches every flop within 8.573 ns  +2.941        none
-``irq_n``                           none                     reaches the pin within 8.573 ns     +1.784        none
+``rst_n``                           none                     reaches every flop within 8.573 ns  +4.425        none
+``irq_n``                           none                     reaches the pin within 8.573 ns     +2.255        none
 ==================================  =======================  ==================================  ============  ============
 
-The ``rx_data_N`` figures (run 018) come from the flat timing of both levels
-at the slow corner, because the chip's timing of run 018 does not reach
-those pins (section 10). ``test_mode`` and ``scan_en`` are static and have no budget.
+The ``rx_data_N`` figures are timed at the pins through the slices' views,
+which relate ``rx_data`` to the ``rx_clk`` pin (section 10). ``test_mode``
+and ``scan_en`` are static and have no budget.
 
 5 Pads and bonding
 ==================
