@@ -36,6 +36,15 @@ run record                      level     stage WNS    TNS     hold   overflow D
 030 capture_depth               hb_chan   synth --     --      --     --       --  36,742
 031 slice_whole_signoff         hb_chan   route +0.908 0.000   +0.045 --       0   47,639
 032 slice_signoff_pass          hb_chan   route +0.908 0.000   +0.045 --       0   47,639
+033 slice_outline_52            hb_chan   route +0.919 0.000   +0.022 --       0   47,604
+034 top_outline_52              hingeback place +0.814 0.000   --     0        --  --
+035 top_clock_trees             hingeback route --     --      --     --       --  --
+036 top_routed_base             hingeback route -0.991 -1.685  +0.004 0        0   --
+037 top_final_repair            hingeback final --     --      --     --       0   --
+038 top_final_signoff           hingeback final +0.144 0.000   +0.038 --       @@D 608,339
+039 top_metal_fill              hingeback final --     --      --     --       --  --
+040 slice_rx_views              hb_chan   views --     --      --     --       --  --
+041 eco_layout_trial            hingeback eco   -2.886 -12.6   +0.027 --       0   --
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their
@@ -58,3 +67,11 @@ runs 016 and 018 is sign-off's, worst over both modes and every corner,
 with TNS over the functional setup misses; run 016's worst setup miss is an
 add output and its hold miss is in shift mode. Run 018's area is the cell
 area of the ECO variant from the levels report.
+
+Runs 033 to 041 are the outlines of the 52% start. Run 034's slack is the
+flow's at global route with estimated parasitics, both corners in one
+session (core_clk shown, drop_clk +1.015 ns). Runs 036 and 038 are
+sign-off's, worst over both modes and every corner; run 038's area is the
+cell area of the final variant from the levels report, 608,339 um2. Run
+041's slack is the flow's extraction, one corner a session, on a trial
+database, and its DRC count the router's.

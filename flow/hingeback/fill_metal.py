@@ -37,12 +37,13 @@ TARGETS = {
 # ============================================================================
 
 # Squares are placed largest first, each size in what the one before left.
-# The space between squares is 0.6 um, the kit's MFil_b value, although its
-# decks check only 0.42 um (MnFil.b). No pattern covers more than 64% of
+# The space between squares is 0.5 um, 0.08 um over the 0.42 um that the
+# kit's decks check (MnFil.b). The kit's own 0.6 um cost up to 6 points of
+# Metal2 in the densest core window on the shared lattice below. No pattern covers more than 64% of
 # open ground, which keeps the bond pad strip well under the 75% window
 # limit (MnFil.k).
 SIZES       = [4.0, 2.0, 1.0]
-FILL_SPACE  = 0.6
+FILL_SPACE  = 0.5
 METAL_SPACE = 0.425
 TRANS_SPACE = 1.005
 MAX_SHARE   = 0.64
@@ -190,10 +191,14 @@ for layer, (base, dense) in TARGETS.items():
             # rest of what is left, and both go on to the next size.
             left = pya.Region()
             untouched = pya.Region()
+            # Every polygon of a tile shares the tile's lattice. With an
+            # origin of its own for each polygon, squares of two polygons
+            # on either side of a wire's end came 0.41 um apart corner to
+            # corner (MnFil.b, run 038).
             scratch.fill_region(free, squares[(layer, size)],
                                 pya.DBox(0, 0, size, size).to_itype(dbu),
                                 pya.DVector(pitch, 0).to_itype(dbu), pya.DVector(0, pitch).to_itype(dbu),
-                                None, left, margin, untouched)
+                                tile.p1, left, margin, untouched)
             count = 0
             for instance in scratch.each_inst():
                 count += instance.size()
