@@ -41,7 +41,7 @@ run record                      level     stage WNS    TNS     hold   overflow D
 035 top_clock_trees             hingeback route --     --      --     --       --  --
 036 top_routed_base             hingeback route -0.991 -1.685  +0.004 0        0   --
 037 top_final_repair            hingeback final --     --      --     --       0   --
-038 top_final_signoff           hingeback final +0.144 0.000   +0.038 --       @@D 608,339
+038 top_final_signoff           hingeback final +0.144 0.000   +0.038 --       248 608,339
 039 top_metal_fill              hingeback final --     --      --     --       --  --
 040 slice_rx_views              hb_chan   views --     --      --     --       --  --
 041 eco_layout_trial            hingeback eco   -2.886 -12.6   +0.027 --       0   --
