@@ -11,93 +11,112 @@ the elastic stores, the registers and the trace and counter memory.
 
 <img src="doc/hingeback_routed.png" width="400" alt="hingeback routed">
 
-The picture is the routed top after its timing ECO (run 017). The
-documents are in `doc/`: the specification, the interface (pins,
-registers, formats), the design review and the integration notes.
+The picture is the frozen chip's routed top after its final repair (run
+037). The documents are in `doc/`: the specification, the interface (pins,
+registers, formats), the design review, the integration notes and the pad
+list with its bond diagram.
 
 ## Status
 
-The RTL is **frozen at commit 30faefe**. From there on an RTL change needs
-a reason from a report, a review or a failing test. The die was derived at
-freeze from the measured cell areas (Specification, section 6.1): 2,860 by
-2,860 µm, 8.18 mm².
+The RTL is frozen at commit 30faefe. The outlines follow the requirements'
+starting utilization of 52% on the freeze netlists (Specification, section
+6.1): a slice of 343.20 by 219.24 µm (56 rows) and a die of 2,610 by
+2,610 µm (6.812 mm², core 1,930 µm, keep-out 386 µm).
 
-The slice is **signed off**: its whole `signoff run` passes every check
-(run 032). The top is **not signed off**. Both levels are routed to GDS
-with seal ring and fill, and the top carries its eight scan chains. The
-top meets timing in both modes at every corner and passes LVS. Its open
-items are listed below and in `signoff/pending`, each with its figure. `runs/README.rst` lists every run.
+The slice is **signed off**: its whole `signoff run` passed on the 52%
+outline (run 033). The frozen top is **not signed off**. Its whole run
+(run 038) passed 27 checks, timing in both modes at every corner, every
+port budget, antennas, slew and load, IR drop, equivalence, crossings, the
+bench, coverage and mutants among them, and failed three: 248 fill-to-fill
+space markers between squares of the project's own metal fill, and the
+slice's LVS and levels checks, because the slice's GDS had been streamed
+again after its own run. The fill was fixed, and the slice's whole run was
+repeated on that file (below); a whole run of the top on them is the next
+step. Every miss
+stands in `signoff/pending` with its figure, and `runs/README.rst` lists
+every run.
 
-The targets of the requirements against the measured results are given in
-the following table. Top timing is sign-off's, with the slice's timing
-views, except where flat timing is named.
+The targets of the requirements against the measured results of the frozen
+chip are given in the following table. Top timing is sign-off's, with the
+slices' timing views. The ECO chip (Specification, section 8) is specified,
+its change is kept as a patch with its testbench runs, and its layout is
+not yet built, so it has no column of its own.
 
-| target | required | measured | run |
+| target | required | frozen chip, measured | run |
 |---|---|---|---|
-| core clock, slice (slow corner, 5% OCV) | 8.573 ns | +0.908 ns setup slack, sign-off | 032 |
-| core and bus clocks, top (slow corner) | 8.573 / 12.860 ns | +0.078 ns setup slack at worst (an add output at the pin); +0.078 ns flat across both levels | 018 |
-| hold, slice / top (every corner, both modes) | >= 0 | +0.045 ns / +0.035 ns (shift mode, fast corner) | 032 / 018 |
-| add outputs, 5 ns before to 1.5 ns after `add_clk`, 10 pF | window | met at every corner, +0.078 ns at slow setup and +0.337 ns at fast hold at worst | 018 |
-| receive data, 3 ns either side of `rx_clk_N` | window | +4.71 ns at worst either side, flat timing at the slow corner (+5.00 ns fast) | 018 |
-| drop, line and SPI budgets | specification | met in both modes at every corner | 018 |
+| core clock, slice (slow corner, 5% OCV) | 8.573 ns | +0.919 ns setup slack | 033 |
+| core and bus clocks, top (slow corner, 5% OCV) | 8.573 / 12.860 ns | +0.144 ns setup slack at worst, both modes | 038 |
+| hold, slice / top (every corner, both modes) | >= 0 | +0.022 ns / +0.038 ns (fast corner) | 033 / 038 |
+| add outputs, 5 ns before to 1.5 ns after `add_clk`, 10 pF | window | met at every corner: +0.629 ns slow setup, +0.186 ns fast hold | 038 |
+| receive data, 3 ns either side of `rx_clk_N` | window | met at every corner through the slices' views: +3.630 ns setup, +4.675 ns hold | 038 |
+| drop, line and SPI budgets | specification | met in both modes at every corner (`spi_miso` +49.73 ns setup, +2.28 ns hold) | 038 |
 | add latency, drop pad to add pad | <= 6 bus cycles | 5 | bench `workload` |
 | bus bytes per cycle | >= 1.0 | 1.0 | bench `workload` |
-| bench coverage, slice / top | 90% of lines and branches | 100% and 100% / 99.8% and 99.0% | 032 / `--only coverage` |
-| mutants, slice / top | 26 of 30 | 26 / 27 | 032 / 018 |
-| utilization, slice / top | 52% at the start | 49.4% / 52.5%, routed | 032 / 018 |
-| die | larger of the 52% core with its ring and the pad ring | 2,860 µm square, set by the core | 015 |
-| signal routing | Metal1 to Metal5 | Metal2 to Metal5 at both levels, no router marker | 032, 017 |
-| static IR drop, slice / top | 1.0% / 2.0% | 0.078% / 1.04% (VDD), 0.83% (VSS) | 032 / 018 |
-| power on the workload, slice / top | -- | 3.30 mW / 184.6 mW (slices by their Liberty views, an estimate) | 032 / 018 |
-| scan | 8 chains, balanced | 1,337 to 1,339 flops a chain, shift simulated through every chain | 015 |
-| cells | about 32,000 | about 55,000 (28,131 at the top and 2,238 in each slice, buffers and ties aside) | 032, 018 |
+| starting utilization, slice / top | 52% | 52.03% / 52.07% (67.4% / 55.1% after routing) | 033 / 038 |
+| die | larger of the 52% core with its ring and the pad ring; at most a 2,640 µm square | 2,610 µm square, 6.812 mm², set by the core (pad ring 2,585 µm) | 034 |
+| clock skew budget, `core_clk` / `drop_clk` (slow) | 0.5 ns | 0.416 / 0.349 ns over registers, SRAM pins and slices' registers | 035 |
+| signal routing | Metal1 to Metal5 | Metal2 to Metal5 at both levels, no router violation | 033 / 037 |
+| static IR drop, slice / top | 1.0% / 2.0% | 0.088% / 0.79% | 033 / 038 |
+| power on the workload, slice / top | -- | 3.32 mW / 145.6 mW (slices by their Liberty views, an estimate) | 033 / 038 |
+| metal density | 35% of the die, 25% of each 800 µm window | Metal2 41.78% of the die, every window at least 31.4% | 038, 039 |
+| scan | 8 chains, balanced | 1,337 to 1,339 flops a chain, shift simulated through every chain | 034 |
+| cells | about 32,000 (corrected to 57,000 at freeze) | 28,131 at the top and 2,369 in each slice, buffers and ties aside | 033 / 038 |
+| coverage, slice / top | 90% of lines and branches | 100% and 100% / 99.8% and 99.0% | 033 / 038 |
+| mutants caught, slice / top | 85% | 26 / 27 of 30 | 033 / 038 |
 
 ## Closed and open
 
-Closed: the specification, interface, design review and integration
-documents; the reference model and its generated pointer cases; the RTL of
-every unit at full size, frozen; the bench, whose four runs pass at both
-levels on the RTL and on the synthesized and final netlists; constraints
-for both levels and both modes; the slice from RTL to GDS and its whole
-sign-off; the top's floorplan at the derived die, pad ring, keep-out,
-macros, power grid, placement with stitched chains, clock trees, shift-mode
-hold repair, detailed route, timing ECO, seal ring and fill of every layer;
-the project's own checks (four-state Icarus run, floorplan check, levels
-report, flat timing, scan shift through every chain of both levels).
+Closed: the specification, interface, design review (R1 to R18, N1 to N4)
+and integration documents; the reference model; the RTL of every unit at
+full size, frozen; the bench, whose frozen runs pass at both levels on the
+RTL and on the synthesized and final netlists; constraints for both levels
+and both modes; both outlines derived from the freeze netlists at 52%; the
+slice from RTL to GDS and its whole sign-off (run 033); the top's
+floorplan at the derived die, pad ring, keep-out, macros, power grid,
+placement with stitched chains, clock trees balanced to the slices'
+insertion, shift-mode hold repair, detailed route, final repair, seal ring
+and the project's own metal, Activ and GatPoly fill; the project's own
+checks (four-state Icarus run, floorplan check, levels report, flat timing,
+scan shift through every chain of both levels, the stricter antenna deck);
+the pad list and bond diagram; the ECO's specification, patch, model and
+testbench runs.
 
-Open (each row in `signoff/pending` gives its figure):
+Open:
 
-- the top's whole run (run 018) misses four checks: its own logic is
-  28,131 cells against the 24,000 that the size check allows; one net made
-  by the routed ECO breaks the antenna rule (ratio 231.8 against 200); 17
-  pins on long nets are over their slew limit at the slow corner (3.0 ns
-  against 2.507 at worst), with every path through them met; and
-  `rx_data_9` to `rx_data_12` are not constrained in the slice's timing
-  view, so only flat timing times them (met, +4.71 ns);
-- the crossings, equivalence and RTL checks failed in run 018 for want of
-  entries in the top's configuration, and pass with them (run 019);
-  a whole run with that configuration is still to be made;
-- the kit's deck fails the top on density alone (run 018): Metal2 at
-  34.5% of the die against 35% (M2.j) and 42 windows of Metal1 to Metal5
-  under 25% (MnFil.h), which the kit's metal fill leaves short for a cause
-  not yet found, while every other rule passes, Activ and GatPoly density
-  with the project's own fill;
-- the routed ECO repairs no antennas and uses none of the resizer's repairs
-  (`repair_design` fell back to wire load models and cost 0.77 ns of
-  setup; `repair_timing` then crashed), so its slew fixes are one drive
-  step or one buffer each;
-- the levels report fails its own band at the slice (49.4% against 50% to
-  54% after routing); the plan gives only the starting 52%;
-- the top's clock trees are wide: sign-off gives 1.62 ns of clock skew
-  and 3.35 ns of latency over the top's registers (run 018), and the
-  levels report 1.3 ns of spread on `core_clk` over every sink; sign-off's
-  clocks check of the port registers passes, and every path meets timing;
-- the E3 C-3 byte layout follows one secondary transcription of ITU-T
-  G.707, clause 10.1.2.2, and was not checked against the Recommendation;
-- three mutants at the top and four at the slice survive, each listed with
-  its reason in `tb/README.rst`;
-- the planned ECO (Specification, section 8) is not built;
-- `make signoff` has not been run from a clean checkout in one piece.
+- The frozen top's whole run (run 038) failed on 248 fill-to-fill space
+  markers (MnFil.b) of the project's metal fill, and on the slice's LVS
+  and levels checks, whose GDS no slice run had judged. The fill now
+  places each tile on one lattice with 0.5 µm between squares (Metal2's
+  worst 800 µm window 25.6% on the final layout), and the final GDS was
+  sealed and filled again with it; sign-off has not yet judged that GDS.
+- `make signoff` has not been run from a clean checkout in one piece. The
+  stages behind runs 033 to 038 were run one by one from the committed
+  scripts. The top was placed and routed with the slices' views from
+  before the slice's line-clock fanout fix and the receive output arcs
+  (runs 033, 040), and its sign-off read the new ones; the slices' LEF did
+  not change.
+- The stricter antenna deck (`make antenna-strict`, not part of sign-off)
+  marks one gate inside `u_tx_store_w1`'s SRAM macro at a cumulative metal
+  ratio of 204.1 against 200 (Ant.b, 10 markers at one place).
+- In shift mode the bus domain's registers are clocked 0.5 to 0.7 ns after
+  the core domain's, because the drop clock multiplexer's test input hangs
+  on the tree's trunk; 446 hold cells cover it (run 035).
+- The ECO's layout stage was tried once (run 041): the new logic misses
+  setup by 2.886 ns at the slow corner, and the stage has not been run on
+  the final database, so the ECO chip has no layout, no sign-off run and
+  no hand-off files. The ECO's bench takes 130 s, over the 40 s budget of
+  a bench.
+- `make handoff` was tried on run 018's database only. The slice's GDS was
+  streamed again after run 033 with new time stamps, so its hand-off waits
+  for a sign-off run of that file.
+- The E3 C-3 byte layout follows one secondary transcription of ITU-T
+  G.707, clause 10.1.2.2, and was not checked against the Recommendation.
+- Mutants that survive the bench: three at the top (run 038: a mapper
+  comparison bit stuck, `scan_en` inverted at its pad, a slice clock
+  gate's clock inverted) and four at the slice (run 033: in the demapper's
+  fill sample, the desynchronizer's offset update without reset, and two
+  in the capture FIFO's pointer logic). They call for better tests.
+- Release 1.0 is not made.
 
 ## Test command
 
@@ -115,10 +134,13 @@ its placed database, the top on its synthesized netlist), and the
 floorplan check with its deliberate failing input.
 
 `make -k signoff` rebuilds both levels from a clean checkout to GDS, runs
-the timing ECO of the top, runs `signoff run` whole at each level, and then
+the top's final repair, runs `signoff run` whole at each level, and then
 the project's checks (`make checks`) and the shift simulations
 (`make hb_chan-scan-flush scan-flush-top`). It takes several hours and
-runs outside CI; it has not yet been run from a clean checkout in one
-piece. Its stages were run one by one for the runs named above. The
-thread count is fixed by `NUM_CORES` (the top's stages by
-`HINGEBACK_CORES`).
+runs outside CI. It has not yet been run from a clean checkout in one
+piece: the stages behind runs 033 to 038 were run one by one, from this
+session's commits. The thread count is fixed by `NUM_CORES` (the top's
+stages by `HINGEBACK_CORES`). Other targets: `make handoff` (hand-off
+views of the frozen chip, the ECO chip and the slice), `make pad-list`,
+`make unit-table`, `make levels-report`, `make antenna-strict` and
+`make eco-rtl`.
