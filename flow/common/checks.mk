@@ -110,7 +110,7 @@ levels-report:
 # without the slice's views, so that u_chan_N links to the slice netlist.
 FLAT_WORK        = $(CHECKS_WORK)/flat
 FLAT_SLICE_RUN   = build/signoff/hb_chan
-FLAT_TOP_RUN     = build/signoff/hingeback_full
+FLAT_TOP_RUN     = build/signoff/hingeback_final
 FLAT_SLOW_LIBS   = $(filter-out %/hb_chan_slow.lib,$(HINGEBACK_SLOW))
 FLAT_FAST_LIBS   = $(filter-out %/hb_chan_fast.lib,$(HINGEBACK_FAST))
 FLAT_TIMING      = FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \

@@ -64,8 +64,23 @@ ci-early: hb_chan-early
 # Sign-off of every level
 # ============================================================================
 
-# Every level from a clean checkout to GDS, the command at each level, then
-# the project's own checks and the shift through every chain. Run it with
-# make -k, so that one failure does not hide the others.
+# Every level from a clean checkout to GDS, the command at each level with
+# --record, then the project's own checks and the shift through every
+# chain. The slice's whole run goes on beside the top's flow, which needs
+# only the slice's views; its log is build/signoff_hb_chan.log. Each later
+# step runs even when one before it failed, and the target fails if any did.
+SIGNOFF_SLICE_JOBS ?= 6
+SIGNOFF_TOP_JOBS   ?= 12
+
 .PHONY: signoff
-signoff: hb_chan-signoff hingeback-signoff checks hb_chan-scan-flush scan-flush-top
+signoff:
+	mkdir -p build
+	$(MAKE) hb_chan-views
+	status=0; \
+	$(MAKE) hb_chan-signoff-run SIGNOFF_JOBS=$(SIGNOFF_SLICE_JOBS) > build/signoff_hb_chan.log 2>&1 & slice=$$!; \
+	$(MAKE) hingeback-final || status=1; \
+	wait $$slice || { echo "hb_chan sign-off failed, see build/signoff_hb_chan.log"; status=1; }; \
+	tail -3 build/signoff_hb_chan.log; \
+	$(MAKE) hingeback-signoff-run SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) || status=1; \
+	$(MAKE) -k checks hb_chan-scan-flush scan-flush-top || status=1; \
+	exit $$status

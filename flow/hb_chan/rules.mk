@@ -74,7 +74,7 @@ hb_chan-early: hb_chan-place
 # clocks and define the gapped clock on the rx_clk port as well.
 SLICE_VIEWS      = $(SLICE_RESULTS)/6_views
 
-.PHONY: hb_chan-views hb_chan-signoff
+.PHONY: hb_chan-views hb_chan-signoff hb_chan-signoff-run
 hb_chan-views: hb_chan-finish
 	if [ ! -f $(SLICE_RESULTS)/hb_chan.lef ] || [ $(SLICE_RESULTS)/6_final.odb -nt $(SLICE_RESULTS)/hb_chan.lef ] \
 	        || [ flow/hb_chan/views_sdc.tcl -nt $(SLICE_RESULTS)/hb_chan.lef ]; then \
@@ -86,8 +86,14 @@ hb_chan-views: hb_chan-finish
 	    done; \
 	fi
 
+# The whole run records its figures in runs/signoff.csv. The -run target
+# judges what is built, without remaking it.
+SIGNOFF_JOBS ?= 8
 hb_chan-signoff: hb_chan-finish
-	signoff run signoff/hb_chan.toml
+	$(MAKE) hb_chan-signoff-run
+
+hb_chan-signoff-run:
+	signoff run signoff/hb_chan.toml --record -j $(SIGNOFF_JOBS)
 
 # Sign-off does not trace the chain, so a pattern is shifted through the
 # routed netlist. The cell models come from the kit's Liberty.

@@ -250,6 +250,13 @@ hingeback-seal:
 # Sign-off
 # ============================================================================
 
-.PHONY: hingeback-signoff
+# The whole run of the frozen chip records its figures in runs/signoff.csv.
+# The -run target judges what is built, without remaking it.
+HINGEBACK_SIGNOFF_RUN = build/signoff/hingeback_final
+
+.PHONY: hingeback-signoff hingeback-signoff-run
 hingeback-signoff: hingeback-final
-	signoff run signoff/hingeback.toml --out build/signoff/hingeback_full
+	$(MAKE) hingeback-signoff-run
+
+hingeback-signoff-run:
+	signoff run signoff/hingeback.toml --record -j $(SIGNOFF_JOBS) --out $(HINGEBACK_SIGNOFF_RUN)
