@@ -386,32 +386,47 @@ foreach {leaf pins} $leaves {
 puts "clock: $clock_buffers leaf buffers for [llength $new_flops] new flops"
 
 # ============================================================================
-# Fanout of the touched nets
+# New loads on frozen nets
 # ============================================================================
 
-# A net over the limit keeps its frozen loads where it can: the new loads
-# go behind buffers first, and frozen loads join them only as far as the
-# limit needs. A frozen net that was over the limit already is held to its
-# own count.
+# Every frozen net that gains loads from the patch hands them to buffers of
+# its own beside the net's driver, so that the frozen paths see one short
+# extra pin and the new loads' wire is the buffers' to drive. Where the
+# buffers' pins would take the net over the fanout limit (or over its own
+# count, if the frozen net was over the limit already), the frozen loads
+# nearest the new ones join them, as few as the limit needs.
+proc driver_location {net} {
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found x y
+        if {$found} {
+            return [list $x $y]
+        }
+        return [centre [$driver getInst]]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return ""
+}
+
 set fanout_buffers 0
 set frozen_moved 0
 foreach name [dict keys [changed_nets $block $frozen_pins]] {
     set net [$block findNet $name]
-    if {[$net getSigType] ne "SIGNAL" || [loads $net] <= $fanout_limit} {
+    if {[$net getSigType] ne "SIGNAL" || ![dict exists $frozen_pins $name]} {
         continue
     }
     set new_pins {}
     set old_pins {}
-    set limit $fanout_limit
-    set before 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
             continue
         }
         set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        if {[dict exists $frozen_pins $name] && [lsearch -exact [dict get $frozen_pins $name] $pin] >= 0} {
+        if {[lsearch -exact [dict get $frozen_pins $name] $pin] >= 0} {
             lappend old_pins $iterm
-            incr before
         } else {
             lappend new_pins $iterm
         }
@@ -419,9 +434,9 @@ foreach name [dict keys [changed_nets $block $frozen_pins]] {
     if {![llength $new_pins]} {
         continue
     }
-    set limit [expr {max($fanout_limit, $before)}]
+    set limit [expr {max($fanout_limit, [llength $old_pins])}]
     set total [expr {[llength $new_pins] + [llength $old_pins]}]
-    set count 1
+    set count [llength $new_pins]
     while {$total - $count + ($count + $fanout_limit - 1) / $fanout_limit > $limit} {
         incr count
     }
@@ -436,9 +451,10 @@ foreach name [dict keys [changed_nets $block $frozen_pins]] {
         incr frozen_moved [expr {$count - [llength $order]}]
         lappend order {*}[lrange $old_pins 0 [expr {$count - [llength $order] - 1}]]
     }
+    set location [driver_location $net]
     foreach group [chunks [lrange $order 0 [expr {$count - 1}]] $fanout_limit] {
         set buffer_name eco_fanout_[incr fanout_buffers]
-        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $buffer_name]
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] $buffer_name]
         set output [odb::dbNet_create $block ${buffer_name}_net]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $output
@@ -446,13 +462,17 @@ foreach name [dict keys [changed_nets $block $frozen_pins]] {
             $pin disconnect
             $pin connect $output
         }
-        lassign [average $group] x y
+        if {$location eq ""} {
+            lassign [average $group] x y
+        } else {
+            lassign $location x y
+        }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         lappend added $buffer
     }
 }
-puts "fanout: $fanout_buffers buffers, $frozen_moved frozen loads moved behind them"
+puts "fanout: $fanout_buffers buffers for new loads of frozen nets, $frozen_moved frozen loads moved behind them"
 
 # ============================================================================
 # Legalization
@@ -512,9 +532,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The outputs' budgets are frozen paths that the repairs may not touch, and
+# their misses on placement estimates would only take the repair's effort,
+# so they are left out while it runs.
 estimate_parasitics -placement
 repair_design -slew_margin 25 -cap_margin 25
-repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+set_false_path -to [all_outputs]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -repair_tns 100
+unset_path_exceptions -to [all_outputs]
 
 foreach object $marked {
     $object setDoNotTouch 0
@@ -590,6 +615,40 @@ if {$inserted} {
 }
 
 # ============================================================================
+# Slack of the new logic
+# ============================================================================
+
+# The worst setup and hold slack at endpoints on new cells or on pins that
+# the patch moved, on the parasitics loaded at the time. The flow's
+# extraction of the result, one corner to a session, is the measure.
+proc report_new_slack {frozen touched} {
+    foreach {delay corner} {max slow min fast} {
+        set worst ""
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 5000 -endpoint_path_count 1] {
+            set endpoint [get_property $path endpoint]
+            if {[new_endpoint $endpoint $frozen $touched] && ($worst eq "" || [get_property $path slack] < [lindex $worst 0])} {
+                set worst [list [get_property $path slack] [get_full_name $endpoint]]
+            }
+        }
+        if {$worst ne ""} {
+            puts [format "new logic, %s %s: %.3f ns at %s" $corner \
+                [expr {$delay eq "max" ? "setup" : "hold"}] {*}$worst]
+        }
+    }
+}
+
+# A trial (ECO_TRIAL set) stops here, so that the placement can be judged
+# on estimates before anything is routed.
+if {[info exists ::env(ECO_TRIAL)]} {
+    estimate_parasitics -placement
+    report_new_slack $frozen $touched
+    report_worst_slack -max -digits 3
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+    write_db $::env(ECO_OUT)
+    exit
+}
+
+# ============================================================================
 # Wires of the touched nets
 # ============================================================================
 
@@ -652,20 +711,5 @@ if {$antenna_nets} {
 # Slack of the new logic
 # ============================================================================
 
-# From placement estimates. The flow's extraction of the result, one corner
-# to a session, is the measure.
-foreach {delay corner} {max slow min fast} {
-    set worst ""
-    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 5000 -endpoint_path_count 1] {
-        set endpoint [get_property $path endpoint]
-        if {[new_endpoint $endpoint $frozen $touched] && ($worst eq "" || [get_property $path slack] < [lindex $worst 0])} {
-            set worst [list [get_property $path slack] [get_full_name $endpoint]]
-        }
-    }
-    if {$worst ne ""} {
-        puts [format "new logic, %s %s: %.3f ns at %s" $corner \
-            [expr {$delay eq "max" ? "setup" : "hold"}] {*}$worst]
-    }
-}
-
+report_new_slack $frozen $touched
 write_db $::env(ECO_OUT)

@@ -191,14 +191,17 @@ for layer, (base, dense) in TARGETS.items():
             # rest of what is left, and both go on to the next size.
             left = pya.Region()
             untouched = pya.Region()
-            # Every polygon of a tile shares the tile's lattice. With an
-            # origin of its own for each polygon, squares of two polygons
-            # on either side of a wire's end came 0.41 um apart corner to
-            # corner (MnFil.b, run 038).
+            # Each polygon gets a lattice of its own, which fits the most
+            # squares into the narrow gaps between wires. Squares of two
+            # polygons can then come closer than the fill space, such as on
+            # either side of a wire's end (0.41 um corner to corner, MnFil.b,
+            # run 038); they are taken out below. One lattice for the whole
+            # tile avoided that, but took Metal2's worst window from 31.4%
+            # to 25.6%.
             scratch.fill_region(free, squares[(layer, size)],
                                 pya.DBox(0, 0, size, size).to_itype(dbu),
                                 pya.DVector(pitch, 0).to_itype(dbu), pya.DVector(0, pitch).to_itype(dbu),
-                                tile.p1, left, margin, untouched)
+                                None, left, margin, untouched)
             count = 0
             for instance in scratch.each_inst():
                 count += instance.size()
@@ -206,7 +209,7 @@ for layer, (base, dense) in TARGETS.items():
                 shift = array.trans.disp
                 array.trans = pya.Trans(pya.Vector(round(shift.x / grid) * grid,
                                                    round(shift.y / grid) * grid))
-                arrays.append(array)
+                arrays.append((layer, size, array))
             scratch.clear_insts()
             added = count * size * size
             need -= added
@@ -218,8 +221,115 @@ for layer, placed_area in summary:
     print("fill_metal: %d/%d %.0f um2" % (layer, FILLER, placed_area))
 print("fill_metal: free area %.0f s, total %.0f s" % (area_time, time.time() - start))
 
+# ============================================================================
+# Squares too close to each other
+# ============================================================================
+
+# Every pair of squares closer than the fill space, measured corner to
+# corner as well, loses one square: the array that holds it is split around
+# it. The check is then repeated, and the script fails if any pair is left.
+BUCKET = int(round(TILE / dbu))
+fill_space_dbu = int(round(FILL_SPACE / dbu))
+
+
+def lattice(array):
+    """Origin, steps and counts of an array or of a single instance."""
+    if array.is_regular_array():
+        return array.trans.disp, array.a, array.b, array.na, array.nb
+    return array.trans.disp, pya.Vector(), pya.Vector(), 1, 1
+
+
+def array_box(size, array):
+    side = int(round(size / dbu))
+    disp, step_a, step_b, count_a, count_b = lattice(array)
+    box = pya.Box()
+    for corner in (disp, disp + step_a * (count_a - 1), disp + step_b * (count_b - 1),
+                   disp + step_a * (count_a - 1) + step_b * (count_b - 1)):
+        box += pya.Box(corner.x, corner.y, corner.x + side, corner.y + side)
+    return box
+
+
+def index_array(buckets, number, size, array):
+    box = array_box(size, array)
+    for bx in range(box.left // BUCKET, box.right // BUCKET + 1):
+        for by in range(box.bottom // BUCKET, box.top // BUCKET + 1):
+            buckets.setdefault((bx, by), []).append(number)
+
+
+def split_around(size, array, point):
+    """The arrays left when the square at point is taken out, or None."""
+    side = int(round(size / dbu))
+    disp, step_a, step_b, count_a, count_b = lattice(array)
+    if not array_box(size, array).contains(point):
+        return None
+    for i in range(count_a):
+        for j in range(count_b):
+            corner = disp + step_a * i + step_b * j
+            if pya.Box(corner.x, corner.y, corner.x + side, corner.y + side).contains(point):
+                break
+        else:
+            continue
+        break
+    else:
+        return None
+    parts = []
+    ci = array.cell_index
+    if j > 0:
+        parts.append(pya.CellInstArray(ci, pya.Trans(disp), step_a, step_b, count_a, j))
+    if j < count_b - 1:
+        parts.append(pya.CellInstArray(ci, pya.Trans(disp + step_b * (j + 1)), step_a, step_b,
+                                       count_a, count_b - j - 1))
+    row = disp + step_b * j
+    if i > 0:
+        parts.append(pya.CellInstArray(ci, pya.Trans(row), step_a, step_b, i, 1))
+    if i < count_a - 1:
+        parts.append(pya.CellInstArray(ci, pya.Trans(row + step_a * (i + 1)), step_a, step_b,
+                                       count_a - i - 1, 1))
+    return parts
+
+
+check_cell = fill_layout.create_cell("hb_metal_fill_check")
+for layer in TARGETS:
+    entries = [(size, array) for entry_layer, size, array in arrays if entry_layer == layer]
+    others = [entry for entry in arrays if entry[0] != layer]
+    buckets = {}
+    for number, (size, array) in enumerate(entries):
+        index_array(buckets, number, size, array)
+    removed = 0
+    for attempt in range(4):
+        check_cell.clear_insts()
+        for size, array in entries:
+            if array is not None:
+                check_cell.insert(array)
+        region = pya.Region(check_cell.begin_shapes_rec(fill_layout.layer(layer, FILLER)))
+        pairs = region.space_check(fill_space_dbu, False, pya.Metrics.Euclidian)
+        if pairs.is_empty():
+            break
+        if attempt == 3:
+            raise RuntimeError("fill_metal: %d/%d squares still closer than %.2f um"
+                               % (layer, FILLER, FILL_SPACE))
+        for pair in pairs.each():
+            point = pair.first.bbox().center()
+            key = (point.x // BUCKET, point.y // BUCKET)
+            for number in list(buckets.get(key, [])):
+                size, array = entries[number]
+                if array is None:
+                    continue
+                parts = split_around(size, array, point)
+                if parts is None:
+                    continue
+                entries[number] = (size, None)
+                for part in parts:
+                    entries.append((size, part))
+                    index_array(buckets, len(entries) - 1, size, part)
+                removed += 1
+                break
+    print("fill_metal: %d/%d %d squares taken out for the fill space" % (layer, FILLER, removed))
+    arrays = others + [(layer, size, array) for size, array in entries if array is not None]
+fill_layout.delete_cell(check_cell.cell_index())
+
 fill_layout.delete_cell(scratch.cell_index())
-for array in arrays:
+for layer, size, array in arrays:
     holder.insert(array)
 placed = layout.create_cell("hb_metal_fill")
 placed.copy_tree(holder)

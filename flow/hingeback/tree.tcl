@@ -29,6 +29,10 @@ if {![info exists ::tree_moved_pins]} {
         dict set register_nets [[$iterm getNet] getName] 1
     }
 
+    # Every pin's clock is read before any pin is taken off: a change to the
+    # netlist between two timing queries makes OpenSTA trace the slices'
+    # generated receive clocks again through their views' core_clk arc,
+    # and that crashed it (signal 11 in copyGenClkSrcPaths).
     set ::tree_moved_pins {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
@@ -47,8 +51,10 @@ if {![info exists ::tree_moved_pins]} {
             set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
             set clock [get_name [lindex [get_property $pin clocks] 0]]
             lappend ::tree_moved_pins [list $iterm $kind $clock]
-            $iterm disconnect
         }
+    }
+    foreach entry $::tree_moved_pins {
+        [lindex $entry 0] disconnect
     }
     puts "tree: [llength $::tree_moved_pins] macro and clock mux pins taken off before the tree"
     return
@@ -147,13 +153,14 @@ set wire_factor     0.09
 set distance_weight 0.10
 set reach           1000.0
 
-puts [format "%-40s %-10s %8s %8s %8s  %s" pin clock need expected distance net]
+# The latency behind each pin is read for every pin before any is put
+# back, for the reason given above.
+set needs {}
 foreach entry $::tree_moved_pins {
     lassign $entry iterm kind clock
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set port [[$iterm getMTerm] getName]
-    set name [$inst getName]/$port
     set latency 0.0
     if {$kind eq "mux"} {
         set output [get_pins [$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]]
@@ -166,7 +173,23 @@ foreach entry $::tree_moved_pins {
     } elseif {[dict exists $insertion $master $port]} {
         set latency [dict get $insertion $master $port]
     }
-    set need [expr {[dict get $target $clock] - $latency}]
+    lappend needs [expr {[dict get $target $clock] - $latency}]
+}
+
+# A buffer takes pins only up to the fanout limit of 8: its loads are
+# counted as pins go onto it.
+set loads {}
+foreach clock [dict keys $candidates] {
+    foreach candidate [dict get $candidates $clock] {
+        set net [lindex $candidate 0]
+        dict set loads [$net getName] [expr {[llength [$net getITerms]] - 1}]
+    }
+}
+
+puts [format "%-40s %-10s %8s %8s %8s  %s" pin clock need expected distance net]
+foreach entry $::tree_moved_pins need $needs {
+    lassign $entry iterm kind clock
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -176,6 +199,9 @@ foreach entry $::tree_moved_pins {
     set best_cost 1e9
     foreach candidate [dict get $candidates $clock] {
         lassign $candidate net arrival cx cy
+        if {[dict get $loads [$net getName]] >= 8} {
+            continue
+        }
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$distance > $reach} {
             continue
@@ -188,10 +214,11 @@ foreach entry $::tree_moved_pins {
         }
     }
     if {$best eq ""} {
-        error "tree: no buffer of $clock for $name"
+        error "tree: no buffer of $clock with room for $name"
     }
     lassign $best net expected distance
     $iterm connect $net
+    dict incr loads [$net getName]
     puts [format "%-40s %-10s %8.3f %8.3f %8.0f  %s" $name $clock $need $expected $distance [$net getName]]
 }
 
