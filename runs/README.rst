@@ -45,6 +45,7 @@ run record                      level     stage WNS    TNS     hold   overflow D
 039 top_metal_fill              hingeback final --     --      --     --       --  --
 040 slice_rx_views              hb_chan   views --     --      --     --       --  --
 041 eco_layout_trial            hingeback eco   -2.886 -12.6   +0.027 --       0   --
+042 fill_space_and_slice_gds    hingeback final --     --      --     --       --  --
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their

@@ -172,12 +172,6 @@ from   = ["u_chan_*.scan_out"]
 to     = ["u_chan_*.scan_in"]
 reason = "chain links between slices, which carry data only in shift mode, where both ends shift on core_clk; scan_en holds every scan input unused in functional mode"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_chan_*.rx_data"]
-to     = ["rx_data_*"]
-reason = "the receive data leave on the falling edge of the gapped clock rx_clk_N, generated after its register, and are timed at the pins against that clock by the flat timing script"
-
 # ----------------------------------------------------------------------------
 # Board-facing output pins
 # ----------------------------------------------------------------------------
