@@ -227,7 +227,7 @@ foreach line [split $latency_log "\n"] {
             || [regexp {^(rise|fall) -> (rise|fall)$} $line]
             || [regexp {^\s*min\s+max$} $line]
             || [regexp {^-+$} $line]
-            || [regexp {^\s*(-?[0-9.]+\s+)?(-?[0-9.]+\s+)?(source|network) latency} $line]
+            || [regexp {^\s*(-?[0-9.]+\s+)?(-?[0-9.]+\s+)?(source|network|internal clock) latency} $line]
             || [regexp {^\[WARNING STA-1062\] generated clock rx_clk_div_[0-9]+ source pin u_chan_[0-9]+/rx_clk } $line]} {
         # The top's gapped clocks start at the slices' pins, which the
         # slices' views reach from core_clk through no arc.

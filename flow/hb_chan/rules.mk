@@ -38,8 +38,17 @@ hb_chan-cts:
 hb_chan-route:
 	$(SLICE_ORFS) route
 
+# The flow's GDS merge depends on a phony target, so its finish streams the
+# GDS again on every call, with new time stamps, and the file no longer
+# matches the one that sign-off judged. The merge therefore runs only when
+# the GDS is missing or older than the final DEF.
+SLICE_LOGS       = $(SLICE_WORK)/logs/ihp-sg13g2/hb_chan/base
+
 hb_chan-finish:
-	$(SLICE_ORFS) finish
+	$(SLICE_ORFS) $(SLICE_LOGS)/6_report.log $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.sdc
+	if [ ! -f $(SLICE_RESULTS)/6_final.gds ] || [ $(SLICE_RESULTS)/6_final.def -nt $(SLICE_RESULTS)/6_final.gds ]; then \
+	    $(SLICE_ORFS) finish || exit 1; \
+	fi
 
 place: hb_chan-place
 

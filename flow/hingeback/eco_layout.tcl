@@ -535,8 +535,22 @@ foreach inst [$block getInsts] {
 # The outputs' budgets are frozen paths that the repairs may not touch, and
 # their misses on placement estimates would only take the repair's effort,
 # so they are left out while it runs.
+# The new nets run between the stores' read registers and the slices'
+# inputs through a routed die, and the first trial's routes held about
+# twice the capacitance that the placement estimate gave them (0.10 pF for
+# 285 um). The estimate's wire capacitance is doubled for these repairs,
+# and no new net is left longer than 200 um without a buffer.
+foreach call $::signoff_rc_calls {
+    lassign $call command arguments
+    if {[string match *set_wire_rc $command] && [lsearch -exact $arguments -signal] >= 0} {
+        set index [lsearch -exact $arguments -capacitance]
+        set value [lindex $arguments [expr {$index + 1}]]
+        lset arguments [expr {$index + 1}] [expr {$value * 1.12 * $::env(ECO_WIRE_FACTOR)}]
+        set_wire_rc {*}$arguments -corner slow
+    }
+}
 estimate_parasitics -placement
-repair_design -slew_margin 25 -cap_margin 25
+repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 200
 set_false_path -to [all_outputs]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -repair_tns 100
 unset_path_exceptions -to [all_outputs]

@@ -290,9 +290,13 @@ class Patch:
         return best
 
     def fresh_net(self, name):
-        if self.frozen.block.findNet(name) is not None or name in self.added_nets:
-            name = 'eco_' + name
-        while self.frozen.block.findNet(name) is not None or name in self.added_nets:
+        # New nets take a prefix of their own. A parasitics file names nets
+        # and instances in one map, and the new netlist's net names match
+        # frozen instance names (both are synthesis numbers), which left
+        # six nets without parasitics in sign-off's reading.
+        name = ('eco_n' if name.startswith('_') else 'eco_n_') + name
+        block = self.frozen.block
+        while block.findNet(name) is not None or block.findInst(name) is not None or name in self.added_nets:
             name += '_'
         self.added_nets.add(name)
         self.lines.append(f'net {name}')
