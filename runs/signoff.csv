@@ -16,16 +16,16 @@ hb_chan,timed_endpoints,2784
 hb_chan,wire_length_um,84593.5
 hingeback,bench_add_latency_cycles,5
 hingeback,bench_bus_bytes_per_cycle,1
-hingeback,cell_area_um2,734300
+hingeback,cell_area_um2,734464
 hingeback,core_area_um2,3.71988e+06
 hingeback,die_area_um2,6.8121e+06
-hingeback,excepted_endpoints,13790
+hingeback,excepted_endpoints,13796
 hingeback,exceptions,26
-hingeback,hold_slack_ns,0.037918
+hingeback,hold_slack_ns,0.030141
 hingeback,max_delays_ns,28.573
 hingeback,period_ns,8.573
-hingeback,power_mw,145.55
-hingeback,setup_slack_ns,0.144118
+hingeback,power_mw,185.568
+hingeback,setup_slack_ns,0.109385
 hingeback,synth_cells,36458
-hingeback,timed_endpoints,37946
-hingeback,wire_length_um,2.34065e+06
+hingeback,timed_endpoints,37949
+hingeback,wire_length_um,2.34183e+06
