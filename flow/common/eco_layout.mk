@@ -3,7 +3,10 @@
 # Receive all-ones ECO on the frozen top's layout
 # ----------------------------------------------------------------------------
 
-ECO_CORES         = 4
+ECO_CORES        ?= 4
+# Factor on the placement estimate's signal wire capacitance for the new
+# logic's repair (run 041's trial: 2 over-buffered, 1 gave the better slack)
+ECO_WIRE_FACTOR  ?= 1.0
 ECO_WORK_HOME    ?= build/hingeback
 ECO_RESULTS       = $(ECO_WORK_HOME)/results/ihp-sg13g2/hingeback/eco
 ECO_LOGS          = $(ECO_WORK_HOME)/logs/ihp-sg13g2/hingeback/eco
@@ -47,7 +50,7 @@ hingeback-eco: eco-rtl
 	    > $(ECO_LOGS)/6_0_patch.log
 	$(HINGEBACK_CHECK) CHECK_SDC=constraints/hingeback.sdc \
 	    ECO_ODB=$(ECO_RESULTS)/6_0_frozen.odb ECO_PATCH=$(ECO_RESULTS)/eco_patch.txt \
-	    ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) ECO_HOLD_MARGIN=0.03 ECO_SETUP_MARGIN=0.3 \
+	    ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) ECO_HOLD_MARGIN=0.03 ECO_SETUP_MARGIN=0.3 ECO_WIRE_FACTOR=$(ECO_WIRE_FACTOR) \
 	    DONT_USE_CELLS="$(HINGEBACK_DONT_USE)" FASTROUTE_TCL=flow/common/fastroute.tcl \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(HINGEBACK_FILL)" \
 	    ECO_DRC=$(ECO_REPORTS)/6_1_eco_drc.rpt ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
