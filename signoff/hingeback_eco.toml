@@ -28,12 +28,8 @@ gds   = "$eco/6_final.gds"
 [frozen]
 start  = "$frozen"
 keep   = ["outline", "ports", "pins", "pin_order", "placement"]
-except = ["FILLER_*",
-          "hold6871", "hold6904", "hold6906", "hold6912", "hold6916", "hold6917", "hold6921",
-          "hold6922", "hold6924", "hold6926", "hold6928", "hold6929", "hold6930", "hold6931",
-          "hold6933", "hold6938", "hold6940", "hold6942", "hold6943", "hold6946", "hold6948",
-          "hold6950", "hold6951", "hold6956", "hold6958", "hold6961", "hold6962"]
-reason = "the ECO drives rx_valid, rx_byte, rx_j1 and rx_fill of every slice from the new output multiplexers, so the hold delay cells that fed those pins from the staging and fill registers have no load and are removed. Fill is placed again around the new cells."
+except = ["hold6846", "hold6849", "hold6850", "hold6859", "hold6879", "hold6930"]
+reason = "the ECO drives rx_valid, rx_byte, rx_j1 and rx_fill of every slice from the new output multiplexers, so the hold delay cells that fed those pins from the staging and fill registers have no load and are removed. The names are those that the ECO stage writes to its patch (remove lines) on the final database that make signoff rebuilds at its fixed thread counts."
 
 # Pads come from the kit's IO library at each corner
 [[corner]]
