@@ -23,41 +23,39 @@ starting utilization of 52% on the freeze netlists (Specification, section
 6.1): a slice of 343.20 by 219.24 µm (56 rows) and a die of 2,610 by
 2,610 µm (6.812 mm², core 1,930 µm, keep-out 386 µm).
 
-The slice is **signed off**: its whole `signoff run` passed on the 52%
-outline (run 033). The frozen top is **not signed off**. Its whole run
-(run 038) passed 27 checks, timing in both modes at every corner, every
-port budget, antennas, slew and load, IR drop, equivalence, crossings, the
-bench, coverage and mutants among them, and failed three: 248 fill-to-fill
-space markers between squares of the project's own metal fill, and the
-slice's LVS and levels checks, because the slice's GDS had been streamed
-again after its own run. The fill was fixed, and the slice's whole run was
-repeated on that file (below); a whole run of the top on them is the next
-step. Every miss
-stands in `signoff/pending` with its figure, and `runs/README.rst` lists
-every run.
+Both levels are **signed off**. `make signoff` ran from a clean checkout
+with an empty `build/`, in one piece, at commit 6bb2dac (171 minutes) and
+again at commit b2d3733 (67 minutes on a faster machine), with the same
+figures: the slice's whole `signoff run` ended SIGNOFF PASS (27 checks) and
+the frozen top's SIGNOFF PASS (30 checks), and the project's checks passed
+(run 043). `signoff run --release` on that build ended SIGNOFF PASS at both
+levels (slice 28, top 31 checks). The hand-off views of the frozen chip and
+the slice are built (`make handoff-frozen handoff-slice`, 59 files each;
+excerpts in `runs/handoff/`). The ECO chip is routed (run 044) and its
+whole sign-off run had not ended when these figures were written.
+`runs/README.rst` lists every run.
 
 The targets of the requirements against the measured results of the frozen
 chip are given in the following table. Top timing is sign-off's, with the
-slices' timing views. The ECO chip (Specification, section 8) is specified,
-its change is kept as a patch with its testbench runs, and its layout is
-not yet built, so it has no column of its own.
+slices' timing views. The ECO chip (Specification, section 8) is routed (run 044) but not yet
+signed off, so it has no column of its own yet.
 
 | target | required | frozen chip, measured | run |
 |---|---|---|---|
 | core clock, slice (slow corner, 5% OCV) | 8.573 ns | +0.919 ns setup slack | 033 |
-| core and bus clocks, top (slow corner, 5% OCV) | 8.573 / 12.860 ns | +0.144 ns setup slack at worst, both modes | 038 |
-| hold, slice / top (every corner, both modes) | >= 0 | +0.022 ns / +0.038 ns (fast corner) | 033 / 038 |
+| core and bus clocks, top (slow corner, 5% OCV) | 8.573 / 12.860 ns | +0.109 ns setup slack at worst, both modes | 043 |
+| hold, slice / top (every corner, both modes) | >= 0 | +0.022 ns / +0.030 ns (fast corner) | 043 |
 | add outputs, 5 ns before to 1.5 ns after `add_clk`, 10 pF | window | met at every corner: +0.629 ns slow setup, +0.186 ns fast hold | 038 |
 | receive data, 3 ns either side of `rx_clk_N` | window | met at every corner through the slices' views: +3.630 ns setup, +4.675 ns hold | 038 |
 | drop, line and SPI budgets | specification | met in both modes at every corner (`spi_miso` +49.73 ns setup, +2.28 ns hold) | 038 |
 | add latency, drop pad to add pad | <= 6 bus cycles | 5 | bench `workload` |
 | bus bytes per cycle | >= 1.0 | 1.0 | bench `workload` |
-| starting utilization, slice / top | 52% | 52.03% / 52.07% (67.4% / 55.1% after routing) | 033 / 038 |
+| starting utilization, slice / top | 52% | 52.03% / 52.07% (67.4% / 55.1% after routing) | 043 |
 | die | larger of the 52% core with its ring and the pad ring; at most a 2,640 µm square | 2,610 µm square, 6.812 mm², set by the core (pad ring 2,585 µm) | 034 |
-| clock skew budget, `core_clk` / `drop_clk` (slow) | 0.5 ns | 0.416 / 0.349 ns over registers, SRAM pins and slices' registers | 035 |
+| clock skew budget, `core_clk` / `drop_clk` (slow) | 0.5 ns | 0.354 / 0.425 ns over registers, SRAM pins and slices' registers | 043 |
 | signal routing | Metal1 to Metal5 | Metal2 to Metal5 at both levels, no router violation | 033 / 037 |
-| static IR drop, slice / top | 1.0% / 2.0% | 0.088% / 0.79% | 033 / 038 |
-| power on the workload, slice / top | -- | 3.32 mW / 145.6 mW (slices by their Liberty views, an estimate) | 033 / 038 |
+| static IR drop, slice / top | 1.0% / 2.0% | 0.088% / 1.23% | 033 / 043 |
+| power on the workload, slice / top | -- | 3.32 mW / 185.6 mW (slices by their own runs' figures) | 043 |
 | metal density | 35% of the die, 25% of each 800 µm window | Metal2 41.78% of the die, every window at least 31.4% | 038, 039 |
 | scan | 8 chains, balanced | 1,337 to 1,339 flops a chain, shift simulated through every chain | 034 |
 | cells | about 32,000 (corrected to 57,000 at freeze) | 28,131 at the top and 2,369 in each slice, buffers and ties aside | 033 / 038 |
@@ -83,32 +81,19 @@ testbench runs.
 
 Open:
 
-- The frozen top's whole run (run 038) failed on 248 fill-to-fill space
-  markers (MnFil.b) of the project's metal fill, and on the slice's LVS
-  and levels checks, whose GDS no slice run had judged. The fill now
-  places each tile on one lattice with 0.5 µm between squares (Metal2's
-  worst 800 µm window 25.6% on the final layout), and the final GDS was
-  sealed and filled again with it; sign-off has not yet judged that GDS.
-- `make signoff` has not been run from a clean checkout in one piece. The
-  stages behind runs 033 to 038 were run one by one from the committed
-  scripts. The top was placed and routed with the slices' views from
-  before the slice's line-clock fanout fix and the receive output arcs
-  (runs 033, 040), and its sign-off read the new ones; the slices' LEF did
-  not change.
 - The stricter antenna deck (`make antenna-strict`, not part of sign-off)
   marks one gate inside `u_tx_store_w1`'s SRAM macro at a cumulative metal
   ratio of 204.1 against 200 (Ant.b, 10 markers at one place).
 - In shift mode the bus domain's registers are clocked 0.5 to 0.7 ns after
   the core domain's, because the drop clock multiplexer's test input hangs
   on the tree's trunk; 446 hold cells cover it (run 035).
-- The ECO's layout stage was tried once (run 041): the new logic misses
-  setup by 2.886 ns at the slow corner, and the stage has not been run on
-  the final database, so the ECO chip has no layout, no sign-off run and
-  no hand-off files. The ECO's bench takes 130 s, over the 40 s budget of
-  a bench.
-- `make handoff` was tried on run 018's database only. The slice's GDS was
-  streamed again after run 033 with new time stamps, so its hand-off waits
-  for a sign-off run of that file.
+- The ECO chip: its layout stage ran on the rebuilt final database in 23
+  minutes on 8 threads (run 044): 2,831 cells added, 6 removed, 0 frozen
+  cells resized, 3,330 nets routed again, 0 antenna nets, the patched
+  database equal to the new netlist by the stage's own simulation. Its
+  whole sign-off run was started and had not ended when this was written;
+  the ECO chip has no verdict, no release run and no hand-off files yet.
+  The ECO's bench takes 130 s, over the 40 s budget of a bench.
 - The E3 C-3 byte layout follows one secondary transcription of ITU-T
   G.707, clause 10.1.2.2, and was not checked against the Recommendation.
 - Mutants that survive the bench: three at the top (run 038: a mapper
@@ -116,7 +101,8 @@ Open:
   gate's clock inverted) and four at the slice (run 033: in the demapper's
   fill sample, the desynchronizer's offset update without reset, and two
   in the capture FIFO's pointer logic). They call for better tests.
-- Release 1.0 is not made.
+- Release 1.0 is not made: the frozen chip and the slice pass `--release`
+  (build of run 043), the ECO chip is not signed off.
 
 ## Test command
 
@@ -136,10 +122,10 @@ floorplan check with its deliberate failing input.
 `make -k signoff` rebuilds both levels from a clean checkout to GDS, runs
 the top's final repair, runs `signoff run` whole at each level, and then
 the project's checks (`make checks`) and the shift simulations
-(`make hb_chan-scan-flush scan-flush-top`). It takes several hours and
-runs outside CI. It has not yet been run from a clean checkout in one
-piece: the stages behind runs 033 to 038 were run one by one, from this
-session's commits. The thread count is fixed by `NUM_CORES` (the top's
+(`make hb_chan-scan-flush scan-flush-top`). It runs outside CI and took 67 to 171
+minutes from a clean checkout (run 043). It does not yet build the ECO
+chip, which `make hingeback-eco` makes and `signoff run
+signoff/hingeback_eco.toml` judges. The thread count is fixed by `NUM_CORES` (the top's
 stages by `HINGEBACK_CORES`). Other targets: `make handoff` (hand-off
 views of the frozen chip, the ECO chip and the slice), `make pad-list`,
 `make unit-table`, `make levels-report`, `make antenna-strict` and
