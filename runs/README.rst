@@ -47,6 +47,7 @@ run record                      level     stage WNS    TNS     hold   overflow D
 041 eco_layout_trial            hingeback eco   -2.886 -12.6   +0.027 --       0   --
 042 fill_space_and_slice_gds    hingeback final --     --      --     --       --  --
 043 clean_make_signoff          both      final +0.109 0.000   +0.030 --       0   734,464
+044 eco_on_final                hingeback eco   -2.422 -8.846  --     --       0   --
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their

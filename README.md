@@ -32,13 +32,14 @@ the frozen top's SIGNOFF PASS (30 checks), and the project's checks passed
 levels (slice 28, top 31 checks). The hand-off views of the frozen chip and
 the slice are built (`make handoff-frozen handoff-slice`, 59 files each;
 excerpts in `runs/handoff/`). The ECO chip is routed (run 044) and its
-whole sign-off run had not ended when these figures were written.
+whole sign-off run ended SIGNOFF FAIL (equivalence, RTL comparison,
+gate-level runs, setup and slew).
 `runs/README.rst` lists every run.
 
 The targets of the requirements against the measured results of the frozen
 chip are given in the following table. Top timing is sign-off's, with the
-slices' timing views. The ECO chip (Specification, section 8) is routed (run 044) but not yet
-signed off, so it has no column of its own yet.
+slices' timing views. The ECO chip (Specification, section 8) is routed (run 044) and fails
+sign-off, so it has no column of its own yet.
 
 | target | required | frozen chip, measured | run |
 |---|---|---|---|
@@ -90,9 +91,11 @@ Open:
 - The ECO chip: its layout stage ran on the rebuilt final database in 23
   minutes on 8 threads (run 044): 2,831 cells added, 6 removed, 0 frozen
   cells resized, 3,330 nets routed again, 0 antenna nets, the patched
-  database equal to the new netlist by the stage's own simulation. Its
-  whole sign-off run was started and had not ended when this was written;
-  the ECO chip has no verdict, no release run and no hand-off files yet.
+  database equal to the new netlist by the stage's own random-pattern
+  simulation, which proved too weak: the whole sign-off run ended SIGNOFF
+  FAIL on equivalence (96 registers of the new logic), the RTL comparison,
+  two ECO gate-level runs, setup (-2.422 ns, 8 endpoints) and slew (6
+  pins). The ECO chip has no release run and no hand-off files.
   The ECO's bench takes 130 s, over the 40 s budget of a bench.
 - The E3 C-3 byte layout follows one secondary transcription of ITU-T
   G.707, clause 10.1.2.2, and was not checked against the Recommendation.
