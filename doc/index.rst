@@ -16,4 +16,5 @@ Document                               Content
 `Design review <design_review.html>`_  faults found in the plan, their fixes and the tests that cover
                                        them
 `Integration <integration.html>`_      levels, views, build targets, pads and bonding, start-up
+`Release <release.html>`_              what release 1.0 holds, its verdicts and its open items
 =====================================  ==============================================================
