@@ -19,6 +19,16 @@ ECO_START_RC     ?= build/signoff/hingeback_final_rc
 ECO_SLOW_SPEF     = $(ECO_START_RC)/parasitics/slow_1p08V_125C.spef
 ECO_FAST_SPEF     = $(ECO_START_RC)/parasitics/fast_1p32V_m40C.spef
 
+# The patched netlist, unplaced, and sign-off's equivalence check of it
+# against the new netlist, which gates the layout steps
+ECO_GATE          = build/eco/gate
+ECO_GATE_OUT      = build/signoff/hingeback_eco_gate
+ECO_LAYOUT_ENV    = ECO_ODB=$(ECO_RESULTS)/6_0_frozen.odb ECO_PATCH=$(ECO_RESULTS)/eco_patch.txt \
+                    ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) \
+                    ECO_HOLD_MARGIN=0.03 ECO_SETUP_MARGIN=0.3 ECO_WIRE_FACTOR=$(ECO_WIRE_FACTOR) \
+                    DONT_USE_CELLS="$(HINGEBACK_DONT_USE)" FASTROUTE_TCL=flow/common/fastroute.tcl \
+                    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(HINGEBACK_FILL)"
+
 ECO_FLOW          = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(HINGEBACK_CONFIG) \
                     SLICE_DIR=$(HINGEBACK_SLICE) NUM_CORES=$(ECO_CORES) \
                     FLOW_VARIANT=eco WORK_HOME=$(ECO_WORK_HOME)
@@ -37,7 +47,7 @@ ECO_PYTHON        = openroad -no_init -no_splash -python -exit flow/hingeback/ec
 # once more before the flow's report and GDS steps.
 .PHONY: hingeback-eco
 hingeback-eco: eco-rtl
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_GATE)
 	$(ECO_FLOW) VERILOG_FILES="$$(ls $(ECO_RTL_DIR)/*.v | LC_ALL=C sort | tr '\n' ' ')" synth
 	if [ ! -f $(ECO_SLOW_SPEF) ] || [ $(ECO_START) -nt $(ECO_SLOW_SPEF) ]; then \
 	    signoff run signoff/hingeback.toml -D variant=$(notdir $(patsubst %/,%,$(ECO_START_DIR))) \
@@ -48,11 +58,16 @@ hingeback-eco: eco-rtl
 	$(ECO_PYTHON) --layout $(ECO_RESULTS)/6_0_frozen.odb \
 	    --patch $(ECO_RESULTS)/eco_patch.txt --report $(ECO_REPORTS)/eco_patch.rpt \
 	    > $(ECO_LOGS)/6_0_patch.log
-	$(HINGEBACK_CHECK) CHECK_SDC=constraints/hingeback.sdc \
-	    ECO_ODB=$(ECO_RESULTS)/6_0_frozen.odb ECO_PATCH=$(ECO_RESULTS)/eco_patch.txt \
-	    ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) ECO_HOLD_MARGIN=0.03 ECO_SETUP_MARGIN=0.3 ECO_WIRE_FACTOR=$(ECO_WIRE_FACTOR) \
-	    DONT_USE_CELLS="$(HINGEBACK_DONT_USE)" FASTROUTE_TCL=flow/common/fastroute.tcl \
-	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(HINGEBACK_FILL)" \
+	$(HINGEBACK_CHECK) CHECK_SDC=constraints/hingeback.sdc $(ECO_LAYOUT_ENV) \
+	    ECO_PATCH_ONLY=$(ECO_GATE)/6_final.odb \
+	    openroad -no_init -threads $(ECO_CORES) -exit flow/hingeback/eco_layout.tcl \
+	    > $(ECO_LOGS)/6_0_patch_only.log
+	ln -sf $(abspath $(ECO_RESULTS))/1_2_yosys.v $(ECO_GATE)/1_2_yosys.v
+	signoff run signoff/hingeback_eco.toml -D eco=$(ECO_GATE) --only equiv -j $(ECO_CORES) \
+	    --out $(ECO_GATE_OUT) > $(ECO_LOGS)/6_0_equiv.log 2>&1 || true
+	tail -3 $(ECO_LOGS)/6_0_equiv.log
+	python3 flow/hingeback/eco_gate.py $(ECO_GATE_OUT)/report.json
+	$(HINGEBACK_CHECK) CHECK_SDC=constraints/hingeback.sdc $(ECO_LAYOUT_ENV) \
 	    ECO_DRC=$(ECO_REPORTS)/6_1_eco_drc.rpt ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	    openroad -no_init -threads $(ECO_CORES) -exit flow/hingeback/eco_layout.tcl \
 	    > $(ECO_LOGS)/6_1_eco_layout.log
@@ -81,3 +96,13 @@ hingeback-eco-corners:
 	    done; \
 	done
 	grep -h -v STA-1062 $(ECO_REPORTS)/6_final_*_*.rpt | grep -A20 '^corner'
+
+# ============================================================================
+# Sign-off of the ECO chip
+# ============================================================================
+
+HINGEBACK_ECO_SIGNOFF_RUN ?= build/signoff/hingeback_eco
+
+.PHONY: hingeback-eco-signoff-run
+hingeback-eco-signoff-run:
+	signoff run signoff/hingeback_eco.toml --record -j $(SIGNOFF_JOBS) --out $(HINGEBACK_ECO_SIGNOFF_RUN)

@@ -20,8 +20,10 @@ source flow/common/signoff_rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_SLOW_SPEF)
-read_spef -corner fast $::env(ECO_FAST_SPEF)
+if {![info exists ::env(ECO_PATCH_ONLY)]} {
+    read_spef -corner slow $::env(ECO_SLOW_SPEF)
+    read_spef -corner fast $::env(ECO_FAST_SPEF)
+}
 
 set_dont_use $::env(DONT_USE_CELLS)
 set db    [ord::get_db]
@@ -250,6 +252,14 @@ foreach {scope flops} $scan_groups {
     [$reference findITerm SCD] connect $scan_in
     incr stitched [llength $flops]
     puts "scan: [llength $flops] flops of $scope ahead of [$reference getName]"
+}
+
+# The patched and stitched netlist, before legalization, for sign-off's
+# equivalence check against the new netlist (ECO_PATCH_ONLY set). Unstitched
+# scan flops would leave their enables floating.
+if {[info exists ::env(ECO_PATCH_ONLY)]} {
+    write_db $::env(ECO_PATCH_ONLY)
+    exit
 }
 
 # ============================================================================

@@ -261,6 +261,87 @@ class Patch:
             if value in (0, MASK) or net in dead_nets:
                 continue
             self.candidates.setdefault(value, set()).add(net)
+        self.same = {}
+        self.rejected = 0
+        self.source_keys = {}
+
+    # Equal patterns are only a first filter: a net of the new netlist
+    # whose function differs from a frozen net's only where a wide decode
+    # fires (a counter at one value, say) gives the same 8,192 patterns.
+    # Such a pair took the wrong frozen net in the first run on the final
+    # database. A frozen net is therefore reused only where its driving
+    # logic is the same as the new net's, gate by gate down to registers,
+    # macros, pads and ports of the same names, with buffers passed over
+    # on both sides. Logic that was only restructured fails this test and
+    # is copied, which costs cells, never correctness.
+    def back(self, netlist, net):
+        while True:
+            driver = netlist.driver.get(net)
+            if driver is None or driver[0] == 'port' or netlist.kind[driver[0]] != 'logic':
+                return net
+            if list(self.cells[netlist.masters[driver[0]]][1].values()) != ['A']:
+                return net
+            source = netlist.inputs[driver[0]].get('A')
+            if source is None:
+                return net
+            net = source
+
+    def equivalent(self, new_net, old_net):
+        stack = [(new_net, old_net)]
+        result = None
+        # An explicit stack keeps deep cones clear of Python's recursion
+        # limit: each entry is (new, old) or a pending cell comparison.
+        pending = []
+        while stack:
+            item = stack.pop()
+            if item[0] == 'cell':
+                _, key, pairs = item
+                value = all(self.same.get(pair) for pair in pairs)
+                self.same[key] = value
+                continue
+            key = (self.back(self.new, item[0]), self.back(self.frozen, item[1]))
+            if key in self.same:
+                continue
+            new_driver = self.new.driver.get(key[0])
+            old_driver = self.frozen.driver.get(key[1])
+            if new_driver is None or old_driver is None:
+                self.same[key] = False
+                continue
+            if new_driver[0] == 'port' or old_driver[0] == 'port':
+                self.same[key] = new_driver == old_driver
+                continue
+            new_kind = self.new.kind[new_driver[0]]
+            old_kind = self.frozen.kind[old_driver[0]]
+            if new_kind != 'logic' or old_kind != 'logic':
+                self.same[key] = (new_kind != 'logic' and old_kind != 'logic'
+                                  and new_driver[1] == old_driver[1]
+                                  and self.new_sim.keys[new_driver[0]] == self.old_sim.keys[old_driver[0]])
+                continue
+            new_function = self.cells[self.new.masters[new_driver[0]]][1][new_driver[1]]
+            old_function = self.cells[self.frozen.masters[old_driver[0]]][1][old_driver[1]]
+            if re.sub(r'\s+', '', new_function) != re.sub(r'\s+', '', old_function):
+                self.same[key] = False
+                continue
+            pairs = []
+            undriven = False
+            for pin in sorted(set(re.findall(r'[A-Za-z_]\w*', new_function))):
+                new_input = self.new.inputs[new_driver[0]].get(pin)
+                old_input = self.frozen.inputs[old_driver[0]].get(pin)
+                if new_input is None or old_input is None:
+                    undriven = undriven or (new_input is not None or old_input is not None)
+                    continue
+                pairs.append((new_input, old_input))
+            if undriven:
+                self.same[key] = False
+                continue
+            # The cell is decided once every input pair is
+            self.same[key] = None
+            resolved = [(self.back(self.new, a), self.back(self.frozen, b)) for a, b in pairs]
+            stack.append(('cell', key, resolved))
+            for pair in pairs:
+                stack.append(pair)
+        key = (self.back(self.new, new_net), self.back(self.frozen, old_net))
+        return bool(self.same.get(key))
 
     def buffer_like(self, net):
         driver = self.frozen.driver.get(net)
@@ -319,7 +400,10 @@ class Patch:
             return self.realized[net]
         value = self.new_sim.net(net)
         if value in self.candidates:
-            return self.choose(self.candidates[value], place, clock)
+            same = [other for other in sorted(self.candidates[value]) if self.equivalent(net, other)]
+            if same:
+                return self.choose(same, place, clock)
+            self.rejected += 1
         driver = self.new.driver.get(net)
         if driver is None or driver[0] == 'port' or self.new.kind[driver[0]] != 'logic':
             sys.exit(f'eco_netlist: {net} of the new netlist has no match in the frozen one')
@@ -510,6 +594,7 @@ def main():
         f'diodes removed                  {len(diodes)}',
         f'diodes moved with their pin     {len(carried)}',
         f'frozen nets given new loads     {len(patch.extra)}',
+        f'pattern matches not the same    {patch.rejected}',
         f'nets added                      {len(patch.added_nets)}',
         'masters added',
     ] + [f'  {master:30s}{count}' for master, count in sorted(masters.items())]
