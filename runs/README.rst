@@ -48,6 +48,9 @@ run record                      level     stage WNS    TNS     hold   overflow D
 042 fill_space_and_slice_gds    hingeback final --     --      --     --       --  --
 043 clean_make_signoff          both      final +0.109 0.000   +0.030 --       0   734,464
 044 eco_on_final                hingeback eco   -2.422 -8.846  --     --       0   --
+045 clean_make_signoff_again    both      final +0.109 0.000   +0.030 --       0   734,464
+046 eco_structural_patch        hingeback eco   -2.192 -9.563  +0.026 --       0   774,322
+047 bench_mutants               both      rtl   --     --      --     --       --  --
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their

@@ -4,9 +4,14 @@
 # ----------------------------------------------------------------------------
 
 ECO_CORES        ?= 4
-# Factor on the placement estimate's signal wire capacitance for the new
-# logic's repair (run 041's trial: 2 over-buffered, 1 gave the better slack)
+# Factor on the placement estimate's signal wire capacitance, longest new
+# wire without a buffer and setup margin for the new logic's first repair.
+# Twice the capacitance, 60 um and 0.6 ns (run 047) added 2,438 buffers and
+# still estimated -0.99 ns, so the first repair stays light and the heavy
+# nets are mended on the extraction of the first route instead.
 ECO_WIRE_FACTOR  ?= 1.0
+ECO_MAX_WIRE     ?= 200
+ECO_SETUP_MARGIN ?= 0.3
 ECO_WORK_HOME    ?= build/hingeback
 ECO_RESULTS       = $(ECO_WORK_HOME)/results/ihp-sg13g2/hingeback/eco
 ECO_LOGS          = $(ECO_WORK_HOME)/logs/ihp-sg13g2/hingeback/eco
@@ -22,10 +27,18 @@ ECO_FAST_SPEF     = $(ECO_START_RC)/parasitics/fast_1p32V_m40C.spef
 # The patched netlist, unplaced, and sign-off's equivalence check of it
 # against the new netlist, which gates the layout steps
 ECO_GATE          = build/eco/gate
+
+# The first route, sign-off's extraction of it, and the new nets above
+# ECO_HEAVY_FF there, whose drivers the second round enlarges or buffers
+# (a buffer from ECO_BUFFER_FF up)
+ECO_ROUND         = build/eco/round1
+ECO_ROUND_OUT     = build/signoff/hingeback_eco_round1
+ECO_HEAVY_FF     ?= 25
+ECO_BUFFER_FF    ?= 80
 ECO_GATE_OUT      = build/signoff/hingeback_eco_gate
 ECO_LAYOUT_ENV    = ECO_ODB=$(ECO_RESULTS)/6_0_frozen.odb ECO_PATCH=$(ECO_RESULTS)/eco_patch.txt \
                     ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) \
-                    ECO_HOLD_MARGIN=0.03 ECO_SETUP_MARGIN=0.3 ECO_WIRE_FACTOR=$(ECO_WIRE_FACTOR) \
+                    ECO_HOLD_MARGIN=0.03 ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_WIRE_FACTOR=$(ECO_WIRE_FACTOR) ECO_MAX_WIRE=$(ECO_MAX_WIRE) \
                     DONT_USE_CELLS="$(HINGEBACK_DONT_USE)" FASTROUTE_TCL=flow/common/fastroute.tcl \
                     MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(HINGEBACK_FILL)"
 
@@ -47,7 +60,7 @@ ECO_PYTHON        = openroad -no_init -no_splash -python -exit flow/hingeback/ec
 # once more before the flow's report and GDS steps.
 .PHONY: hingeback-eco
 hingeback-eco: eco-rtl
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_GATE)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_GATE) $(ECO_ROUND)
 	$(ECO_FLOW) VERILOG_FILES="$$(ls $(ECO_RTL_DIR)/*.v | LC_ALL=C sort | tr '\n' ' ')" synth
 	if [ ! -f $(ECO_SLOW_SPEF) ] || [ $(ECO_START) -nt $(ECO_SLOW_SPEF) ]; then \
 	    signoff run signoff/hingeback.toml -D variant=$(notdir $(patsubst %/,%,$(ECO_START_DIR))) \
@@ -68,9 +81,18 @@ hingeback-eco: eco-rtl
 	tail -3 $(ECO_LOGS)/6_0_equiv.log
 	python3 flow/hingeback/eco_gate.py $(ECO_GATE_OUT)/report.json
 	$(HINGEBACK_CHECK) CHECK_SDC=constraints/hingeback.sdc $(ECO_LAYOUT_ENV) \
-	    ECO_DRC=$(ECO_REPORTS)/6_1_eco_drc.rpt ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	    ECO_DRC=$(ECO_REPORTS)/6_1_eco_drc.rpt ECO_OUT=$(ECO_ROUND)/6_final.odb \
 	    openroad -no_init -threads $(ECO_CORES) -exit flow/hingeback/eco_layout.tcl \
 	    > $(ECO_LOGS)/6_1_eco_layout.log
+	signoff run signoff/hingeback_eco.toml -D eco=$(ECO_ROUND) --only parasitics -j $(ECO_CORES) \
+	    --out $(ECO_ROUND_OUT) > $(ECO_LOGS)/6_1_parasitics.log 2>&1 || true
+	python3 flow/hingeback/spef_heavy.py $(ECO_ROUND_OUT)/parasitics/slow_1p08V_125C.spef $(ECO_HEAVY_FF) \
+	    > $(ECO_REPORTS)/6_1_heavy_nets.txt
+	$(HINGEBACK_CHECK) $(ECO_LAYOUT_ENV) ECO_IN=$(ECO_ROUND)/6_final.odb ECO_START=$(ECO_START) \
+	    ECO_HEAVY_NETS=$(ECO_REPORTS)/6_1_heavy_nets.txt ECO_BUFFER_FF=$(ECO_BUFFER_FF) \
+	    ECO_DRC=$(ECO_REPORTS)/6_1_drive_drc.rpt ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	    openroad -no_init -threads $(ECO_CORES) -exit flow/hingeback/eco_drive.tcl \
+	    > $(ECO_LOGS)/6_1_eco_drive.log
 	$(ECO_PYTHON) --layout $(ECO_RESULTS)/6_1_fill.odb --verify > $(ECO_LOGS)/6_1_verify.log
 	cp $(ECO_START_DIR)6_1_fill.sdc $(ECO_RESULTS)/
 	$(ECO_FLOW) do-6_report do-gds
@@ -96,6 +118,12 @@ hingeback-eco-corners:
 	    done; \
 	done
 	grep -h -v STA-1062 $(ECO_REPORTS)/6_final_*_*.rpt | grep -A20 '^corner'
+
+# The README's small picture of the ECO chip
+.PHONY: hingeback-eco-image
+hingeback-eco-image:
+	IMAGE_ODB=$(ECO_RESULTS)/6_final.odb IMAGE_PNG=doc/hingeback_eco_routed.png IMAGE_RESOLUTION=6.0 \
+	    xvfb-run -a openroad -no_init -exit flow/hingeback/image.tcl
 
 # ============================================================================
 # Sign-off of the ECO chip

@@ -546,10 +546,11 @@ foreach inst [$block getInsts] {
 # their misses on placement estimates would only take the repair's effort,
 # so they are left out while it runs.
 # The new nets run between the stores' read registers and the slices'
-# inputs through a routed die, and the first trial's routes held about
-# twice the capacitance that the placement estimate gave them (0.10 pF for
-# 285 um). The estimate's wire capacitance is doubled for these repairs,
-# and no new net is left longer than 200 um without a buffer.
+# inputs through a routed die, and their routes hold two to four times the
+# capacitance that the placement estimate gives them (0.163 pF for 178 um
+# behind a nand3_1 in run 046). The estimate's wire capacitance is scaled
+# by ECO_WIRE_FACTOR for these repairs, and no new net is left longer than
+# ECO_MAX_WIRE without a buffer.
 foreach call $::signoff_rc_calls {
     lassign $call command arguments
     if {[string match *set_wire_rc $command] && [lsearch -exact $arguments -signal] >= 0} {
@@ -560,7 +561,7 @@ foreach call $::signoff_rc_calls {
     }
 }
 estimate_parasitics -placement
-repair_design -slew_margin 25 -cap_margin 25 -max_wire_length 200
+repair_design -slew_margin 25 -cap_margin 25 -max_wire_length $::env(ECO_MAX_WIRE)
 set_false_path -to [all_outputs]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -repair_tns 100
 unset_path_exceptions -to [all_outputs]

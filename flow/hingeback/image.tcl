@@ -20,5 +20,5 @@ gui::show {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Blockages/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 3.0 $::env(IMAGE_PNG)
+  save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)
 } false

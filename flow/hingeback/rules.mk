@@ -136,7 +136,7 @@ hingeback-check: hingeback-place
 
 # The picture is of the furthest stage, the finished layout.
 hingeback-image: hingeback-finish
-	IMAGE_ODB=$(HINGEBACK_RESULTS)/6_final.odb IMAGE_PNG=doc/hingeback_routed.png \
+	IMAGE_ODB=$(HINGEBACK_RESULTS)/6_final.odb IMAGE_PNG=doc/hingeback_routed.png IMAGE_RESOLUTION=3.0 \
 	    xvfb-run -a openroad -no_init -exit flow/hingeback/image.tcl
 
 # ============================================================================
