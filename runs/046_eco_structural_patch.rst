@@ -55,5 +55,5 @@ nets hold two to four times their estimated capacitance.
 A repair round on the routed database with sign-off's SPEF loaded was
 tried: the resizer timed every net it touched by wire load models
 (EST-0027) and left the worst path as it was (-2.77 ns in its own
-timing before and after), so it was dropped. Runs 047 and 048 follow
+timing before and after), so it was dropped. Runs 048 and 049 follow
 from this.

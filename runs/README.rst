@@ -51,6 +51,7 @@ run record                      level     stage WNS    TNS     hold   overflow D
 045 clean_make_signoff_again    both      final +0.109 0.000   +0.030 --       0   734,464
 046 eco_structural_patch        hingeback eco   -2.192 -9.563  +0.026 --       0   774,322
 047 bench_mutants               both      rtl   --     --      --     --       --  --
+048 eco_wire_factor_trial       hingeback eco   --     --      --     --       --  --
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their

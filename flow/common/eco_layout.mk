@@ -6,8 +6,8 @@
 ECO_CORES        ?= 4
 # Factor on the placement estimate's signal wire capacitance, longest new
 # wire without a buffer and setup margin for the new logic's first repair.
-# Twice the capacitance, 60 um and 0.6 ns (run 047) added 2,438 buffers and
-# still estimated -0.99 ns, so the first repair stays light and the heavy
+# Twice the capacitance, 60 um and 0.6 ns added 2,438 buffers and
+# still estimated -0.99 ns (run 048), so the first repair stays light and the heavy
 # nets are mended on the extraction of the first route instead.
 ECO_WIRE_FACTOR  ?= 1.0
 ECO_MAX_WIRE     ?= 200

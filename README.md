@@ -99,7 +99,7 @@ Open:
   estimate, and one frozen drop-clock path lost 0.26 ns where frozen nets
   that feed the new logic were routed again. A second round that enlarges
   or buffers the heavy new drivers on sign-off's extraction is scripted
-  (`eco_drive.tcl`, run 048) but has not yet given a signed-off layout.
+  (`eco_drive.tcl`, run 049) but has not yet given a signed-off layout.
   The ECO chip therefore has no release run and no hand-off files.
 - `make signoff` now builds the ECO chip after the frozen chip and the
   slice, but has not run in one piece with it.
