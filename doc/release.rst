@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 is not made. This page lists what it would hold and where each
-part stands at commit 68338d1.
+part stands after runs 045 to 049.
 
 Signed off
 ----------
@@ -12,7 +12,8 @@ Signed off
 - The frozen chip ``hingeback``: whole ``signoff run`` SIGNOFF PASS (30
   checks) and ``--release`` SIGNOFF PASS (31 checks), on the build of run
   043 (``make signoff`` from a clean checkout at commit b2d3733, 67
-  minutes; the same figures at commit 6bb2dac in 171 minutes).
+  minutes; the same figures at commit 6bb2dac in 171 minutes, and again
+  on a new machine at commit 20d2b6f in 174 minutes, run 045).
 
 Hand-off files
 --------------
@@ -27,13 +28,17 @@ and a manifest with checksums and the commit). Excerpts are in
 Open
 ----
 
-- The ECO chip fails its whole sign-off run (run 044): equivalence and the
-  RTL comparison on 96 registers of the new logic, two ECO gate-level runs,
-  setup (-2.422 ns) and slew (6 pins). It has no release run and no
-  hand-off files.
-- ``make signoff`` does not build the ECO chip.
-- The ECO's bench takes 130 s, over the 40 s budget of a bench.
-- Surviving mutants: three at the top and four at the slice (run 043).
+- The ECO chip is routed and its patch proved equal to the patched RTL's
+  netlist, and its whole sign-off run (run 046) passed 29 checks and
+  failed setup (-2.192 ns at 9 endpoints), slew (11 pins) and the record
+  that follows from them. Both misses stand in ``signoff/pending``. The
+  second round on sign-off's extraction (run 049) is the next step. The
+  ECO chip has no release run and no hand-off files.
+- ``make signoff`` builds the ECO chip after the other levels, but has not
+  run in one piece with it.
+- The ECO's bench runs take 161 s in all, over the 40 s guidance.
+- Surviving mutants: two at the top and two at the slice, each with its
+  reason in ``tb/README.rst`` (run 047).
 - The stricter antenna deck marks one gate inside an SRAM macro at a ratio
   of 204.1 against 200 (not part of sign-off).
 - The E3 C-3 byte layout rests on one secondary transcription of ITU-T

@@ -24,8 +24,8 @@ figure                                  hb_chan             hingeback
 ======================================  ==================  ==================
 bench                                   8 of 8              21 of 21
 lines / branches covered                100% / 100%         99.76% / 99.03%
-mutants caught (all)                    see below           28 of 30
-control mutants caught                  see below           18 of 20
+mutants caught (all)                    28 of 30            28 of 30
+control mutants caught                  19 of 20            18 of 20
 bench wall time, four runs              43 s                44 s
 ======================================  ==================  ==================
 
@@ -53,8 +53,12 @@ Survivors, with the reason that no test was added:
   ``snap_recentre``: the runs re-centre every channel's transmit store at
   once, so the report's channel order does not show it.
 
-The slice's mutants were run again after the change in
-``build/signoff/mut_slice_after``; its figures are added when it ends.
+The slice's figures come from ``signoff run signoff/hb_chan.toml --only
+bench,coverage,mutants`` after the change (``build/signoff/mut_slice_after``,
+4,574 s at ``-j 3``); two further slice mutants were proved equivalent by
+the command, and one control survivor (the demapper's ``rx_j1`` term of
+``byte_valid``, stuck at 0) differs only at the first J1 after a reset,
+which carries no data bits.
 The frozen top's and slice's whole runs (045) read a bench between the two
 versions and are not used for these figures. Run 046 (ECO chip) read the
 new bench: 28 of 28 runs, 28 of 30 mutants.

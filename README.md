@@ -68,8 +68,8 @@ the slices' timing views. The ECO chip's figures come from its whole run
 | metal density | 35% of the die, 25% of each 800 µm window | Metal2 41.78% of the die, every window at least 31.4% | 038, 039 | kit deck with density passed | 046 |
 | scan | 8 chains, balanced | 1,337 to 1,339 flops a chain, shift simulated through every chain | 034, 045 | 216 new flops stitched; shift not simulated | 046 |
 | cells | about 32,000 (corrected to 57,000 at freeze) | 28,131 at the top and 2,369 in each slice, buffers and ties aside | 033 / 038 | 30,055 at the top | 046 |
-| coverage, slice / top | 90% of lines and branches | 100% and 100% / 99.76% and 99.03% | 045 (slice), 047 (top) | 99.77% and 99.06% | 046 |
-| mutants caught, slice / top | 85% | see run 047 / 28 of 30 | 047 | 28 of 30 | 046 |
+| coverage, slice / top | 90% of lines and branches | 100% and 100% / 99.76% and 99.03% | 047 | 99.77% and 99.06% | 046 |
+| mutants caught, slice / top | 85% | 28 / 28 of 30 | 047 | 28 of 30 | 046 |
 | [frozen] figures | -- | -- | -- | 2,856 cells added, 6 removed, 0 resized, 0 moved, 4,465 nets rerouted | 046 |
 
 ## Closed and open
