@@ -52,6 +52,7 @@ run record                      level     stage WNS    TNS     hold   overflow D
 046 eco_structural_patch        hingeback eco   -2.192 -9.563  +0.026 --       0   774,322
 047 bench_mutants               both      rtl   --     --      --     --       --  --
 048 eco_wire_factor_trial       hingeback eco   --     --      --     --       --  --
+049 eco_drive_round            hingeback eco   +0.111 0.000   +0.048 --       0   --
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their

@@ -93,6 +93,12 @@ hingeback-eco: eco-rtl
 	    ECO_DRC=$(ECO_REPORTS)/6_1_drive_drc.rpt ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	    openroad -no_init -threads $(ECO_CORES) -exit flow/hingeback/eco_drive.tcl \
 	    > $(ECO_LOGS)/6_1_eco_drive.log
+	$(MAKE) hingeback-eco-finish
+
+# The flow's report and GDS steps and the seal ring and fill, from the
+# routed 6_1_fill.odb
+.PHONY: hingeback-eco-finish
+hingeback-eco-finish:
 	$(ECO_PYTHON) --layout $(ECO_RESULTS)/6_1_fill.odb --verify > $(ECO_LOGS)/6_1_verify.log
 	cp $(ECO_START_DIR)6_1_fill.sdc $(ECO_RESULTS)/
 	$(ECO_FLOW) do-6_report do-gds

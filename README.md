@@ -36,24 +36,29 @@ build (`make handoff-frozen handoff-slice`, 59 files each; excerpts in
 `runs/handoff/`).
 
 The ECO chip is **not signed off**. Its patch is now proved equal to the
-patched RTL's netlist before layout, and its whole `signoff run` (run
-046) passed equivalence, the RTL comparison, the bench, gate-level runs,
-frozen, DRC, LVS, antennas, IR and power, and failed setup (-2.192 ns at
-9 endpoints) and slew (11 pins) at the slow corner. Both misses stand in
-`signoff/pending`. `make signoff` now goes on to the ECO chip and its
-whole run, but that complete sequence has not yet run in one piece.
+patched RTL's netlist before layout, and its whole `signoff run` on the
+first route (run 046) passed equivalence, the RTL comparison, the bench,
+gate-level runs, frozen, DRC, LVS, antennas, IR and power, and failed
+setup (-2.192 ns at 9 endpoints) and slew (11 pins) at the slow corner. A
+second round on sign-off's extraction enlarged or buffered the heavy new
+drivers (run 049): sign-off's slack and electrical checks then passed
+(setup +0.111 ns, hold +0.048 ns, no slew miss). The whole run on that
+layout is not yet complete. `make signoff` now goes on to the ECO chip
+and its whole run, but that complete sequence has not yet run in one
+piece.
 `runs/README.rst` lists every run.
 
 The targets of the requirements against the measured results of both
 chips are given in the following table. Top timing is sign-off's, with
 the slices' timing views. The ECO chip's figures come from its whole run
-046, which ended SIGNOFF FAIL.
+046 on the first route, which ended SIGNOFF FAIL, and, for timing, from
+the checks of run 049 on the second round's layout.
 
 | target | required | frozen chip, measured | run | ECO chip, measured | run |
 |---|---|---|---|---|---|
 | core clock, slice (slow corner, 5% OCV) | 8.573 ns | +0.919 ns setup slack | 045 | (same slice) | -- |
-| core and bus clocks, top (slow corner, 5% OCV) | 8.573 / 12.860 ns | +0.109 ns setup slack at worst, both modes | 045 | **-2.192 ns**, 9 endpoints (pending) | 046 |
-| hold, slice / top (every corner, both modes) | >= 0 | +0.022 ns / +0.030 ns (fast corner) | 045 | +0.026 ns | 046 |
+| core and bus clocks, top (slow corner, 5% OCV) | 8.573 / 12.860 ns | +0.109 ns setup slack at worst, both modes | 045 | +0.111 ns (-2.192 ns before the second round, run 046) | 049 |
+| hold, slice / top (every corner, both modes) | >= 0 | +0.022 ns / +0.030 ns (fast corner) | 045 | +0.048 ns | 049 |
 | add outputs, 5 ns before to 1.5 ns after `add_clk`, 10 pF | window | met at every corner: +0.829 ns slow setup, +0.120 ns fast hold | 045 | met: +0.832 ns, +0.114 ns | 046 |
 | receive data, 3 ns either side of `rx_clk_N` | window | met at every corner through the slices' views: +3.862 ns setup, +4.675 ns hold | 045 | met: +3.862 ns setup, +4.675 ns hold | 046 |
 | drop, line and SPI budgets | specification | met in both modes at every corner (`spi_miso` +49.67 ns setup, +2.30 ns hold) | 045 | met | 046 |
@@ -93,14 +98,10 @@ after it (run 046).
 
 Open:
 
-- The ECO chip misses setup by 2.192 ns at 9 endpoints and the slew limit
-  at 11 pins, at the slow corner (run 046). New nets of the
-  `u_rx_store_w1` read sides route at up to four times their placement
-  estimate, and one frozen drop-clock path lost 0.26 ns where frozen nets
-  that feed the new logic were routed again. A second round that enlarges
-  or buffers the heavy new drivers on sign-off's extraction is scripted
-  (`eco_drive.tcl`, run 049) but has not yet given a signed-off layout.
-  The ECO chip therefore has no release run and no hand-off files.
+- The ECO chip's layout after the second round (run 049) passed sign-off's
+  slack and electrical checks, but its whole `signoff run`, `--release`
+  and hand-off files are not yet made. The round's first route and
+  extraction came from run 046, not from one `make hingeback-eco`.
 - `make signoff` now builds the ECO chip after the frozen chip and the
   slice, but has not run in one piece with it.
 - The ECO's bench runs simulate 161 s of wall time in all (run 046),
