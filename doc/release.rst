@@ -29,11 +29,12 @@ Open
 ----
 
 - The ECO chip is routed and its patch proved equal to the patched RTL's
-  netlist, and its whole sign-off run (run 046) passed 29 checks and
-  failed setup (-2.192 ns at 9 endpoints), slew (11 pins) and the record
-  that follows from them. Both misses stand in ``signoff/pending``. The
-  second round on sign-off's extraction (run 049) is the next step. The
-  ECO chip has no release run and no hand-off files.
+  netlist. Its whole sign-off run on the first route (run 046) passed 29
+  checks and failed setup (-2.192 ns at 9 endpoints) and slew (11 pins).
+  The second round on sign-off's extraction (run 049) met setup
+  (+0.111 ns), hold (+0.048 ns) and the slew limit in sign-off's slack and
+  electrical checks. Its whole run, ``--release`` and hand-off files are
+  not yet made.
 - ``make signoff`` builds the ECO chip after the other levels, but has not
   run in one piece with it.
 - The ECO's bench runs take 161 s in all, over the 40 s guidance.
