@@ -11,9 +11,10 @@ the elastic stores, the registers and the trace and counter memory.
 
 <img src="doc/hingeback_eco_routed.png" width="300" alt="ECO chip, routed">
 
-The picture is the ECO chip (Specification, section 8) as routed in run
-046: the frozen chip's layout with the receive all-ones substitute added
-at the read side of the receive stores. The documents are in `doc/`: the
+The picture is the ECO chip (Specification, section 8) after the second
+round of run 049 (`make hingeback-eco-image`): the frozen chip's layout
+with the receive all-ones substitute added at the read side of the
+receive stores. The documents are in `doc/`: the
 specification, the interface (pins, registers, formats), the design
 review, the integration notes and the pad list with its bond diagram.
 
