@@ -29,3 +29,18 @@ hingeback,setup_slack_ns,0.109385
 hingeback,synth_cells,36458
 hingeback,timed_endpoints,37949
 hingeback,wire_length_um,2.34183e+06
+hingeback_eco,bench_add_latency_cycles,5
+hingeback_eco,bench_bus_bytes_per_cycle,1
+hingeback_eco,cell_area_um2,777717
+hingeback_eco,core_area_um2,3.71988e+06
+hingeback_eco,die_area_um2,6.8121e+06
+hingeback_eco,excepted_endpoints,14244
+hingeback_eco,exceptions,26
+hingeback_eco,hold_slack_ns,0.047618
+hingeback_eco,max_delays_ns,28.573
+hingeback_eco,period_ns,8.573
+hingeback_eco,power_mw,187.844
+hingeback_eco,setup_slack_ns,0.111266
+hingeback_eco,synth_cells,38982
+hingeback_eco,timed_endpoints,39253
+hingeback_eco,wire_length_um,2.58953e+06

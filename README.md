@@ -36,47 +36,45 @@ The hand-off views of the frozen chip and the slice were built on that
 build (`make handoff-frozen handoff-slice`, 59 files each; excerpts in
 `runs/handoff/`).
 
-The ECO chip is **not signed off**. Its patch is now proved equal to the
-patched RTL's netlist before layout, and its whole `signoff run` on the
-first route (run 046) passed equivalence, the RTL comparison, the bench,
-gate-level runs, frozen, DRC, LVS, antennas, IR and power, and failed
-setup (-2.192 ns at 9 endpoints) and slew (11 pins) at the slow corner. A
-second round on sign-off's extraction enlarged or buffered the heavy new
-drivers (run 049): sign-off's slack and electrical checks then passed
-(setup +0.111 ns, hold +0.048 ns, no slew miss). The whole run on that
-layout is not yet complete. `make signoff` now goes on to the ECO chip
-and its whole run, but that complete sequence has not yet run in one
-piece.
+The ECO chip is **signed off**: its whole `signoff run` ended SIGNOFF
+PASS, 31 checks, on the layout of the ECO stage's second round (run 050:
+setup +0.111 ns, hold +0.048 ns, [frozen] 2,892 cells added, 6 removed,
+0 resized, 0 moved, 5,177 nets rerouted). Its patch is proved equal to
+the patched RTL's netlist before layout, and a second round on sign-off's
+extraction of the first route enlarged or buffered the heavy new drivers
+(run 049), after the first route had missed setup by 2.192 ns (run 046).
+That layout's first route and extraction came from run 046, not from one
+`make hingeback-eco`, and `make signoff`, which now goes on to the ECO
+chip and its whole run, has not run in one piece with it.
 `runs/README.rst` lists every run.
 
 The targets of the requirements against the measured results of both
 chips are given in the following table. Top timing is sign-off's, with
 the slices' timing views. The ECO chip's figures come from its whole run
-046 on the first route, which ended SIGNOFF FAIL, and, for timing, from
-the checks of run 049 on the second round's layout.
+050, which ended SIGNOFF PASS.
 
 | target | required | frozen chip, measured | run | ECO chip, measured | run |
 |---|---|---|---|---|---|
 | core clock, slice (slow corner, 5% OCV) | 8.573 ns | +0.919 ns setup slack | 045 | (same slice) | -- |
-| core and bus clocks, top (slow corner, 5% OCV) | 8.573 / 12.860 ns | +0.109 ns setup slack at worst, both modes | 045 | +0.111 ns (-2.192 ns before the second round, run 046) | 049 |
-| hold, slice / top (every corner, both modes) | >= 0 | +0.022 ns / +0.030 ns (fast corner) | 045 | +0.048 ns | 049 |
-| add outputs, 5 ns before to 1.5 ns after `add_clk`, 10 pF | window | met at every corner: +0.829 ns slow setup, +0.120 ns fast hold | 045 | met: +0.832 ns, +0.114 ns | 046 |
-| receive data, 3 ns either side of `rx_clk_N` | window | met at every corner through the slices' views: +3.862 ns setup, +4.675 ns hold | 045 | met: +3.862 ns setup, +4.675 ns hold | 046 |
-| drop, line and SPI budgets | specification | met in both modes at every corner (`spi_miso` +49.67 ns setup, +2.30 ns hold) | 045 | met | 046 |
-| add latency, drop pad to add pad | <= 6 bus cycles | 5 | bench `workload` | 5 | 046 |
-| bus bytes per cycle | >= 1.0 | 1.0 | bench `workload` | 1.0 | 046 |
-| starting utilization, slice / top | 52% | 52.03% / 52.07% (67.4% / 55.1% after routing) | 045 | frozen outline, 59.6% placed | 046 |
-| die | larger of the 52% core with its ring and the pad ring; at most a 2,640 µm square | 2,610 µm square, 6.812 mm², set by the core (pad ring 2,585 µm) | 034 | unchanged (frozen) | 046 |
-| clock skew budget, `core_clk` / `drop_clk` (slow) | 0.5 ns | 0.354 / 0.425 ns over registers, SRAM pins and slices' registers | 045 | port skew 0.152 ns (`drop_clk`); levels report not run | 046 |
-| signal routing | Metal1 to Metal5 | Metal2 to Metal5 at both levels, no router violation | 045 | 0 router violations, 0 DRC | 046 |
-| static IR drop, slice / top | 1.0% / 2.0% | 0.088% / 1.23% | 033 / 045 | 1.26% (VDD), 1.06% (VSS) | 046 |
-| power on the workload, slice / top | -- | 3.32 mW / 185.6 mW (slices by their own runs' figures) | 045 | 187.9 mW | 046 |
-| metal density | 35% of the die, 25% of each 800 µm window | Metal2 41.78% of the die, every window at least 31.4% | 038, 039 | kit deck with density passed | 046 |
-| scan | 8 chains, balanced | 1,337 to 1,339 flops a chain, shift simulated through every chain | 034, 045 | 216 new flops stitched; shift not simulated | 046 |
-| cells | about 32,000 (corrected to 57,000 at freeze) | 28,131 at the top and 2,369 in each slice, buffers and ties aside | 033 / 038 | 30,055 at the top | 046 |
-| coverage, slice / top | 90% of lines and branches | 100% and 100% / 99.76% and 99.03% | 047 | 99.77% and 99.06% | 046 |
-| mutants caught, slice / top | 85% | 28 / 28 of 30 | 047 | 28 of 30 | 046 |
-| [frozen] figures | -- | -- | -- | 2,856 cells added, 6 removed, 0 resized, 0 moved, 4,465 nets rerouted | 046 |
+| core and bus clocks, top (slow corner, 5% OCV) | 8.573 / 12.860 ns | +0.109 ns setup slack at worst, both modes | 045 | +0.111 ns (-2.192 ns before the second round, run 046) | 050 |
+| hold, slice / top (every corner, both modes) | >= 0 | +0.022 ns / +0.030 ns (fast corner) | 045 | +0.048 ns | 050 |
+| add outputs, 5 ns before to 1.5 ns after `add_clk`, 10 pF | window | met at every corner: +0.829 ns slow setup, +0.120 ns fast hold | 045 | met (slack check) | 050 |
+| receive data, 3 ns either side of `rx_clk_N` | window | met at every corner through the slices' views: +3.862 ns setup, +4.675 ns hold | 045 | met (slack check) | 050 |
+| drop, line and SPI budgets | specification | met in both modes at every corner (`spi_miso` +49.67 ns setup, +2.30 ns hold) | 045 | met | 050 |
+| add latency, drop pad to add pad | <= 6 bus cycles | 5 | bench `workload` | 5 | 050 |
+| bus bytes per cycle | >= 1.0 | 1.0 | bench `workload` | 1.0 | 050 |
+| starting utilization, slice / top | 52% | 52.03% / 52.07% (67.4% / 55.1% after routing) | 045 | frozen outline, 59.7% placed | 050 |
+| die | larger of the 52% core with its ring and the pad ring; at most a 2,640 µm square | 2,610 µm square, 6.812 mm², set by the core (pad ring 2,585 µm) | 034 | unchanged (frozen) | 050 |
+| clock skew budget, `core_clk` / `drop_clk` (slow) | 0.5 ns | 0.354 / 0.425 ns over registers, SRAM pins and slices' registers | 045 | clocks check passed; the project's levels report not run | 050 |
+| signal routing | Metal1 to Metal5 | Metal2 to Metal5 at both levels, no router violation | 045 | 0 router violations, 0 DRC | 050 |
+| static IR drop, slice / top | 1.0% / 2.0% | 0.088% / 1.23% | 033 / 045 | 1.26% (VDD) | 050 |
+| power on the workload, slice / top | -- | 3.32 mW / 185.6 mW (slices by their own runs' figures) | 045 | 187.8 mW | 050 |
+| metal density | 35% of the die, 25% of each 800 µm window | Metal2 41.78% of the die, every window at least 31.4% | 038, 039 | kit deck with density passed | 050 |
+| scan | 8 chains, balanced | 1,337 to 1,339 flops a chain, shift simulated through every chain | 034, 045 | 216 new flops stitched; shift not simulated | 050 |
+| cells | about 32,000 (corrected to 57,000 at freeze) | 28,131 at the top and 2,369 in each slice, buffers and ties aside | 033 / 038 | 30,055 at the top | 050 |
+| coverage, slice / top | 90% of lines and branches | 100% and 100% / 99.76% and 99.03% | 047 | 99.77% and 99.06% | 050 |
+| mutants caught, slice / top | 85% | 28 / 28 of 30 | 047 | 28 of 30 | 050 |
+| [frozen] figures | -- | -- | -- | 2,892 cells added, 6 removed, 0 resized, 0 moved, 5,177 nets rerouted | 050 |
 
 ## Closed and open
 
@@ -99,13 +97,12 @@ after it (run 046).
 
 Open:
 
-- The ECO chip's layout after the second round (run 049) passed sign-off's
-  slack and electrical checks, but its whole `signoff run`, `--release`
-  and hand-off files are not yet made. The round's first route and
+- The ECO chip's `--release` run and hand-off files were started after
+  run 050 and are not recorded here. Its layout's first route and
   extraction came from run 046, not from one `make hingeback-eco`.
 - `make signoff` now builds the ECO chip after the frozen chip and the
   slice, but has not run in one piece with it.
-- The ECO's bench runs simulate 161 s of wall time in all (run 046),
+- The ECO's bench runs take 177 s of wall time in all (run 050),
   over the 40 s that sign-off's guidance gives for a bench; the four
   frozen runs took 43 to 51 s on a loaded machine.
 - The stricter antenna deck (`make antenna-strict`, not part of sign-off)
@@ -125,7 +122,8 @@ Open:
   the capture FIFO's ready term, which the specification allows either
   way. They call for better tests or a tighter specification.
 - Release 1.0 is not made: the frozen chip and the slice pass `--release`
-  (build of run 043), the ECO chip is not signed off.
+  (build of run 043), the ECO chip is signed off (run 050) but has no
+  recorded `--release` verdict or hand-off files.
 
 ## Test command
 
