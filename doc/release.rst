@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 is not made. This page lists what it would hold and where each
-part stands after runs 045 to 049.
+part stands after runs 045 to 050.
 
 Signed off
 ----------
@@ -28,16 +28,13 @@ and a manifest with checksums and the commit). Excerpts are in
 Open
 ----
 
-- The ECO chip is routed and its patch proved equal to the patched RTL's
-  netlist. Its whole sign-off run on the first route (run 046) passed 29
-  checks and failed setup (-2.192 ns at 9 endpoints) and slew (11 pins).
-  The second round on sign-off's extraction (run 049) met setup
-  (+0.111 ns), hold (+0.048 ns) and the slew limit in sign-off's slack and
-  electrical checks. Its whole run, ``--release`` and hand-off files are
-  not yet made.
+- The ECO chip is signed off by its whole run (run 050, SIGNOFF PASS, 31
+  checks), on the layout of the stage's second round (run 049), whose
+  first route and extraction came from run 046. Its ``--release`` verdict
+  and hand-off files are not recorded.
 - ``make signoff`` builds the ECO chip after the other levels, but has not
   run in one piece with it.
-- The ECO's bench runs take 161 s in all, over the 40 s guidance.
+- The ECO's bench runs take 177 s in all, over the 40 s guidance.
 - Surviving mutants: two at the top and two at the slice, each with its
   reason in ``tb/README.rst`` (run 047).
 - The stricter antenna deck marks one gate inside an SRAM macro at a ratio
