@@ -30,8 +30,9 @@ Open
 
 - The ECO chip is signed off by its whole run (run 050, SIGNOFF PASS, 31
   checks), on the layout of the stage's second round (run 049), whose
-  first route and extraction came from run 046. Its ``--release`` verdict
-  and hand-off files are not recorded.
+  first route and extraction came from run 046. Its hand-off files are
+  built (``make handoff-eco``, 59 files); its ``--release`` verdict is not
+  recorded.
 - ``make signoff`` builds the ECO chip after the other levels, but has not
   run in one piece with it.
 - The ECO's bench runs take 177 s in all, over the 40 s guidance.

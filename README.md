@@ -97,9 +97,13 @@ after it (run 046).
 
 Open:
 
-- The ECO chip's `--release` run and hand-off files were started after
-  run 050 and are not recorded here. Its layout's first route and
-  extraction came from run 046, not from one `make hingeback-eco`.
+- The ECO chip's `--release` run was started after run 050 and its
+  verdict is not recorded here. Its hand-off files are built (`make
+  handoff-eco`, 59 files on run 050's build; excerpt in
+  `runs/handoff/eco_excerpt.txt`: func setup +1.945 ns at the binding
+  report's first path, shift hold +0.048 ns, IR 1.26% on VDD). The
+  layout's first route and extraction came from run 046, not from one
+  `make hingeback-eco`.
 - `make signoff` now builds the ECO chip after the frozen chip and the
   slice, but has not run in one piece with it.
 - The ECO's bench runs take 177 s of wall time in all (run 050),
@@ -123,7 +127,7 @@ Open:
   way. They call for better tests or a tighter specification.
 - Release 1.0 is not made: the frozen chip and the slice pass `--release`
   (build of run 043), the ECO chip is signed off (run 050) but has no
-  recorded `--release` verdict or hand-off files.
+  recorded `--release` verdict.
 
 ## Test command
 
