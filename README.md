@@ -100,8 +100,9 @@ Open:
 - The ECO chip's `--release` run was started after run 050 and its
   verdict is not recorded here. Its hand-off files are built (`make
   handoff-eco`, 59 files on run 050's build; excerpt in
-  `runs/handoff/eco_excerpt.txt`: func setup +1.945 ns at the binding
-  report's first path, shift hold +0.048 ns, IR 1.26% on VDD). The
+  `runs/handoff/eco_excerpt.txt`: the func slow setup report opens with a
+  recovery path at +1.945 ns, the shift fast hold report with +0.048 ns,
+  and VDD drops 1.26%). The
   layout's first route and extraction came from run 046, not from one
   `make hingeback-eco`.
 - `make signoff` now builds the ECO chip after the frozen chip and the
