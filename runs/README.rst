@@ -54,6 +54,7 @@ run record                      level     stage WNS    TNS     hold   overflow D
 048 eco_wire_factor_trial       hingeback eco   --     --      --     --       --  --
 049 eco_drive_round            hingeback eco   +0.111 0.000   +0.048 --       0   --
 050 eco_whole_signoff          hingeback eco   +0.111 0.000   +0.048 --       0   777,717
+053 eco_project_checks          hingeback eco   +0.111 0.000   +0.048 --       --  --
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their

@@ -44,7 +44,7 @@ xcheck-netlist: hb_chan-finish
 	mkdir -p $(XCHECK_WORK)
 	test -f $(CHECKS_SLICE)/6_final.v || { echo "XCHECK FAIL no routed slice netlist"; exit 1; }
 	$(XCHECK_COMPILE) -o $(XCHECK_WORK)/netlist.vvp \
-	    $(filter-out rtl/hb_chan.v,$(DESIGN_FILES)) $(CHECKS_SLICE)/6_final.v \
+	    $(filter-out %/hb_chan.v,$(DESIGN_FILES)) $(CHECKS_SLICE)/6_final.v \
 	    > $(XCHECK_WORK)/netlist_compile.log 2>&1 || { cat $(XCHECK_WORK)/netlist_compile.log; exit 1; }
 	vvp -n $(XCHECK_WORK)/netlist.vvp | tee $(XCHECK_WORK)/netlist.log
 	grep -q "XCHECK PASS" $(XCHECK_WORK)/netlist.log

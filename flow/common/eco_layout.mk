@@ -140,3 +140,32 @@ HINGEBACK_ECO_SIGNOFF_RUN ?= build/signoff/hingeback_eco
 .PHONY: hingeback-eco-signoff-run
 hingeback-eco-signoff-run:
 	signoff run signoff/hingeback_eco.toml --record -j $(SIGNOFF_JOBS) --out $(HINGEBACK_ECO_SIGNOFF_RUN)
+
+# ============================================================================
+# Project checks of the ECO chip
+# ============================================================================
+
+# The frozen chip's own checks, run again on the ECO chip: the four-state
+# run on its RTL and on its RTL with the routed slices, the levels report
+# and flat timing of its final database, and the shift through every
+# chain. The chain lengths are the frozen ones plus the flops that the
+# ECO stage stitched ahead of a frozen flop, which the shift then proves.
+ECO_CHECKS_WORK   = build/checks_eco
+ECO_DESIGN_FILES  = $(shell jq -r '.files[]' design_eco.json)
+ECO_SCAN_CHAINS   = $(ECO_CHECKS_WORK)/scan_chains.txt
+ECO_FROZEN_SCAN   = build/hingeback/reports/ihp-sg13g2/hingeback/base
+
+.PHONY: eco-checks
+eco-checks: eco-rtl
+	mkdir -p $(ECO_CHECKS_WORK)
+	status=0; \
+	$(MAKE) xcheck-rtl xcheck-netlist DESIGN_FILES="$(ECO_DESIGN_FILES)" \
+	    XCHECK_WORK=$(ECO_CHECKS_WORK)/xcheck || status=1; \
+	$(MAKE) levels-report CHECKS_TOP=$(ECO_RESULTS) LEVELS_WORK=$(ECO_CHECKS_WORK)/levels || status=1; \
+	$(MAKE) flat-timing FLAT_TOP_RUN=$(HINGEBACK_ECO_SIGNOFF_RUN) FLAT_WORK=$(ECO_CHECKS_WORK)/flat || status=1; \
+	python3 flow/hingeback/eco_scan_chains.py --chains $(ECO_FROZEN_SCAN)/scan_chains.txt \
+	    --flops $(ECO_FROZEN_SCAN)/scan_chain_flops.txt --log $(ECO_LOGS)/6_1_eco_layout.log \
+	    > $(ECO_SCAN_CHAINS) || status=1; \
+	$(MAKE) scan-flush-top SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_SCAN_CHAINS) \
+	    SCAN_WORK=$(ECO_CHECKS_WORK)/scan || status=1; \
+	exit $$status

@@ -67,9 +67,10 @@ ci-early: hb_chan-early
 # Every level from a clean checkout to GDS, the command at each level with
 # --record, then the project's own checks and the shift through every
 # chain, and last the ECO chip from the frozen top's final database with
-# its own whole run. The slice's whole run goes on beside the top's flow, which needs
-# only the slice's views; its log is build/signoff_hb_chan.log. Each later
-# step runs even when one before it failed, and the target fails if any did.
+# its own whole run and the same project checks. The slice's whole run
+# goes on beside the top's flow, which needs only the slice's views; its
+# log is build/signoff_hb_chan.log. Each later step runs even when one
+# before it failed, and the target fails if any did.
 SIGNOFF_SLICE_JOBS ?= 6
 SIGNOFF_TOP_JOBS   ?= 12
 SIGNOFF_ECO_CORES  ?= 8
@@ -87,4 +88,5 @@ signoff:
 	$(MAKE) -k checks hb_chan-scan-flush scan-flush-top || status=1; \
 	$(MAKE) hingeback-eco ECO_CORES=$(SIGNOFF_ECO_CORES) || status=1; \
 	$(MAKE) hingeback-eco-signoff-run SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
