@@ -269,21 +269,25 @@ Pin            Function when high
 Eight chains run through the chip. The chains and their lengths are given in
 the following table.
 
-=====  ================  ================  ======================  =================
-Chain  Scan in           Scan out          Slices, in order        Flops (run 034)
-=====  ================  ================  ======================  =================
-1      ``line_data_1``   ``rx_data_1``     1, 9                    1,339
-2      ``line_data_2``   ``rx_data_2``     2, 10                   1,339
-3      ``line_data_3``   ``rx_data_3``     3, 11                   1,339
-4      ``line_data_4``   ``rx_data_4``     4, 12                   1,337
-5      ``line_data_5``   ``rx_data_5``     5                       1,339
-6      ``line_data_6``   ``rx_data_6``     6                       1,339
-7      ``line_data_7``   ``rx_data_7``     7                       1,339
-8      ``line_data_8``   ``rx_data_8``     8                       1,339
-=====  ================  ================  ======================  =================
+=====  ================  ================  ======================  =================  =================
+Chain  Scan in           Scan out          Slices, in order        Flops, frozen      Flops, ECO
+                                                                   (run 034)          (run 053)
+=====  ================  ================  ======================  =================  =================
+1      ``line_data_1``   ``rx_data_1``     1, 9                    1,339              1,375
+2      ``line_data_2``   ``rx_data_2``     2, 10                   1,339              1,375
+3      ``line_data_3``   ``rx_data_3``     3, 11                   1,339              1,375
+4      ``line_data_4``   ``rx_data_4``     4, 12                   1,337              1,391
+5      ``line_data_5``   ``rx_data_5``     5                       1,339              1,339
+6      ``line_data_6``   ``rx_data_6``     6                       1,339              1,339
+7      ``line_data_7``   ``rx_data_7``     7                       1,339              1,339
+8      ``line_data_8``   ``rx_data_8``     8                       1,339              1,393
+=====  ================  ================  ======================  =================  =================
 
 The flops of the top follow the last slice of each chain. ``rx_data_9`` to
-``rx_data_12`` keep their function in test mode.
+``rx_data_12`` keep their function in test mode. The ECO chip's 216 new
+flops sit in the top's part of chains 1 to 4 and 8, each group just ahead
+of a frozen flop of its receive store, and the shift simulation passes
+through every chain at these lengths.
 
 9.3 Shifting
 ------------
