@@ -65,12 +65,12 @@ the slices' timing views. The ECO chip's figures come from its whole run
 | bus bytes per cycle | >= 1.0 | 1.0 | bench `workload` | 1.0 | 050 |
 | starting utilization, slice / top | 52% | 52.03% / 52.07% (67.4% / 55.1% after routing) | 045 | frozen outline, 59.7% placed | 050 |
 | die | larger of the 52% core with its ring and the pad ring; at most a 2,640 µm square | 2,610 µm square, 6.812 mm², set by the core (pad ring 2,585 µm) | 034 | unchanged (frozen) | 050 |
-| clock skew budget, `core_clk` / `drop_clk` (slow) | 0.5 ns | 0.354 / 0.425 ns over registers, SRAM pins and slices' registers | 045 | clocks check passed; the project's levels report not run | 050 |
+| clock skew budget, `core_clk` / `drop_clk` (slow) | 0.5 ns | 0.354 / 0.425 ns over registers, SRAM pins and slices' registers | 045 | 0.398 / 0.375 ns | 053 |
 | signal routing | Metal1 to Metal5 | Metal2 to Metal5 at both levels, no router violation | 045 | 0 router violations, 0 DRC | 050 |
 | static IR drop, slice / top | 1.0% / 2.0% | 0.088% / 1.23% | 033 / 045 | 1.26% (VDD) | 050 |
 | power on the workload, slice / top | -- | 3.32 mW / 185.6 mW (slices by their own runs' figures) | 045 | 187.8 mW | 050 |
 | metal density | 35% of the die, 25% of each 800 µm window | Metal2 41.78% of the die, every window at least 31.4% | 038, 039 | kit deck with density passed | 050 |
-| scan | 8 chains, balanced | 1,337 to 1,339 flops a chain, shift simulated through every chain | 034, 045 | 216 new flops stitched; shift not simulated | 050 |
+| scan | 8 chains, balanced | 1,337 to 1,339 flops a chain, shift simulated through every chain | 034, 045 | 216 new flops in chains 1 to 4 and 8 (1,339 to 1,393 a chain), shift simulated through every chain | 053 |
 | cells | about 32,000 (corrected to 57,000 at freeze) | 28,131 at the top and 2,369 in each slice, buffers and ties aside | 033 / 038 | 30,055 at the top | 050 |
 | coverage, slice / top | 90% of lines and branches | 100% and 100% / 99.76% and 99.03% | 047 | 99.77% and 99.06% | 050 |
 | mutants caught, slice / top | 85% | 28 / 28 of 30 | 047 | 28 of 30 | 050 |
