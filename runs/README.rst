@@ -52,8 +52,9 @@ run record                      level     stage WNS    TNS     hold   overflow D
 046 eco_structural_patch        hingeback eco   -2.192 -9.563  +0.026 --       0   774,322
 047 bench_mutants               both      rtl   --     --      --     --       --  --
 048 eco_wire_factor_trial       hingeback eco   --     --      --     --       --  --
-049 eco_drive_round            hingeback eco   +0.111 0.000   +0.048 --       0   --
-050 eco_whole_signoff          hingeback eco   +0.111 0.000   +0.048 --       0   777,717
+049 eco_drive_round             hingeback eco   +0.111 0.000   +0.048 --       0   --
+050 eco_whole_signoff           hingeback eco   +0.111 0.000   +0.048 --       0   777,717
+052 eco_release                 hingeback eco   +0.111 0.000   +0.048 --       0   777,717
 053 eco_project_checks          hingeback eco   +0.111 0.000   +0.048 --       --  --
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 

@@ -43,6 +43,8 @@ setup +0.111 ns, hold +0.048 ns, [frozen] 2,892 cells added, 6 removed,
 the patched RTL's netlist before layout, and a second round on sign-off's
 extraction of the first route enlarged or buffered the heavy new drivers
 (run 049), after the first route had missed setup by 2.192 ns (run 046).
+Its `signoff run --release` on the same build ended SIGNOFF PASS, 32
+checks (run 052, commit 9afe36a).
 That layout's first route and extraction came from run 046, not from one
 `make hingeback-eco`, and `make signoff`, which now goes on to the ECO
 chip and its whole run, has not run in one piece with it.
@@ -97,14 +99,12 @@ after it (run 046).
 
 Open:
 
-- The ECO chip's `--release` run was started after run 050 and its
-  verdict is not recorded here. Its hand-off files are built (`make
-  handoff-eco`, 59 files on run 050's build; excerpt in
-  `runs/handoff/eco_excerpt.txt`: the func slow setup report opens with a
-  recovery path at +1.945 ns, the shift fast hold report with +0.048 ns,
-  and VDD drops 1.26%). The
-  layout's first route and extraction came from run 046, not from one
-  `make hingeback-eco`.
+- The ECO chip's hand-off files are built (`make handoff-eco`, 59 files
+  on run 050's build; excerpt in `runs/handoff/eco_excerpt.txt`: the func
+  slow setup report opens with a recovery path at +1.945 ns, the shift
+  fast hold report with +0.048 ns, and VDD drops 1.26%). The layout's
+  first route and extraction came from run 046, not from one `make
+  hingeback-eco`.
 - `make signoff` now builds the ECO chip after the frozen chip and the
   slice, but has not run in one piece with it.
 - The ECO's bench runs take 177 s of wall time in all (run 050),
