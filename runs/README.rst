@@ -56,6 +56,8 @@ run record                      level     stage WNS    TNS     hold   overflow D
 050 eco_whole_signoff           hingeback eco   +0.111 0.000   +0.048 --       0   777,717
 052 eco_release                 hingeback eco   +0.111 0.000   +0.048 --       0   777,717
 053 eco_project_checks          hingeback eco   +0.111 0.000   +0.048 --       --  --
+054 bench_survivors             hingeback rtl   --     --      --     --       --  --
+055 bench_survivors             hingeback eco   --     --      --     --       --  --
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their

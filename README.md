@@ -107,25 +107,34 @@ Open:
   hingeback-eco`.
 - `make signoff` now builds the ECO chip after the frozen chip and the
   slice, but has not run in one piece with it.
-- The ECO's bench runs take 177 s of wall time in all (run 050),
-  over the 40 s that sign-off's guidance gives for a bench; the four
-  frozen runs took 43 to 51 s on a loaded machine.
+- The bench is over the 40 s that sign-off's guidance gives: the four
+  frozen runs took 52 s and the eleven runs of the ECO chip 177 to 179 s
+  on a loaded machine (runs 054, 055 and 052). Each ECO run spans 2 to
+  4 ms of chip time, to cover the alarm's integration, the substitute's
+  rate over several frames and the return of normal data, at about
+  150 us a second.
 - The stricter antenna deck (`make antenna-strict`, not part of sign-off)
   marks one gate inside `u_tx_store_w1`'s SRAM macro at a cumulative metal
-  ratio of 204.1 against 200 (Ant.b, 10 markers at one place).
+  ratio of 204.1 against 200 (Ant.b, 10 markers at one place, run 038).
+  Sign-off's own guidance for this kit lets a ratio up to 220 stand under
+  that deck; it is listed because the limit itself is 200.
 - In shift mode the bus domain's registers are clocked 0.5 to 0.7 ns after
   the core domain's, because the drop clock multiplexer's test input hangs
   on the tree's trunk; 446 hold cells cover it (run 035).
 - The E3 C-3 byte layout follows one secondary transcription of ITU-T
   G.707, clause 10.1.2.2, and was not checked against the Recommendation.
 - Mutants that survive the bench are listed in `tb/README.rst` with the
-  reason for each (run 047). At the top two survive, a slice clock gate's
-  clock inverted (one cycle early once a frame, with no reference at the
-  pins) and a snapshot load inverted for transmit store re-centres, which
-  the runs only produce for all channels at once. At the slice two
-  survive, in the desynchronizer's offset update without reset and in
-  the capture FIFO's ready term, which the specification allows either
-  way. They call for better tests or a tighter specification.
+  reason for each. The top's two control survivors of run 050 (the bus
+  reset multiplexer in capture mode and the re-centre snapshot) are caught
+  by the bench since commit 332a3d7 (runs 054 and 055, control mutants 19
+  of 20 at the top and on the ECO chip). That bench let the receive
+  store's `starved` mutant survive, which commit 1a939a1 catches again by
+  design (run 054's record). Still surviving at the top: `hb_mapper`'s
+  group bit 3 (equivalent) and a slice clock gate's clock inverted (one
+  increment a cycle early once a frame, with no reference at the pins);
+  at the slice, the desynchronizer's offset update without reset
+  (equivalent) and the capture FIFO's ready term, which the specification
+  allows either way (run 047).
 - Release 1.0 is not made: the frozen chip and the slice pass `--release`
   (build of run 043), the ECO chip is signed off (run 050) but has no
   recorded `--release` verdict.
@@ -148,10 +157,12 @@ floorplan check with its deliberate failing input.
 `make -k signoff` rebuilds both levels from a clean checkout to GDS, runs
 the top's final repair, runs `signoff run` whole at each level, and then
 the project's checks (`make checks`) and the shift simulations
-(`make hb_chan-scan-flush scan-flush-top`). It runs outside CI and took 67 to 171
-minutes from a clean checkout (runs 043 and 045). It then builds the ECO
-chip (`make hingeback-eco`) and runs `signoff run
-signoff/hingeback_eco.toml` whole; that part has not yet run inside it. The thread count is fixed by `NUM_CORES` (the top's
+(`make hb_chan-scan-flush scan-flush-top`). It then builds the ECO chip
+from the frozen top's final database (`make hingeback-eco`), runs
+`signoff run signoff/hingeback_eco.toml` whole, and repeats the
+project's checks and the shift on the ECO chip (`make eco-checks`). It
+runs outside CI; the frozen part took 67 to 174 minutes from a clean
+checkout (runs 043 and 045). The thread count is fixed by `NUM_CORES` (the top's
 stages by `HINGEBACK_CORES`). Other targets: `make handoff` (hand-off
 views of the frozen chip, the ECO chip and the slice), `make pad-list`,
 `make unit-table`, `make levels-report`, `make antenna-strict` and
