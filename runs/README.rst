@@ -58,6 +58,8 @@ run record                      level     stage WNS    TNS     hold   overflow D
 053 eco_project_checks          hingeback eco   +0.111 0.000   +0.048 --       --  --
 054 bench_survivors             hingeback rtl   --     --      --     --       --  --
 055 bench_survivors             hingeback eco   --     --      --     --       --  --
+057 bench_survivors             hingeback rtl   --     --      --     --       --  --
+059 bench_survivors             hb_chan   rtl   --     --      --     --       --  --
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their
