@@ -52,22 +52,21 @@ control mutants caught              18 of 20         19 of 20         18 of 20  
 bench simulation (s)                44               52.0             177              176.9
 ==================================  ===============  ===============  ===============  ===============
 
-Runs 057 (top, ``-j 4``), 058 (ECO chip) and 059 (slice, ``--only
-bench,coverage,mutants``) repeat these checks with the bench of commit
+Runs 057 (top), 058 (ECO chip) and 059 (slice, without ``gatesim``) repeat these checks with the bench of commit
 1a939a1. Their results are given in the following table.
 
-==================================  ===============  ===============
-figure                              top, run 057     slice, run 059
-==================================  ===============  ===============
-bench runs                          21 of 21         8 of 8
-gate-level runs                     8 of 8           --
-lines / branches covered            99.88 / 99.31%   100 / 100%
-mutants caught (all)                28 of 30         28 of 30
-control mutants caught              20 of 20         19 of 20
-bench simulation (s)                54.8             42.2
-==================================  ===============  ===============
+==================================  ===============  ===============  ===============
+figure                              top, run 057     ECO, run 058     slice, run 059
+==================================  ===============  ===============  ===============
+bench runs                          21 of 21         28 of 28         8 of 8
+gate-level runs                     8 of 8           22 of 22         --
+lines / branches covered            99.88 / 99.31%   99.89 / 99.33%   100 / 100%
+mutants caught (all)                28 of 30         28 of 30         28 of 30
+control mutants caught              20 of 20         20 of 20         19 of 20
+bench simulation (s)                54.8             172.1            42.2
+==================================  ===============  ===============  ===============
 
-Every control mutant of the top is now caught. The survivors at the top
+Every control mutant of the top and of the ECO chip is now caught. The survivors at the top
 are ``hb_mapper``'s group bit 3 stuck at 0 (equivalent, since the group
 counts only to 16) and channel 12's increment clock gate with its clock
 inverted. At the slice they are those of run 047: the desynchronizer's

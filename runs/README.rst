@@ -59,6 +59,7 @@ run record                      level     stage WNS    TNS     hold   overflow D
 054 bench_survivors             hingeback rtl   --     --      --     --       --  --
 055 bench_survivors             hingeback eco   --     --      --     --       --  --
 057 bench_survivors             hingeback rtl   --     --      --     --       --  --
+058 bench_survivors             hingeback eco   --     --      --     --       --  --
 059 bench_survivors             hb_chan   rtl   --     --      --     --       --  --
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 

@@ -74,8 +74,8 @@ the slices' timing views. The ECO chip's figures come from its whole run
 | metal density | 35% of the die, 25% of each 800 µm window | Metal2 41.78% of the die, every window at least 31.4% | 038, 039 | kit deck with density passed | 050 |
 | scan | 8 chains, balanced | 1,337 to 1,339 flops a chain, shift simulated through every chain | 034, 045 | 216 new flops in chains 1 to 4 and 8 (1,339 to 1,393 a chain), shift simulated through every chain | 053 |
 | cells | about 32,000 (corrected to 57,000 at freeze) | 28,131 at the top and 2,369 in each slice, buffers and ties aside | 033 / 038 | 30,055 at the top | 050 |
-| coverage, slice / top | 90% of lines and branches | 100% and 100% / 99.88% and 99.31% | 059 / 057 | 99.89% and 99.33% (bench of 332a3d7) | 055 |
-| mutants caught, slice / top | 85% | 28 / 28 of 30; control 19 / 20 of 20 | 059 / 057 | 28 of 30; control 19 of 20 (bench of 332a3d7) | 055 |
+| coverage, slice / top | 90% of lines and branches | 100% and 100% / 99.88% and 99.31% | 059 / 057 | 99.89% and 99.33% | 058 |
+| mutants caught, slice / top | 85% | 28 / 28 of 30; control 19 / 20 of 20 | 059 / 057 | 28 of 30; control 20 of 20 | 058 |
 | [frozen] figures | -- | -- | -- | 2,892 cells added, 6 removed, 0 resized, 0 moved, 5,177 nets rerouted | 050 |
 
 ## Closed and open
@@ -129,8 +129,8 @@ Open:
   by the bench since commit 332a3d7 (runs 054 and 055, control mutants 19
   of 20 at the top and on the ECO chip). That bench let the receive
   store's `starved` mutant survive, which commit 1a939a1 catches again by
-  design (run 054's record); with it the top catches every control mutant
-  (run 057). Still surviving at the top: `hb_mapper`'s group bit 3
+  design (run 054's record); with it the top and the ECO chip catch every
+  control mutant (runs 057 and 058). Still surviving at the top: `hb_mapper`'s group bit 3
   (equivalent) and a slice clock gate's clock inverted (one increment a
   cycle early once a frame, with no reference at the pins);
   at the slice, the desynchronizer's offset update without reset
