@@ -1,44 +1,97 @@
 Release 1.0
 ===========
 
-Release 1.0 is not made. This page lists what it would hold and where each
-part stands after runs 045 to 050.
+Release 1.0 holds the frozen chip ``hingeback``, its hardened channel slice
+``hb_chan`` and the ECO chip, which adds the receive all-ones substitute of
+the Specification, section 8, to the frozen layout. Each is signed off by
+the installed ``signoff`` command. The release commit is the one that
+brings this page to its present form.
 
-Signed off
+1 Verdicts
 ----------
 
-- The slice ``hb_chan``: whole ``signoff run`` SIGNOFF PASS (27 checks) and
-  ``--release`` SIGNOFF PASS (28 checks), on the build of run 043.
-- The frozen chip ``hingeback``: whole ``signoff run`` SIGNOFF PASS (30
-  checks) and ``--release`` SIGNOFF PASS (31 checks), on the build of run
-  043 (``make signoff`` from a clean checkout at commit b2d3733, 67
-  minutes; the same figures at commit 6bb2dac in 171 minutes, and again
-  on a new machine at commit 20d2b6f in 174 minutes, run 045).
+The sign-off verdicts are given in the following table, with the runs that
+gave them. ``runs/`` holds a record of each run.
 
-Hand-off files
---------------
+==============  ===========================  ===========================  ==============================
+level           whole ``signoff run``        ``signoff run --release``    runs and commits
+==============  ===========================  ===========================  ==============================
+``hb_chan``     SIGNOFF PASS, 27 checks      SIGNOFF PASS, 28 checks      whole 043, 045, 051;
+                                                                          release 043
+``hingeback``   SIGNOFF PASS, 30 checks      SIGNOFF PASS, 31 checks      whole 043, 045, 051;
+                                                                          release 043
+ECO chip        SIGNOFF PASS, 31 checks      SIGNOFF PASS, 32 checks      whole 050, 051;
+                                                                          release 052
+==============  ===========================  ===========================  ==============================
 
-``make handoff-frozen handoff-slice`` built 59 files for each (GDS with seal
-ring and fill, LEF, Liberty at three corners, netlists with and without
-supply pins, SPEF at each sign-off corner, SDC for each mode, timing
-reports of both modes at three corners, IR-drop reports of VDD and VSS,
-and a manifest with checksums and the commit). Excerpts are in
-``runs/handoff/``. ``build/`` is not committed; the targets rebuild them.
+Runs 043, 045 and 051 are ``make signoff`` from a clean checkout with an
+empty ``build/`` (commits b2d3733, 20d2b6f and 9afe36a), and gave the
+frozen chip and the slice the same figures to the last digit. Run 051 went
+on to build the ECO chip from the frozen top's final database and to sign
+it off (SIGNOFF PASS, 31 checks), all in 362 minutes with exit status 0,
+and gave the ECO chip the figures of run 050 to the last digit. The
+project's own checks passed on every chip: the four-state runs, the
+levels report, flat timing and the scan shift through every chain (runs
+045 and 051, and for the ECO chip runs 053 and 051).
 
-Open
-----
+2 Figures
+---------
 
-- The ECO chip is signed off by its whole run (run 050, SIGNOFF PASS, 31
-  checks), on the layout of the stage's second round (run 049), whose
-  first route and extraction came from run 046. Its hand-off files are
-  built (``make handoff-eco``, 59 files); its ``--release`` verdict is not
-  recorded.
-- ``make signoff`` builds the ECO chip after the other levels, but has not
-  run in one piece with it.
-- The ECO's bench runs take 177 s in all, over the 40 s guidance.
-- Surviving mutants: two at the top and two at the slice, each with its
-  reason in ``tb/README.rst`` (run 047).
-- The stricter antenna deck marks one gate inside an SRAM macro at a ratio
-  of 204.1 against 200 (not part of sign-off).
+The main figures are given in the following table. Timing is sign-off's,
+at the slow corner for setup and the worst corner for hold, over both
+modes.
+
+=====================================  ======================  ======================
+figure                                 frozen chip             ECO chip
+=====================================  ======================  ======================
+setup slack (ns)                       +0.109 (045)            +0.111 (050, 052)
+hold slack (ns)                        +0.030 (045)            +0.048 (050, 052)
+power on the workload (mW)             185.57 (045)            187.84 (050, 052)
+static IR drop, VDD                    1.23% (045)             1.26% (050, 052)
+DRC, LVS, antennas                     clean (045)             clean (050, 052)
+skew over registers, core / drop (ns)  0.354 / 0.425 (045)     0.398 / 0.375 (053)
+lines / branches covered               99.88 / 99.31% (057)    99.89 / 99.33% (058)
+mutants caught, all / control          28 of 30 / 20 of 20     28 of 30 / 20 of 20
+                                       (057)                   (058)
+[frozen] cells added / removed         --                      2,892 / 6 (050)
+[frozen] resized / moved               --                      0 / 0 (050)
+[frozen] nets rerouted                 --                      5,177 (050)
+=====================================  ======================  ======================
+
+The slice's own figures are +0.919 ns of setup slack, +0.022 ns of hold
+slack, 3.32 mW and a static drop of 0.088% (runs 033 and 045), with 100%
+of lines and branches covered and 28 of 30 mutants caught (run 059).
+
+3 Hand-off files
+----------------
+
+``make handoff`` builds, for the frozen chip, the ECO chip and the slice,
+the GDS with seal ring and fill, the LEF, Liberty at three corners, the
+final netlist with and without supply pins, SPEF at each sign-off corner,
+an SDC for each mode, the timing reports of both modes at three corners,
+the IR-drop reports of VDD and VSS, and a manifest with each file's
+checksum and the commit that built it (59 files each). The frozen chip's
+and the slice's were built on run 045's build and the ECO chip's on run
+050's. Excerpts are in ``runs/handoff/``. ``build/`` is not committed, and
+the targets rebuild every file from committed sources. The pad list and
+the bond diagram are generated from the frozen chip's final database
+(``make pad-list``) and committed with their generator.
+
+4 Open items
+------------
+
+- The bench runs for longer than the 40 s of sign-off's guidance: 52 to
+  55 s for the four frozen runs and 172 to 179 s for the eleven runs of
+  the ECO chip, on a loaded machine (runs 052, 054, 057, 058).
+- Surviving mutants, each with its reason in the testbench notes: at the
+  top, ``hb_mapper``'s group bit 3 (equivalent) and channel 12's increment
+  clock gate with its clock inverted; at the slice, the desynchronizer's
+  offset update without reset, the capture FIFO's ready term and the
+  demapper's ``rx_j1`` term (runs 057 and 059). The ECO chip's survivors are the top's two (run 058).
+- The stricter antenna deck marks one gate inside an SRAM macro at a
+  ratio of 204.1 against 200 (run 038). It is not part of sign-off, and
+  sign-off's guidance for this kit lets a ratio up to 220 stand there.
 - The E3 C-3 byte layout rests on one secondary transcription of ITU-T
-  G.707, clause 10.1.2.2.
+  G.707, clause 10.1.2.2, and was not compared with the Recommendation.
+- The ECO chip's chains are 1,339 to 1,393 flops long (run 053), because
+  its 216 new flops join five of the eight chains next to frozen flops.

@@ -52,7 +52,9 @@ control mutants caught              18 of 20         19 of 20         18 of 20  
 bench simulation (s)                44               52.0             177              176.9
 ==================================  ===============  ===============  ===============  ===============
 
-Runs 057 (top), 058 (ECO chip) and 059 (slice, without ``gatesim``) repeat these checks with the bench of commit
+Run 056, the slice with the bench of commit 332a3d7, was stopped when
+that bench changed. Runs 057 (top), 058 (ECO chip) and 059 (slice, without
+``gatesim``) repeat these checks with the bench of commit
 1a939a1. Their results are given in the following table.
 
 ==================================  ===============  ===============  ===============

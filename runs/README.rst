@@ -54,6 +54,7 @@ run record                      level     stage WNS    TNS     hold   overflow D
 048 eco_wire_factor_trial       hingeback eco   --     --      --     --       --  --
 049 eco_drive_round             hingeback eco   +0.111 0.000   +0.048 --       0   --
 050 eco_whole_signoff           hingeback eco   +0.111 0.000   +0.048 --       0   777,717
+051 make_signoff_one_piece      all       eco   +0.111 0.000   +0.048 --       0   777,717
 052 eco_release                 hingeback eco   +0.111 0.000   +0.048 --       0   777,717
 053 eco_project_checks          hingeback eco   +0.111 0.000   +0.048 --       --  --
 054 bench_survivors             hingeback rtl   --     --      --     --       --  --
@@ -91,3 +92,9 @@ sign-off's, worst over both modes and every corner; run 038's area is the
 cell area of the final variant from the levels report, 608,339 um2. Run
 041's slack is the flow's extraction, one corner a session, on a trial
 database, and its DRC count the router's.
+
+Run 051 is ``make signoff`` from a clean clone, with every level in one
+sequence. Its row gives the ECO chip's figures; the slice's and the frozen
+top's are those of run 045, digit for digit. Runs 054 to 059 judge the
+bench alone (``--only`` bench, coverage, mutants and, except at the slice,
+gate-level runs).

@@ -25,35 +25,35 @@ starting utilization of 52% on the freeze netlists (Specification, section
 6.1): a slice of 343.20 by 219.24 µm (56 rows) and a die of 2,610 by
 2,610 µm (6.812 mm², core 1,930 µm, keep-out 386 µm).
 
-The frozen chip and the slice are **signed off**. `make signoff` has run
-from a clean checkout with an empty `build/` three times, on two
-machines, with the same figures to the last digit (runs 043 and 045, the
-last at commit 20d2b6f in 174 minutes): the slice's whole `signoff run`
-ended SIGNOFF PASS (27 checks) and the frozen top's SIGNOFF PASS (30
-checks), and the project's checks passed. `signoff run --release` on run
-043's build ended SIGNOFF PASS at both levels (slice 28, top 31 checks).
-The hand-off views of the frozen chip and the slice were built on that
-build (`make handoff-frozen handoff-slice`, 59 files each; excerpts in
-`runs/handoff/`).
+Release 1.0 is made (`doc/release.rst`): the slice, the frozen chip and
+the ECO chip are **signed off**. `make signoff` from a clean clone of
+commit 9afe36a with an empty `build/` built and signed off all three in
+one piece in 362 minutes (run 051): the slice's whole `signoff run` ended
+SIGNOFF PASS (27 checks), the frozen top's SIGNOFF PASS (30 checks) and
+the ECO chip's SIGNOFF PASS (31 checks), and the project's checks and
+both scan shifts passed. Every figure of that run equals the earlier runs
+to the last digit (slice and frozen top: runs 043 and 045; ECO chip: run
+050). `signoff run --release` ended SIGNOFF PASS at every level: the
+slice with 28 checks and the frozen top with 31 on run 043's build, and
+the ECO chip with 32 on run 050's build (run 052, commit 9afe36a).
 
-The ECO chip is **signed off**: its whole `signoff run` ended SIGNOFF
-PASS, 31 checks, on the layout of the ECO stage's second round (run 050:
-setup +0.111 ns, hold +0.048 ns, [frozen] 2,892 cells added, 6 removed,
-0 resized, 0 moved, 5,177 nets rerouted). Its patch is proved equal to
-the patched RTL's netlist before layout, and a second round on sign-off's
-extraction of the first route enlarged or buffered the heavy new drivers
-(run 049), after the first route had missed setup by 2.192 ns (run 046).
-Its `signoff run --release` on the same build ended SIGNOFF PASS, 32
-checks (run 052, commit 9afe36a).
-That layout's first route and extraction came from run 046, not from one
-`make hingeback-eco`, and `make signoff`, which now goes on to the ECO
-chip and its whole run, has not run in one piece with it.
+The ECO chip carries [frozen] figures of 2,892 cells added, 6 removed, 0
+resized, 0 moved and 5,177 nets rerouted (runs 050 and 051). Its patch is
+proved equal to the patched RTL's netlist before layout, and a second
+round on sign-off's extraction of the first route enlarged or buffered
+the heavy new drivers (run 049), after the first route had missed setup
+by 2.192 ns (run 046). The project's checks and the scan shift also pass
+on the ECO chip (`make eco-checks`, runs 053 and 051). The hand-off
+views of all three were built (`make handoff`, 59 files each; excerpts
+in `runs/handoff/`). Commit 9afe36a's clean build (run 051) gave every
+layout and timing figure below again; the bench's figures come from
+commit 1a939a1 (runs 057 to 059).
 `runs/README.rst` lists every run.
 
 The targets of the requirements against the measured results of both
 chips are given in the following table. Top timing is sign-off's, with
 the slices' timing views. The ECO chip's figures come from its whole run
-050, which ended SIGNOFF PASS.
+050, repeated exactly by run 051.
 
 | target | required | frozen chip, measured | run | ECO chip, measured | run |
 |---|---|---|---|---|---|
@@ -99,17 +99,9 @@ after it (run 046).
 
 Open:
 
-- The ECO chip's hand-off files are built (`make handoff-eco`, 59 files
-  on run 050's build; excerpt in `runs/handoff/eco_excerpt.txt`: the func
-  slow setup report opens with a recovery path at +1.945 ns, the shift
-  fast hold report with +0.048 ns, and VDD drops 1.26%). The layout's
-  first route and extraction came from run 046, not from one `make
-  hingeback-eco`.
-- `make signoff` now builds the ECO chip after the frozen chip and the
-  slice, but has not run in one piece with it.
 - The bench is over the 40 s that sign-off's guidance gives: the four
-  frozen runs took 52 s and the eleven runs of the ECO chip 177 to 179 s
-  on a loaded machine (runs 054, 055 and 052). Each ECO run spans 2 to
+  frozen runs took 52 to 55 s and the eleven runs of the ECO chip 172 to
+  179 s on a loaded machine (runs 052, 054, 057 and 058). Each ECO run spans 2 to
   4 ms of chip time, to cover the alarm's integration, the substitute's
   rate over several frames and the return of normal data, at about
   150 us a second.
@@ -130,16 +122,14 @@ Open:
   of 20 at the top and on the ECO chip). That bench let the receive
   store's `starved` mutant survive, which commit 1a939a1 catches again by
   design (run 054's record); with it the top and the ECO chip catch every
-  control mutant (runs 057 and 058). Still surviving at the top: `hb_mapper`'s group bit 3
-  (equivalent) and a slice clock gate's clock inverted (one increment a
-  cycle early once a frame, with no reference at the pins);
-  at the slice, the desynchronizer's offset update without reset
+  control mutant (runs 057 and 058). Still surviving at the top:
+  `hb_mapper`'s group bit 3 (equivalent) and a slice clock gate's clock
+  inverted (one increment a cycle early once a frame, with no reference
+  at the pins); at the slice, the desynchronizer's offset update without
+  reset
   (equivalent), the capture FIFO's ready term, which the specification
   allows either way, and the demapper's `rx_j1` term of `byte_valid`
   (control, equivalent) (run 059).
-- Release 1.0 is not made: the frozen chip and the slice pass `--release`
-  (build of run 043), the ECO chip is signed off (run 050) but has no
-  recorded `--release` verdict.
 
 ## Test command
 
