@@ -276,8 +276,9 @@ structure with two more fixed stuff columns. The E3 layout of clause
 secondary transcription of ITU-T G.707, checked only by its bit counts
 (4,293 fixed data bits and six justification opportunities per frame) and by
 the agreement of the same transcription with the VC-12 and VC-4 mappings.
-The E3 table of the Interface document, section 4.3, must be compared with
-ITU-T G.707, clause 10.1.2.2, before the design is released.
+The E3 table of the Interface document, section 4.3, has not been
+compared with ITU-T G.707, clause 10.1.2.2, and release 1.0 lists that
+comparison as open. E3 use should wait for it.
 
 3 Clocks, resets and modes
 ==========================
