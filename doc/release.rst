@@ -4,8 +4,8 @@ Release 1.0
 Release 1.0 holds the frozen chip ``hingeback``, its hardened channel slice
 ``hb_chan`` and the ECO chip, which adds the receive all-ones substitute of
 the Specification, section 8, to the frozen layout. Each is signed off by
-the installed ``signoff`` command. The release commit is the one that
-brings this page to its present form.
+the installed ``signoff`` command. The release commit carries the tag
+``v1.0``.
 
 1 Verdicts
 ----------
