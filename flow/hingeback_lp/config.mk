@@ -49,6 +49,12 @@ export POST_GLOBAL_PLACE_TCL = $(LP_DIR)/global_place.tcl
 
 export POST_CTS_TCL      = $(LP_DIR)/clock.tcl
 
+# Worst load slew of a clock net at the slow corner with placement
+# parasitics, over which clock_drive.tcl sizes its buffer up: sign-off's
+# 150 ps at the typical corner is about 225 ps at the slow one, less the
+# routed wires' excess over the estimate.
+export CLOCK_SLEW_TARGET = 0.15
+
 # Shift arrivals on release 1.0's tree with the SPI mux fed from the pad:
 # the bus registers clock last and the SPI registers first, so the chains
 # take the bus domain, then the core, then SPI.
