@@ -50,13 +50,31 @@ floorplan-check-fails: $(FLOORPLAN_SLICE)-place
 # CI judges the current release, 1.1: the lock, design, bench, coverage and
 # mutants at each level (the slice's RTL, then the top's own), the slice's
 # placement and its checks, both levels early, the floorplan checks and the
-# gating proof. ci-1.0 does the same for release 1.0.
-.PHONY: ci ci-signoff ci-flow ci-early ci-1.0 ci-signoff-1.0 ci-flow-1.0 ci-early-1.0
-ci: ci-signoff ci-flow ci-early floorplan-check floorplan-check-fails lp-equiv lp-equiv-fails
+# gating proof. ci-1.0 does the same for release 1.0. The parts share no
+# files, so .ci/run starts them side by side (make -j), with the cores
+# shared out by CI_SLICE_JOBS, CI_TOP_JOBS and the flow's NUM_CORES; the
+# proof and its failing case run one after the other, in one folder, and
+# the two runs of the command have folders of their own, apart from the
+# early runs'.
+CI_SLICE_JOBS ?= 3
+CI_TOP_JOBS   ?= 8
 
-ci-signoff:
-	signoff run signoff/hb_chan_lp.toml --only lock,design,bench,coverage,mutants
-	signoff run signoff/hingeback_lp.toml --only lock,design,bench,coverage,mutants
+.PHONY: ci ci-signoff ci-signoff-slice ci-signoff-top ci-equiv ci-flow ci-early ci-1.0 ci-signoff-1.0 ci-flow-1.0 ci-early-1.0
+ci: ci-signoff ci-flow ci-early floorplan-check floorplan-check-fails ci-equiv
+
+ci-signoff: ci-signoff-slice ci-signoff-top
+
+ci-signoff-slice:
+	signoff run signoff/hb_chan_lp.toml --only lock,design,bench,coverage,mutants -j $(CI_SLICE_JOBS) \
+	    --out build/signoff/ci_hb_chan_lp
+
+ci-signoff-top:
+	signoff run signoff/hingeback_lp.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_JOBS) \
+	    --out build/signoff/ci_hingeback_lp
+
+ci-equiv:
+	$(MAKE) lp-equiv
+	$(MAKE) lp-equiv-fails
 
 ci-flow: hb_chan_lp-check hb_chan_lp-timing
 

@@ -143,9 +143,9 @@ The project needs the machine's `signoff` command, which is its sign-off,
 with OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog, KLayout and
 the IHP SG13G2 kit, and Debian's `xvfb` for the layout pictures. CI runs `.ci/run`, which calls:
 
-    make ci
+    make -j 6 -O ci
 
-That target runs `signoff run signoff/hb_chan_lp.toml --only
+That target runs, side by side, `signoff run signoff/hb_chan_lp.toml --only
 lock,design,bench,coverage,mutants` and the same for
 `signoff/hingeback_lp.toml`, the revision's slice flow through placement
 with its placed-database checks, `signoff run --early` at both levels (the
