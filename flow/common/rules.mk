@@ -50,17 +50,25 @@ floorplan-check-fails: $(FLOORPLAN_SLICE)-place
 # CI judges the current release, 1.1: the lock, design, bench, coverage and
 # mutants at each level (the slice's RTL, then the top's own), the slice's
 # placement and its checks, both levels early, the floorplan checks and the
-# gating proof. ci-1.0 does the same for release 1.0. The parts share no
-# files, so .ci/run starts them side by side (make -j), with the cores
-# shared out by CI_SLICE_JOBS, CI_TOP_JOBS and the flow's NUM_CORES; the
-# proof and its failing case run one after the other, in one folder, and
-# the two runs of the command have folders of their own, apart from the
-# early runs'.
+# gating proof. ci-1.0 does the same for release 1.0. The command's two
+# runs go on in the background beside the flow, with their own cores and
+# folders, and their logs are printed at the end. The flow's own make is
+# not safe under make -j, so the parts are started here and not by -j.
 CI_SLICE_JOBS ?= 3
 CI_TOP_JOBS   ?= 8
 
 .PHONY: ci ci-signoff ci-signoff-slice ci-signoff-top ci-equiv ci-flow ci-early ci-1.0 ci-signoff-1.0 ci-flow-1.0 ci-early-1.0
-ci: ci-signoff ci-flow ci-early floorplan-check floorplan-check-fails ci-equiv
+ci:
+	mkdir -p build
+	status=0; \
+	$(MAKE) ci-signoff-slice > build/ci_signoff_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) ci-signoff-top > build/ci_signoff_top.log 2>&1 & top=$$!; \
+	$(MAKE) ci-flow ci-early floorplan-check floorplan-check-fails ci-equiv || status=1; \
+	wait $$slice || status=1; \
+	cat build/ci_signoff_slice.log; \
+	wait $$top || status=1; \
+	cat build/ci_signoff_top.log; \
+	exit $$status
 
 ci-signoff: ci-signoff-slice ci-signoff-top
 

@@ -143,16 +143,17 @@ The project needs the machine's `signoff` command, which is its sign-off,
 with OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog, KLayout and
 the IHP SG13G2 kit, and Debian's `xvfb` for the layout pictures. CI runs `.ci/run`, which calls:
 
-    make -j 6 -O ci
+    make ci
 
-That target runs, side by side, `signoff run signoff/hb_chan_lp.toml --only
+That target runs `signoff run signoff/hb_chan_lp.toml --only
 lock,design,bench,coverage,mutants` and the same for
 `signoff/hingeback_lp.toml`, the revision's slice flow through placement
 with its placed-database checks, `signoff run --early` at both levels (the
 slice on its placed database, the top on its synthesized netlist), the
 floorplan check with its deliberate failing input, and the gating proof
 (`make lp-equiv`) with its deliberate failing input (`make
-lp-equiv-fails`). `make ci-1.0` runs the same for release 1.0's levels.
+lp-equiv-fails`). The command's two runs go on in the background beside
+the flow. `make ci-1.0` runs the same for release 1.0's levels.
 
 `make -k signoff` builds release 1.1 from a clean checkout: the revision's
 slice to GDS and its views, its whole `signoff run` beside the top's flow,
