@@ -21,6 +21,11 @@ HINGEBACK_LP_FAST    = $(PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $(SRAM_LIBS)/RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib \
                     $(SRAM_LIBS)/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
                     $(HINGEBACK_LP_SLICE)/hb_chan_fast.lib
+HINGEBACK_LP_TYP     = $(PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(PLATFORM_LIBS)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                    $(SRAM_LIBS)/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib \
+                    $(SRAM_LIBS)/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+                    $(HINGEBACK_LP_SLICE)/hb_chan_typ.lib
 HINGEBACK_LP_CHECK   = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
                     CHECK_SLOW_LIBS="$(HINGEBACK_LP_SLOW)" CHECK_FAST_LIBS="$(HINGEBACK_LP_FAST)" \
                     CHECK_ODB=$(HINGEBACK_LP_RESULTS)/3_place.odb
@@ -178,6 +183,10 @@ HINGEBACK_LP_FINAL_RUN    = $(HINGEBACK_LP_CHECK) \
                        FASTROUTE_TCL=flow/common/fastroute.tcl MIN_ROUTING_LAYER=Metal2 \
                        MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(HINGEBACK_LP_FILL)"
 
+# A clock pin whose slew at the typical corner, on sign-off's typical
+# extraction, is over 130 ps has its driving buffer sized up
+# (clock_slew.tcl), against sign-off's limit of 150 ps.
+#
 # Gated banks move the tree's arrivals, and release 1.0's final repair
 # leaves setup misses whose capture register is clocked well ahead of its
 # launch, and hold misses at the slow corner. One more session on the same
@@ -215,8 +224,15 @@ hingeback_lp-final: hingeback_lp-finish
 	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_loads_drc.rpt \
 	    openroad -no_init -threads $(HINGEBACK_LP_CORES) -exit flow/hingeback/clock_loads.tcl \
 	    > build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_clock_loads.log
+	$(HINGEBACK_LP_FINAL_RUN) CHECK_SDC=constraints/hingeback_lp.sdc CHECK_TYP_LIBS="$(HINGEBACK_LP_TYP)" \
+	    FINAL_TYP_SPEF=$(HINGEBACK_LP_BASE_RC)/parasitics/typ_1p20V_25C.spef CLOCK_PIN_SLEW=0.13 \
+	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_0_loads.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_0_slew.odb \
+	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_slew_drc.rpt \
+	    openroad -no_init -threads $(HINGEBACK_LP_CORES) -exit flow/hingeback_lp/clock_slew.tcl \
+	    > build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_clock_slew.log
+	grep "^clock slew:" build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_clock_slew.log | grep -v round
 	$(HINGEBACK_LP_FINAL_RUN) CHECK_SDC=constraints/hingeback_lp.sdc \
-	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_0_loads.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_1_fill.odb \
+	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_0_slew.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_1_fill.odb \
 	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_skew_drc.rpt \
 	    openroad -no_init -threads $(HINGEBACK_LP_CORES) -exit flow/hingeback_lp/timing_skew.tcl \
 	    > build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_skew.log

@@ -1,0 +1,170 @@
+# ----------------------------------------------------------------------------
+# clock_slew.tcl
+# Clock pin slew repaired on the routed revision
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every register's and macro's clock pin to 150 ps at the
+# typical corner. The slew is read here with sign-off's typical extraction
+# of the routed database, and each clock pin over CLOCK_PIN_SLEW has the
+# buffer that drives it sized up, one step a round, while the timer shows
+# it over. Only the resized buffers move; their nets are routed again.
+foreach lib $::env(CHECK_TYP_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(FINAL_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/signoff_rc.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(FINAL_TYP_SPEF)
+
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set limit  $::env(CLOCK_PIN_SLEW)
+set sizes  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Clock pins over the limit, by the net that carries them
+proc clock_slew_over {limit} {
+    set over [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $limit} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set worst $slew
+        if {[dict exists $over [$net getName]]} {
+            set worst [expr {max($worst, [lindex [dict get $over [$net getName]] 1])}]
+        }
+        dict set over [$net getName] [list $net $worst]
+    }
+    return $over
+}
+
+proc clock_slew_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+# ============================================================================
+# Drivers sized up
+# ============================================================================
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+set first [clock_slew_over $limit]
+puts "clock slew: [dict size $first] clock nets with a pin over $limit ns before"
+set resized {}
+for {set round 1} {$round <= 3} {incr round} {
+    set changed 0
+    dict for {name entry} [clock_slew_over $limit] {
+        lassign $entry net worst
+        set driver [clock_slew_driver $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        set index [lsearch -exact $sizes $master]
+        if {$index < 0 || $index == [llength $sizes] - 1} {
+            continue
+        }
+        set bigger [lindex $sizes [expr {$index + 1}]]
+        $driver swapMaster [$db findMaster $bigger]
+        dict set resized [$driver getName] $driver
+        incr changed
+        puts [format "clock slew: round %d %s %s -> %s, worst clock pin %.3f ns" \
+            $round [$driver getName] $master $bigger $worst]
+    }
+    if {!$changed} {
+        break
+    }
+}
+
+set left 0
+dict for {name entry} [clock_slew_over $limit] {
+    lassign $entry net worst
+    set driver [clock_slew_driver $net]
+    set master [expr {$driver eq "NULL" ? "none" : [[$driver getMaster] getName]}]
+    puts [format "clock slew: left %s (%s), worst clock pin %.3f ns" $name $master $worst]
+    incr left
+}
+puts "clock slew: [dict size $resized] buffers sized up, $left nets left over $limit ns"
+if {![dict size $resized]} {
+    write_db $::env(FINAL_OUT)
+    exit
+}
+
+# ============================================================================
+# Placement of the resized buffers and wires of their nets
+# ============================================================================
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+foreach inst [$block getInsts] {
+    if {![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"
+            && [dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+set touched {}
+foreach inst [dict values $resized] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "clock slew: [dict size $touched] nets routed again"
+
+global_route -end_incremental
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+detailed_route -output_drc $::env(FINAL_DRC) -verbose 1
+
+set round 0
+while {[check_antennas] && [incr round] <= 3} {
+    remove_fillers
+    repair_antennas
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route -output_drc $::env(FINAL_DRC) -verbose 1
+}
+set antenna_nets [check_antennas]
+if {$antenna_nets} {
+    error "clock slew: $antenna_nets nets still break the antenna rule after $round rounds"
+}
+
+write_db $::env(FINAL_OUT)
