@@ -24,4 +24,5 @@ include flow/hb_chan_lp/rules.mk
 include flow/hingeback_lp/rules.mk
 include flow/common/lp_checks.mk
 include $(wildcard flow/common/lp_equiv.mk)
+include flow/common/lp_survivors.mk
 include flow/common/power.mk

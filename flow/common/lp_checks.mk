@@ -17,6 +17,7 @@ lp-checks:
 	mkdir -p $(LP_CHECKS_WORK)
 	status=0; \
 	$(MAKE) lp-equiv lp-equiv-fails || status=1; \
+	$(MAKE) lp-survivors || status=1; \
 	$(MAKE) lp-xcheck || status=1; \
 	$(MAKE) lp-levels || status=1; \
 	$(MAKE) lp-flat || status=1; \

@@ -50,7 +50,8 @@ floorplan-check-fails: $(FLOORPLAN_SLICE)-place
 # CI judges the current release, 1.1: the lock, design, bench, coverage and
 # mutants at each level (the slice's RTL, then the top's own), the slice's
 # placement and its checks, both levels early, the floorplan checks and the
-# gating proof. ci-1.0 does the same for release 1.0. The command's two
+# gating proof, and the own runs that catch two of the top's surviving
+# mutants. ci-1.0 does the same for release 1.0. The command's two
 # runs go on in the background beside the flow, with their own cores and
 # folders, and their logs are printed at the end. The flow's own make is
 # not safe under make -j, so the parts are started here and not by -j.
@@ -63,7 +64,7 @@ ci:
 	status=0; \
 	$(MAKE) ci-signoff-slice > build/ci_signoff_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) ci-signoff-top > build/ci_signoff_top.log 2>&1 & top=$$!; \
-	$(MAKE) ci-flow ci-early floorplan-check floorplan-check-fails ci-equiv || status=1; \
+	$(MAKE) ci-flow ci-early floorplan-check floorplan-check-fails ci-equiv lp-survivors || status=1; \
 	wait $$slice || status=1; \
 	cat build/ci_signoff_slice.log; \
 	wait $$top || status=1; \
