@@ -7,7 +7,8 @@
 # typical corner. The slew is read here with sign-off's typical extraction
 # of the routed database, and each clock pin over CLOCK_PIN_SLEW has the
 # buffer that drives it sized up, one step a round, while the timer shows
-# it over. Only the resized buffers move; their nets are routed again.
+# it over, and then a buffer of its own where the largest is not enough.
+# Only the resized and new buffers move; their nets are routed again.
 foreach lib $::env(CHECK_TYP_LIBS) {
     read_liberty $lib
 }
@@ -96,15 +97,63 @@ for {set round 1} {$round <= 3} {incr round} {
     }
 }
 
-set left 0
+# ============================================================================
+# Buffers beside the far pins
+# ============================================================================
+
+# Where the largest buffer is still too weak for its wire, the pins over
+# the limit move to a new buffer placed at their centre, whose input joins
+# the old net. Those pins then see a short wire, one buffer later.
+set added 0
+set new_master [$db findMaster $::env(CLOCK_SLEW_BUFFER)]
 dict for {name entry} [clock_slew_over $limit] {
     lassign $entry net worst
     set driver [clock_slew_driver $net]
-    set master [expr {$driver eq "NULL" ? "none" : [[$driver getMaster] getName]}]
-    puts [format "clock slew: left %s (%s), worst clock pin %.3f ns" $name $master $worst]
-    incr left
+    if {$driver eq "NULL" || [[$driver getMaster] getName] ne [lindex $sizes end]} {
+        puts [format "clock slew: left %s, worst clock pin %.3f ns" $name $worst]
+        continue
+    }
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $limit} {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    incr added
+    set buffer [odb::dbInst_create $block $new_master "clock_slew_buffer_$added"]
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block "clock_slew_net_$added"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    dict set resized [$buffer getName] $buffer
+    puts [format "clock slew: %s with %d pins of %s, worst clock pin %.3f ns" \
+        [$buffer getName] [llength $far] $name $worst]
 }
-puts "clock slew: [dict size $resized] buffers sized up, $left nets left over $limit ns"
+puts "clock slew: [dict size $resized] buffers sized up or added, $added of them added"
 if {![dict size $resized]} {
     write_db $::env(FINAL_OUT)
     exit

@@ -225,7 +225,7 @@ hingeback_lp-final: hingeback_lp-finish
 	    openroad -no_init -threads $(HINGEBACK_LP_CORES) -exit flow/hingeback/clock_loads.tcl \
 	    > build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_clock_loads.log
 	$(HINGEBACK_LP_FINAL_RUN) CHECK_SDC=constraints/hingeback_lp.sdc CHECK_TYP_LIBS="$(HINGEBACK_LP_TYP)" \
-	    FINAL_TYP_SPEF=$(HINGEBACK_LP_BASE_RC)/parasitics/typ_1p20V_25C.spef CLOCK_PIN_SLEW=0.13 \
+	    FINAL_TYP_SPEF=$(HINGEBACK_LP_BASE_RC)/parasitics/typ_1p20V_25C.spef CLOCK_PIN_SLEW=0.13 CLOCK_SLEW_BUFFER=sg13g2_buf_8 \
 	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_0_loads.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_0_slew.odb \
 	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_slew_drc.rpt \
 	    openroad -no_init -threads $(HINGEBACK_LP_CORES) -exit flow/hingeback_lp/clock_slew.tcl \
