@@ -1220,8 +1220,10 @@ group holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two
 ``sg13g2_tielo`` cells (one for the flop, one for the rest). A cell is named
 ``spare_<group>_<index>_<cell>``, for example ``spare_17_3_nand2_1``, and
 its tie cells ``spare_<group>_tie_logic`` and ``spare_<group>_tie_flop``.
-Every spare cell except the flop is ``dont_touch``. A later change in metal
-only cuts a tie and joins the cells' pins. The revision's top holds 36
+Every spare cell except the flop is ``dont_touch``, and its supply pins
+are joined to the grid's nets before that, since the flow's later
+``global_connect`` passes over such cells. A later change in metal only
+cuts a tie and joins the cells' pins. The revision's top holds 36
 groups, 324 spare cells and 72 tie cells, about 1.1% of its 30,000 logic
 cells (run 063).
 
@@ -1268,7 +1270,20 @@ The slices' clock pins hang on the top's tree where its arrival is the
 registers' mean less the slice view's insertion, as in release 1.0, so the
 top adds no chain of its own to match the slices. Each gate's clock pin is
 moved up the tree by its subtree's delay, so that gated and free registers
-meet one target (``gate_balance.tcl``). The trees before and after are
+meet one target (``gate_balance.tcl``).
+
+Small leaves cannot drive the long wires to the SRAM clock pins that the
+tree script hangs on them, nor the wires of some gated subtrees. At the
+top, each clock net whose worst load slew, with placement parasitics at
+the slow corner, is over 150 ps has its buffer sized up, before the gates
+move and again after (``clock_drive.tcl``). On the routed database a last
+stage reads every register's and SRAM's clock pin at the typical corner on
+sign-off's extraction, against 130 ps, sizes up the buffer in front of a
+pin over it, and where the largest buffer is still too weak moves those
+pins to a new ``sg13g2_buf_8`` at their centre (``clock_slew.tcl``). The
+tree builder's non-default rules are taken off before global routing,
+because the router's antenna repair stopped on a gated clock net with
+them (GRT-0183). The trees before and after are
 given in the following table, from the whole runs' power tables (typical
 corner, workload activity) and the levels report (slow corner).
 
