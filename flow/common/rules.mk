@@ -55,7 +55,7 @@ floorplan-check-fails: $(FLOORPLAN_SLICE)-place
 # runs go on in the background beside the flow, with their own cores and
 # folders, and their logs are printed at the end. The flow's own make is
 # not safe under make -j, so the parts are started here and not by -j.
-CI_SLICE_JOBS ?= 3
+CI_SLICE_JOBS ?= 5
 CI_TOP_JOBS   ?= 8
 
 .PHONY: ci ci-signoff ci-signoff-slice ci-signoff-top ci-equiv ci-flow ci-early ci-1.0 ci-signoff-1.0 ci-flow-1.0 ci-early-1.0

@@ -69,6 +69,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The incremental router starts before any edit, so that it sees the new
+# nets too. Started after them, it left one new net without a route.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
 set first [clock_slew_over $limit]
 puts "clock slew: [dict size $first] clock nets with a pin over $limit ns before"
 set resized {}
@@ -155,6 +161,9 @@ dict for {name entry} [clock_slew_over $limit] {
 }
 puts "clock slew: [dict size $resized] buffers sized up or added, $added of them added"
 if {![dict size $resized]} {
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
     write_db $::env(FINAL_OUT)
     exit
 }
@@ -162,10 +171,6 @@ if {![dict size $resized]} {
 # ============================================================================
 # Placement of the resized buffers and wires of their nets
 # ============================================================================
-
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 foreach inst [$block getInsts] {
     if {![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -214,6 +219,11 @@ while {[check_antennas] && [incr round] <= 3} {
 set antenna_nets [check_antennas]
 if {$antenna_nets} {
     error "clock slew: $antenna_nets nets still break the antenna rule after $round rounds"
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] eq "NULL"} {
+        error "clock slew: [$net getName] has no route"
+    }
 }
 
 write_db $::env(FINAL_OUT)
