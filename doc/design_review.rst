@@ -249,7 +249,7 @@ The findings are given in the following table.
        without its write term (run 060); the locked bench's eleven runs,
        ``tu3_ptr``, ``drop_loss`` and ``resets`` among them, pass on the
        revision's RTL (run 060) and on its synthesized and final netlists
-       (``signoff gatesim``, run 064)
+       (``signoff gatesim``, run 068)
    * - R20
      - Gated branches and enable setup do not fit release 1.0's margins:
        the top closed at +0.109 ns setup and +0.030 ns hold, both worst
@@ -263,8 +263,8 @@ The findings are given in the following table.
        delays the clock pins of gates and registers whose setup or gating
        check is short (``timing_skew.tcl``).
      - sign-off's setup, hold, gating and clock checks at every corner and
-       mode (run 064); the levels report's skew over gated and free sinks
-       (run 065)
+       mode (run 068); the levels report's skew over gated and free sinks
+       (run 069)
    * - R21
      - A mutant in a gated bank, such as a gate's clock inverted or an
        enable stuck high on a bank whose input is its whole next state,
@@ -276,8 +276,9 @@ The findings are given in the following table.
        files of their own.
      - sign-off's mutants on the revision: 26 of 30 and 20 of 20 at the
        top (run 062), 28 of 30 and 19 of 20 at the slice (run 061). Two
-       survivors sit in gated banks and are listed with their reasons in
-       ``tb/README.rst``; no run of its own was written for them.
+       survivors sit in gated banks, and the project's own runs
+       ``tx_pointer`` and ``rx_edge`` (``make lp-survivors``) pass on the
+       RTL and fail on each of them (run 069, ``tb/README.rst``).
    * - R22
      - Moving the test clock multiplexers changes nothing, because they
        already drive their trees' roots; the bus domain shifts late because
@@ -290,6 +291,6 @@ The findings are given in the following table.
      - the SPI multiplexer's feed meets its need (2.300 ns against 2.326
        ns); the drop multiplexer's need of 0.486 ns lies below what the pad
        can reach 1.6 mm away, and its input stays on the tree at 1.093 ns
-       (run 063). The shift hold repair then took 776 cells against 451 in
-       release 1.0's same step. Open: the drop feed, which needs the
-       multiplexer nearer the core clock pad.
+       (runs 063 and 067). The shift hold repair then took 652 cells
+       (run 067) against 451 in release 1.0's same step. Open: the drop
+       feed, which needs the multiplexer nearer the core clock pad.

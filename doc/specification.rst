@@ -1202,7 +1202,7 @@ The pad's own output arrives at about 0.63 ns at the slow corner and the
 drop multiplexer sits about 1.6 mm from it, so its need of 0.486 ns cannot
 be met from the pad (the best feed gives 1.352 ns), and its test input
 stays on the core tree at 1.093 ns. The SPI multiplexer's feed meets its
-need, 2.300 ns against 2.326 ns (run 063). The
+need, 2.300 ns against 2.326 ns (runs 063 and 067). The
 chains therefore take the domains in order of their shift arrivals, the
 latest first, so that each link between domains is a setup path at 40 ns
 and not a hold path: the bus domain, then the core, then SPI
@@ -1225,7 +1225,7 @@ are joined to the grid's nets before that, since the flow's later
 ``global_connect`` passes over such cells. A later change in metal only
 cuts a tie and joins the cells' pins. The revision's top holds 36
 groups, 324 spare cells and 72 tie cells, about 1.1% of its 30,000 logic
-cells (run 063).
+cells (runs 063 and 067).
 
 9.7 Outlines
 ------------

@@ -11,7 +11,7 @@ the elastic stores, the registers and the trace and counter memory.
 
 <img src="doc/hingeback_lp_routed.png" width="300" alt="Revision 1.1, routed">
 
-The picture is revision 1.1 after its last timing round (run 063,
+The picture is revision 1.1 after its last timing round (run 067,
 `make hingeback_lp-image`). The documents are in `doc/`: the
 specification, the interface (pins, registers, formats), the design
 review, the integration notes, the pad list with its bond diagram and the
