@@ -43,10 +43,11 @@ for match in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", text):
 
 # A slice carries no power of its own in the top's table, so each copy
 # counts with the power_mw of the slice's own run, as sign-off counts it.
-slice_mw = json.loads((pathlib.Path(args.slice) / "report.json").read_text())["figures"]["power_mw"]
-for name, cell in cell_of.items():
-    if cell == "hb_chan":
-        power[name] += slice_mw / 1e3
+if "hb_chan" in cell_of.values():
+    slice_mw = json.loads((pathlib.Path(args.slice) / "report.json").read_text())["figures"]["power_mw"]
+    for name, cell in cell_of.items():
+        if cell == "hb_chan":
+            power[name] += slice_mw / 1e3
 
 
 def group_of(name):
