@@ -70,6 +70,7 @@ run record                      level     stage WNS    TNS     hold   overflow D
 065 lp_project_checks           both      final +0.051 0.000   +0.033 --       --  --
 066 slice_lp_rebuild            hb_chan   final +0.766 0.000   +0.036 --       0   44,126
 067 lp_top_rebuild              hingeback final +0.078 0.000   +0.016 0        0   --
+069 lp_project_checks_rebuild   both      final +0.112 0.000   -0.002 --       --  --
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their
