@@ -70,6 +70,7 @@ run record                      level     stage WNS    TNS     hold   overflow D
 065 lp_project_checks           both      final +0.051 0.000   +0.033 --       --  --
 066 slice_lp_rebuild            hb_chan   final +0.766 0.000   +0.036 --       0   44,126
 067 lp_top_rebuild              hingeback final +0.078 0.000   +0.016 0        0   --
+068 lp_top_signoff_rebuild      hingeback final +0.112 0.000   +0.016 --       0   706,834
 069 lp_project_checks_rebuild   both      final +0.112 0.000   -0.002 --       --  --
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
@@ -108,7 +109,7 @@ top's are those of run 045, digit for digit. Runs 054 to 059 judge the
 bench alone (``--only`` bench, coverage, mutants and, except at the slice,
 gate-level runs).
 
-Runs 060 to 065 are revision 1.1 (levels ``hb_chan_lp`` and
-``hingeback_lp``). Run 063's slack is sign-off's extraction of the routed
+Runs 060 to 069 are revision 1.1 (levels ``hb_chan_lp`` and
+``hingeback_lp``); runs 066 to 069 rebuilt it on an empty cache. Run 063's slack is sign-off's extraction of the routed
 base variant, before the final repair, the skew round and the add trim;
 its overflow is the global route's.
