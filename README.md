@@ -175,10 +175,10 @@ top's whole `signoff run`, and then the project's checks on the revision
 timing and the shift through every chain of both levels). It runs outside
 CI. On an empty cache its stages took here: the slice's views 6 minutes,
 the slice's whole run 73 minutes beside the top's flow, the top to its
-final database about 140 minutes with restarts (36 minutes to the routed
-base, 50 minutes of final rounds from the clock slew stage on), the top's
-whole run 112 minutes and the project's checks 28 minutes beside it, so
-about four and a half hours in one piece; the one-piece run was not made
+final database about three and a half hours with three restarts (about
+70 minutes to the routed base without them, and 50 minutes of final
+rounds from the clock slew stage on), the top's whole run 112 minutes and
+the project's checks 28 minutes beside it. The one-piece run was not made
 in this release. `make -k signoff-1.0` builds release 1.0 as
 released (362 minutes in run 051). The thread count is fixed by
 `NUM_CORES` (the top's stages by `HINGEBACK_LP_CORES`, release 1.0's by
