@@ -18,29 +18,33 @@ signoff`` builds and signs off both from a clean checkout.
 The sign-off verdicts of release 1.1 are given in the following table,
 with the runs that gave them. ``runs/`` holds a record of each run.
 
-================  ===========================  ===========================  ====================
-level             whole ``signoff run``        ``signoff run --release``    runs
-================  ===========================  ===========================  ====================
-``hb_chan_lp``    SIGNOFF PASS, 27 checks      SIGNOFF PASS, 28 checks      061
-``hingeback_lp``  SIGNOFF FAIL, 27 passed      stopped, grid and clocks     064
-================  ===========================  ===========================  ====================
+================  ===========================  ===============================  ====================
+level             whole ``signoff run``        ``signoff run --release``        runs
+================  ===========================  ===============================  ====================
+``hb_chan_lp``    SIGNOFF PASS, 27 checks      SIGNOFF PASS, 28 checks          061, 066
+``hingeback_lp``  SIGNOFF PASS, 30 checks      FAIL on ``record`` alone         068
+================  ===========================  ===============================  ====================
 
-The slice was built and signed off from commit 152f809 (run 061). The top
-was built from the same RTL (run 063) with the flow of the commits that
-followed, and its whole run and its ``--release`` run judged the final
-database of commit 2818a2e (run 064). The project's checks on the
-revision (``make lp-checks``) passed: the gating proof and its failing case, the four-state runs, the levels report with the skew figures above, and the shift through every chain of both levels; flat timing is given with run 064 (run 065).
+The slice was built and signed off from commit 152f809 (run 061) and
+built again on an empty cache from commit 9250133 with every recorded
+figure equal (run 066). The top was built on an empty cache with the
+scripts of commit a0bd2f6 (run 067), whose fixes against run 064 are
+the spare cells' supply pins, clock drivers sized by their loads' slew
+at the tree and on the routed database, and the tree's non-default rules
+taken off before routing. Its whole run ended SIGNOFF PASS (run 068). The
+``--release`` run beside it passed the same 30 checks and failed
+``record``, because it compared its figures with run 064's before run 068
+recorded its own, and it was not run again.
 
-The top is therefore not signed off; its faults and their fixes are in
-``signoff/pending`` and run 064's record. ``make signoff`` from one clean checkout, in one piece, was not run for
-release 1.1 in this session: the slice, the top, its three timing rounds
-and the whole runs were built stage by stage from the same committed
-scripts, and the last two stages (the skew round and the add trim) were
-added to the make recipe while the build ran. The stage times add up to
-about three hours and a half (slice flow 10 minutes, slice whole run beside
-the top, top to GDS 95 minutes with the last rounds, top whole run 85
-minutes, project checks 20 minutes). ``make signoff-1.0`` was not run
-again in this release either (362 minutes in run 051).
+The project's checks on the revision (``make lp-checks``, run 069) passed
+but for flat timing, which misses hold at the fast corner by 2 ps on one
+slice input and stands in ``signoff/pending``: the gating proof and its
+failing case, the own survivor runs, the four-state runs, the levels
+report with the skew figures below, and the shift through every chain of
+both levels. ``make signoff`` was not run in one piece: the levels were
+built with its make targets and restarted at the changed stage after each
+of three fixes (run 067). ``make signoff-1.0`` was not run again in this
+release (362 minutes in run 051).
 
 1.2 Figures
 -----------
@@ -52,56 +56,53 @@ modes.
 =====================================  ======================  ======================
 figure                                 ECO chip (release 1.0)  revision 1.1
 =====================================  ======================  ======================
-setup slack, top (ns)                  +0.111 (050)            +0.051 (064)
-hold slack, top (ns)                   +0.048 (050)            +0.032 (064)
+setup slack, top (ns)                  +0.111 (050)            +0.112 (068)
+hold slack, top (ns)                   +0.048 (050)            +0.016 (068)
 setup / hold slack, slice (ns)         +0.919 / +0.022 (045)   +0.766 / +0.036 (061)
-power on the workload (mW)             187.84 (050)            133.17 (064)
+power on the workload (mW)             187.84 (050)            133.37 (068)
 slice power (mW)                       3.315 (045)             1.745 (061)
-static IR drop, VDD, top / slice       1.26% / 0.088%          not measured / 0.048%
-DRC, LVS, antennas                     clean (050)             DRC and LVS clean, antennas pass (064)
-skew over registers, core / drop (ns)  0.398 / 0.375 (053)     1.258 / 1.245 (065)
+static IR drop, VDD, top / slice       1.26% / 0.088%          0.60% / 0.048%
+clock pin slew, typical (ps)           --                      124 (068)
+DRC, LVS, antennas                     clean (050)             clean (068)
+skew over registers, core / drop (ns)  0.398 / 0.375 (053)     1.028 / 0.892 (069)
+flat timing, fast hold (ns)            passed (053)            -0.002 (069)
 die                                    2,610 µm                2,590 µm
-lines / branches covered, top          99.89 / 99.33% (058)    99.89 / 99.39% (064)
+lines / branches covered, top          99.89 / 99.33% (058)    99.89 / 99.39% (068)
 mutants caught, all / control, top     28 of 30 / 20 of 20     26 of 30 / 20 of 20
-                                       (058)                   (062)
+                                       (058)                   (068)
 =====================================  ======================  ======================
 
-The hand-off views of the revision (``make handoff``) were not built in this session, because the top is not signed off and its run came at the end of the session.
+The hand-off views of the revision's slice are built (``make
+handoff-slice-lp``, excerpt in ``runs/handoff``); the top's
+(``make handoff-lp``) were started after run 068 and are not among the
+committed results.
 
 1.3 Open items
 --------------
 
-- The clock skew budget of 0.5 ns is missed on the revision's top: the
-  levels report gives 1.258 ns on ``core_clk`` and 1.245 ns on ``drop_clk``
-  at the slow corner over related registers (run 065), against 0.398 and
-  0.375 ns on the ECO chip. The tree builder does not balance gated
-  subtrees, gate balancing moved gates' clock pins up the tree, and the
-  last round delayed four report gates by 0.40 to 0.68 ns to meet their
-  gating checks. Setup and hold still pass at every corner, with 558 more
-  hold cells. Next: build the gated subtrees first and the main tree to
-  their measured insertion, and compute those four enables a cycle ahead.
-- In ``shift`` the drop multiplexer's test input cannot be fed from the core
-  clock pad in time (need 0.486 ns, best feed 1.352 ns, run 063), so it
-  stays on the core tree, and the shift-mode hold repair took 776 cells
-  against 451 in release 1.0's same step. Only the SPI multiplexer's feed
-  meets its need. Next: place the drop multiplexer near the core clock
-  pad and run the bus tree's root from there.
-- Two of the top's mutant survivors sit in gated banks (``pointer_value``
-  without reset, a receive store gate's ``landing`` term stuck high); no
-  run of the project's own was written for them, and the top meets the
-  mutants bar of 26 of 30 with nothing to spare (run 062).
-- The receive stores' ``local_bytes`` and ``next_pointer`` (768 flops) stay
-  ungated, because their paths have 0.63 to 0.66 ns of slack in the ECO
-  chip; an enable computed a cycle ahead would gate them.
-- ``make signoff`` for release 1.1 was not run from one clean checkout in
-  one piece; the revision was built stage by stage with the committed
-  scripts (runs 061 and 063), and the last two stages were added to the
-  recipe during that build. ``make signoff-1.0`` was not run again in this
-  release (362 minutes in run 051).
-- CI's duration on the revision was not measured on a clean checkout. Its
-  parts ran here on a loaded machine: the top's coverage and mutants took
-  77 minutes at three jobs (run 062), and the bench's eleven runs 355 s
-  in all, over the 40 s of sign-off's guidance (run 060).
+- Flat timing of the top misses hold at the fast corner by 2 ps, from
+  ``u_rx_store_w1.g_read[2].stage_byte[1]`` into
+  ``u_chan_2/u_demapper.byte_q[1]`` (run 069). The clock slew stage moved
+  six slices' ``core_clk`` pins onto new buffers; sign-off on the slice
+  views gives +0.016 ns. Next: keep the slices' pins out of that stage's
+  moves, or a hold cell on that input in a scripted round.
+- A ``--release`` run of the top after run 068's record was not made.
+- The clock skew budget of 0.5 ns is missed on the revision's top: 1.028
+  ns on ``core_clk`` and 0.892 ns on ``drop_clk`` at the slow corner (run
+  069), against 0.398 and 0.375 ns on the ECO chip. Setup and hold pass at
+  every corner, with 298 hold cells in the last round. Next: build the
+  gated subtrees first and the main tree to their measured insertion.
+- In ``shift`` the drop multiplexer's test input cannot be fed from the
+  core clock pad in time (need 0.486 ns, best feed 1.352 ns), so it stays
+  on the core tree, and the shift-mode hold repair took 652 cells against
+  451 in release 1.0's same step (run 067).
+- The own run ``rx_edge`` catches the receive store survivor on 10 of 12
+  channels, and sign-off's mutants check does not count the own runs.
+- The receive stores' ``local_bytes`` and ``next_pointer`` (768 flops)
+  stay ungated, because their paths have 0.63 to 0.66 ns of slack in the
+  ECO chip.
+- CI was timed on a clean clone at 90 minutes, on this machine while the
+  top's layout was built beside it; on an idle machine it was not timed.
 - The stricter antenna deck was not run on the revision's GDS.
 - The E3 C-3 byte layout still rests on one secondary transcription of
   ITU-T G.707, clause 10.1.2.2.
