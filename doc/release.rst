@@ -65,7 +65,7 @@ static IR drop, VDD, top / slice       1.26% / 0.088%          0.60% / 0.048%
 clock pin slew, typical (ps)           --                      124 (068)
 DRC, LVS, antennas                     clean (050)             clean (068)
 skew over registers, core / drop (ns)  0.398 / 0.375 (053)     1.028 / 0.892 (069)
-flat timing, fast hold (ns)            passed (053)            -0.002 (069)
+flat timing, fast hold (ns)            --                      -0.002 (069)
 die                                    2,610 µm                2,590 µm
 lines / branches covered, top          99.89 / 99.33% (058)    99.89 / 99.39% (068)
 mutants caught, all / control, top     28 of 30 / 20 of 20     26 of 30 / 20 of 20
