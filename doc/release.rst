@@ -82,7 +82,11 @@ The hand-off views of the revision's top and slice are built from run
   071), against 0.398 and 0.375 ns on the ECO chip. Setup and hold pass at
   every corner. The earliest sinks are banks whose gate hangs on a gate
   tree leaf, and the ungated registers alone spread by 0.71 and 0.78 ns
-  (run 073).
+  (run 073). A clock balance stage on the routed database, outside the
+  release's flow (``HINGEBACK_LP_BALANCE=1``), gave 0.674 and 0.815 ns in
+  a first trial, with five fast-corner hold ends missing by up to 20 ps
+  and no whole run (run 074). The add output registers, which set the add
+  window against ``add_clk``, bound ``drop_clk`` there.
 - In ``shift`` the drop multiplexer's test input cannot be fed from the
   core clock pad in time (need 0.486 ns, best feed 1.352 ns), so it stays
   on the core tree, and the shift-mode hold repair took 652 cells against

@@ -240,8 +240,58 @@ hingeback_lp-final-slew:
 	    openroad -no_init -threads $(HINGEBACK_LP_CORES) -exit flow/hingeback_lp/clock_slew.tcl \
 	    > build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_clock_slew.log
 	grep "^clock slew:" build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_clock_slew.log | grep -v round
+	$(MAKE) hingeback_lp-final-balance
+
+# The final rounds from the clock balance stage on, which restart here when
+# only that stage or a later one changed; they need the base variant's
+# extraction and the clock slew stage's database.
+#
+# The skew budget is 0.5 ns between the earliest early arrival and the
+# latest late one; the two differ by about 0.055 ns at the slow corner
+# without derates (levels report, run 071). The balance stage aims at a
+# window of 0.38 ns in late arrivals, leaving 0.065 ns for the routing of
+# its cells, and the skew stage keeps its delays within 0.42 ns.
+#
+# The stage is a trial that has not been signed off (runs 074 and 075),
+# so it runs only with HINGEBACK_LP_BALANCE=1. Without it the final rounds
+# are those of release 1.1 (runs 070 and 071): the skew stage starts from
+# the clock slew stage's database and keeps no window.
+# The balance stage reads sign-off's slow extraction of the clock slew
+# stage's database, whose buffers the base variant's extraction lacks, from
+# a variant folder of its own.
+HINGEBACK_LP_BALANCE       ?= 0
+HINGEBACK_LP_SLEW_RC_DB     = build/hingeback_lp/results/ihp-sg13g2/hingeback/slew_rc
+HINGEBACK_LP_SLEW_RC        = build/signoff/hingeback_lp_slew_rc
+HINGEBACK_LP_BALANCE_WINDOW = 0.38
+HINGEBACK_LP_SKEW_WINDOW    = 0.42
+ifeq ($(HINGEBACK_LP_BALANCE),1)
+HINGEBACK_LP_SKEW_FROM      = $(HINGEBACK_LP_FINAL)/6_0_balance.odb
+HINGEBACK_LP_SKEW_KEEP      = CLOCK_SKEW_WINDOW=$(HINGEBACK_LP_SKEW_WINDOW)
+else
+HINGEBACK_LP_SKEW_FROM      = $(HINGEBACK_LP_FINAL)/6_0_slew.odb
+HINGEBACK_LP_SKEW_KEEP      =
+endif
+
+.PHONY: hingeback_lp-final-balance
+hingeback_lp-final-balance:
+	test -f $(HINGEBACK_LP_FINAL)/6_0_slew.odb
+	test -f $(HINGEBACK_LP_BASE_RC)/parasitics/slow_1p08V_125C.spef
+ifeq ($(HINGEBACK_LP_BALANCE),1)
+	mkdir -p $(HINGEBACK_LP_SLEW_RC_DB)
+	cp $(HINGEBACK_LP_FINAL)/6_0_slew.odb $(HINGEBACK_LP_SLEW_RC_DB)/6_final.odb
+	signoff run signoff/hingeback_lp.toml -D variant=slew_rc --only parasitics --out $(HINGEBACK_LP_SLEW_RC) || true
+	test -s $(HINGEBACK_LP_SLEW_RC)/parasitics/slow_1p08V_125C.spef
 	$(HINGEBACK_LP_FINAL_RUN) CHECK_SDC=constraints/hingeback_lp.sdc \
-	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_0_slew.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_1_fill.odb \
+	    FINAL_SLOW_SPEF=$(HINGEBACK_LP_SLEW_RC)/parasitics/slow_1p08V_125C.spef \
+	    CLOCK_BALANCE_WINDOW=$(HINGEBACK_LP_BALANCE_WINDOW) CLOCK_BALANCE_MARGIN=0.10 \
+	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_0_slew.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_0_balance.odb \
+	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_balance_drc.rpt \
+	    openroad -no_init -threads $(HINGEBACK_LP_CORES) -exit flow/hingeback_lp/clock_balance.tcl \
+	    > build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_clock_balance.log
+	grep "^clock balance:" build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_clock_balance.log | grep -v "plan "
+endif
+	$(HINGEBACK_LP_FINAL_RUN) CHECK_SDC=constraints/hingeback_lp.sdc $(HINGEBACK_LP_SKEW_KEEP) \
+	    FINAL_ODB=$(HINGEBACK_LP_SKEW_FROM) FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_1_fill.odb \
 	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_skew_drc.rpt \
 	    openroad -no_init -threads $(HINGEBACK_LP_CORES) -exit flow/hingeback_lp/timing_skew.tcl \
 	    > build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_skew.log

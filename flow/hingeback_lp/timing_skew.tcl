@@ -89,6 +89,64 @@ global_route -start_incremental
 # crashed when it was asked again after a clock net had been split under
 # its extracted parasitics.
 set ladder {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.40 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.08}
+
+# A delay keeps every register behind the pin inside the skew window that
+# the clock balance stage left: its late arrival without derates stays
+# within CLOCK_SKEW_WINDOW of the earliest late arrival of a top register
+# or SRAM pin of its clock. With both corners loaded the late arrival is
+# the slow corner's. Slices are left out of the earliest, since the
+# balance stage brought them into the window.
+# Without CLOCK_SKEW_WINDOW (the flow of run 071) no window is kept and
+# the timer is left as it is.
+set earliest [dict create]
+set late_arrival [dict create]
+set skew_window 1e9
+if {[info exists ::env(CLOCK_SKEW_WINDOW)]} {
+    set skew_window $::env(CLOCK_SKEW_WINDOW)
+    unset_timing_derate
+    foreach pin [all_registers -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match sg13g2_slgcp_* $master] || $master eq "hb_chan"} {
+            continue
+        }
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $late]} {
+            continue
+        }
+        set early $late
+        foreach clock [get_property $pin clocks] {
+            set name [get_name $clock]
+            if {![dict exists $earliest $name] || $early < [dict get $earliest $name]} {
+                dict set earliest $name $early
+            }
+        }
+        dict set late_arrival [get_full_name $pin] [list $late [lmap clock [get_property $pin clocks] {get_name $clock}]]
+    }
+    set handle [open $::env(CHECK_SDC)]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*set_timing_derate\s} $line]} {
+            eval $line
+        }
+    }
+    close $handle
+}
+proc window_room {registers} {
+    global earliest late_arrival skew_window
+    set room 1e9
+    foreach register $registers {
+        set name [$register getName]/CLK
+        if {![dict exists $late_arrival $name]} {
+            continue
+        }
+        lassign [dict get $late_arrival $name] late clocks
+        foreach clock $clocks {
+            if {[dict exists $earliest $clock]} {
+                set room [expr {min($room, [dict get $earliest $clock] + $skew_window - $late)}]
+            }
+        }
+    }
+    return $room
+}
 set plan {}
 set refused {}
 # A new search frees the paths of the one before, so each path is read
@@ -115,7 +173,8 @@ foreach miss $misses {
     set need [expr {$margin - $slack}]
 
     # Room: the setup of what the delayed registers launch, less the
-    # margin. A clock gate's pin times every register behind it. The hold
+    # margin, and the skew window. A clock gate's pin times every register
+    # behind it. The hold
     # that the delay costs is repaired below, at the data pins.
     set registers [list $inst]
     if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
@@ -127,7 +186,7 @@ foreach miss $misses {
         set launch_room [expr {min($launch_room,
             [slack_of [find_timing_paths -from $launch -path_delay max -corner slow]])}]
     }
-    set room [expr {$launch_room - $margin}]
+    set room [expr {min($launch_room - $margin, [window_room $registers])}]
     set cells {}
     set total 0.0
     foreach {candidate time} $ladder {

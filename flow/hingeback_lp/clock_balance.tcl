@@ -1,0 +1,753 @@
+# ----------------------------------------------------------------------------
+# clock_balance.tcl
+# Early clock branches delayed into the skew window on the routed revision
+# ----------------------------------------------------------------------------
+
+# The skew budget of 0.5 ns on core_clk and drop_clk counts the top's
+# registers, its SRAM clock pins and the slices' registers, each slice
+# through its view's clock tree path (least and greatest). Gate, SRAM and
+# slice pins are hung on the register tree after the tree builder has
+# balanced it, and the gate trees are short, so the routed tree spreads by
+# about 1 ns (make clock-arrivals, run 073). This stage reads every sink's
+# late arrival at the slow corner without derates, on sign-off's slow
+# extraction of the base variant, and delays the early branches into a
+# window of CLOCK_BALANCE_WINDOW under the latest sink.
+#
+# A delay goes as high in the tree as it can: on a tree net whose every
+# sink is early, and whose sinks can all take the same delay, the net's
+# driver is moved onto a new net that feeds delay cells and a buffer of
+# the driver's size, which drives the old net. Otherwise the walk goes down
+# to the net's child nets, and a leaf's early pins move together, or one
+# by one, to a new buffer behind delay cells. A sink takes no more delay
+# than the window allows above it, nor more than the setup slack of the
+# paths that it launches, less CLOCK_BALANCE_MARGIN; the paths that it
+# captures gain. The hold that the delays cost is repaired at data pins in
+# the next stage (timing_skew.tcl).
+#
+# Delays are estimated from the design's own cells before any edit: the
+# timer is not asked again once a clock net under extracted parasitics has
+# been split (see timing_skew.tcl). The levels report on the final
+# extraction is the measure.
+foreach lib $::env(CHECK_SLOW_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(FINAL_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/signoff_rc.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(FINAL_SLOW_SPEF)
+
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set dbu    [$block getDbUnitsPerMicron]
+set window $::env(CLOCK_BALANCE_WINDOW)
+set margin $::env(CLOCK_BALANCE_MARGIN)
+set clocks {core_clk drop_clk}
+
+proc value {pin property} {
+    set result [get_property $pin $property]
+    if {![string is double -strict $result]} {
+        return ""
+    }
+    return $result
+}
+
+# ============================================================================
+# Slice insertion from its view
+# ============================================================================
+
+# First rise value of the core_clk pin's min and max clock tree path
+set insertion [dict create]
+set slice_lib [lsearch -inline -glob $::env(CHECK_SLOW_LIBS) */hb_chan_*.lib]
+if {$slice_lib eq ""} {
+    error "clock balance: no slice view among CHECK_SLOW_LIBS"
+}
+set handle [open $slice_lib]
+set port ""
+set type ""
+while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> port]} {
+        set type ""
+    } elseif {[regexp {^\s*timing_type\s*:\s*"?(max|min)_clock_tree_path} $line -> bound]} {
+        set type $bound
+    } elseif {[regexp {^\s*timing_type} $line]} {
+        set type ""
+    } elseif {$type ne "" && [regexp {^\s*cell_rise} $line]} {
+        set type ${type}_rise
+    } elseif {[string match *_rise $type] && [regexp {values\s*\(\s*"\s*([-0-9.eE+]+)} $line -> value]} {
+        dict set insertion $port [string range $type 0 2] $value
+        set type ""
+    }
+}
+close $handle
+if {![dict exists $insertion core_clk min] || ![dict exists $insertion core_clk max]} {
+    error "clock balance: $slice_lib gives no clock tree path for core_clk"
+}
+set slice_min [dict get $insertion core_clk min]
+set slice_max [dict get $insertion core_clk max]
+puts [format "clock balance: slice insertion %.3f to %.3f ns" $slice_min $slice_max]
+
+# ============================================================================
+# Sinks without derates
+# ============================================================================
+
+unset_timing_derate
+
+# sink iterm id -> clock, low and high end of its arrival, iterm
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+        continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_slgcp_* [$master getName]] || [string match sg13g2_lgcp_* [$master getName]]} {
+        continue
+    }
+    set pin_clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    foreach clock $clocks {
+        if {$clock ni $pin_clocks} {
+            continue
+        }
+        set late [value $pin arrival_max_rise]
+        if {$late eq ""} {
+            error "clock balance: [get_full_name $pin] has no arrival on $clock"
+        }
+        if {[$master getName] eq "hb_chan"} {
+            dict set sinks [$iterm getId] [list $clock [expr {$late + $slice_min}] [expr {$late + $slice_max}] $iterm]
+        } else {
+            dict set sinks [$iterm getId] [list $clock $late $late $iterm]
+        }
+    }
+}
+
+# Delay of a master into a small load: the median over its instances that
+# drive one pin within 15 um, rise to rise
+proc small_delay {master_name} {
+    set block [ord::get_db_block]
+    set samples {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] != 2} {
+            continue
+        }
+        # Only a load within 15 um, as in a chain
+        set near 1
+        lassign [$output getAvgXY] found ox oy
+        foreach load [[$output getNet] getITerms] {
+            lassign [$load getAvgXY] found lx ly
+            if {abs($lx - $ox) + abs($ly - $oy) > 15 * [$block getDbUnitsPerMicron]} {
+                set near 0
+            }
+        }
+        if {!$near} {
+            continue
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                set in_pin  [get_pins [$inst getName]/[[$input getMTerm] getName]]
+                set out_pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+                set a [value $in_pin arrival_max_rise]
+                set b [value $out_pin arrival_max_rise]
+                if {$a ne "" && $b ne "" && $b > $a} {
+                    lappend samples [expr {$b - $a}]
+                }
+                break
+            }
+        }
+        if {[llength $samples] >= 200} {
+            break
+        }
+    }
+    if {![llength $samples]} {
+        return ""
+    }
+    set samples [lsort -real $samples]
+    return [lindex $samples [expr {[llength $samples] / 2}]]
+}
+
+set chain_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1}
+set small [dict create]
+foreach master [concat $chain_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}] {
+    set delay [small_delay $master]
+    if {$delay eq "" && $master eq "sg13g2_buf_16"} {
+        # No such instance drives one pin: the driver's delay is then
+        # read as sg13g2_buf_8's, the next size down.
+        continue
+    }
+    if {$delay eq ""} {
+        error "clock balance: no instance of $master drives one pin, so its delay is unknown"
+    }
+    dict set small $master $delay
+    puts [format "clock balance: %-22s %.3f ns into one pin" $master $delay]
+}
+
+# Chains of up to three cells and their delays, shortest first
+set chains [list [list {} 0.0]]
+foreach a $chain_cells {
+    lappend chains [list [list $a] [dict get $small $a]]
+    foreach b $chain_cells {
+        lappend chains [list [list $a $b] [expr {[dict get $small $a] + [dict get $small $b]}]]
+        foreach c $chain_cells {
+            lappend chains [list [list $a $b $c] \
+                [expr {[dict get $small $a] + [dict get $small $b] + [dict get $small $c]}]]
+        }
+    }
+}
+set chains [lsort -real -index 1 $chains]
+
+# ============================================================================
+# Window and room of each sink
+# ============================================================================
+
+foreach clock $clocks {
+    set high($clock) -1e9
+    set low($clock) 1e9
+}
+dict for {id sink} $sinks {
+    lassign $sink clock early late
+    set high($clock) [expr {max($high($clock), $late)}]
+    set low($clock) [expr {min($low($clock), $early)}]
+}
+foreach clock $clocks {
+    set floor($clock) [expr {$high($clock) - $window}]
+    puts [format "clock balance: %s before %.3f to %.3f ns, %.3f; window from %.3f" \
+        $clock $low($clock) $high($clock) [expr {$high($clock) - $low($clock)}] $floor($clock)]
+}
+
+# The setup slack of what a sink launches, with the constraints' derates
+# set again from the constraints' own lines
+set handle [open $::env(CHECK_SDC)]
+set derates 0
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*set_timing_derate\s} $line]} {
+        eval $line
+        incr derates
+    }
+}
+close $handle
+if {!$derates} {
+    error "clock balance: $::env(CHECK_SDC) sets no timing derate"
+}
+proc launch_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} {
+            continue
+        }
+        set slack [value $pin slack_max]
+        if {$slack ne ""} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
+# need: least delay that brings the sink into the window; room: most delay
+# that keeps it under the latest sink and its launched paths in time
+set need [dict create]
+set room [dict create]
+set launch_cache [dict create]
+dict for {id sink} $sinks {
+    lassign $sink clock early late iterm
+    dict set need $id [expr {max(0.0, $floor($clock) - $early)}]
+    set inst [$iterm getInst]
+    if {![dict exists $launch_cache [$inst getName]]} {
+        dict set launch_cache [$inst getName] [launch_slack $inst]
+    }
+    set launch [dict get $launch_cache [$inst getName]]
+    dict set room $id [expr {min($high($clock) - $late, $launch - $margin)}]
+}
+
+# A sink that cannot take its need, because the paths that it launches
+# have no room, sets the floor of its clock's window: delaying the others
+# below it would buy nothing. On drop_clk these are the add output
+# registers, whose clock sets the add bus window against add_clk.
+foreach clock $clocks {
+    set stuck($clock) {}
+}
+dict for {id sink} $sinks {
+    lassign $sink clock early late iterm
+    if {[dict get $need $id] > [dict get $room $id]} {
+        lappend stuck($clock) [list $early [[$iterm getInst] getName]]
+    }
+}
+foreach clock $clocks {
+    if {![llength $stuck($clock)]} {
+        continue
+    }
+    lassign [lindex [lsort -real -index 0 $stuck($clock)] 0] lowest name
+    puts [format "clock balance: %s window lowered from %.3f to %.3f ns by %d sinks without room, the earliest %s" \
+        $clock $floor($clock) [expr {min($floor($clock), $lowest)}] [llength $stuck($clock)] $name]
+    set floor($clock) [expr {min($floor($clock), $lowest)}]
+}
+dict for {id sink} $sinks {
+    lassign $sink clock early
+    dict set need $id [expr {max(0.0, $floor($clock) - $early)}]
+}
+
+# ============================================================================
+# Tree
+# ============================================================================
+
+# A tree net is driven by a buffer, an inverter, a delay cell or a clock
+# gate; its children are the tree nets whose drivers it feeds, and its
+# sinks the sink pins on it.
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^sg13g2_(buf_|inv_|dlygate|slgcp_)} $master]} {
+                return $iterm
+            }
+            return "NULL"
+        }
+    }
+    return "NULL"
+}
+
+set net_sinks [dict create]
+set net_children [dict create]
+set net_parent [dict create]
+set seen [dict create]
+dict for {id sink} $sinks {
+    set iterm [lindex $sink 3]
+    set net [$iterm getNet]
+    dict lappend net_sinks [$net getName] $id
+    # Up the tree
+    while {![dict exists $seen [$net getName]]} {
+        dict set seen [$net getName] $net
+        set driver [tree_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set input "NULL"
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"
+                    && [[$candidate getNet] getSigType] eq "CLOCK"} {
+                set input $candidate
+            }
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set parent [$input getNet]
+        dict lappend net_children [$parent getName] [$net getName]
+        dict set net_parent [$net getName] [$parent getName]
+        set net $parent
+    }
+}
+set roots {}
+dict for {name net} $seen {
+    if {![dict exists $net_parent $name]} {
+        lappend roots $name
+    }
+}
+
+# Least need and room over every sink below a net
+set below_need [dict create]
+set below_room [dict create]
+proc summarize {name} {
+    global below_need below_room net_sinks net_children need room
+    if {[dict exists $below_need $name]} {
+        return
+    }
+    set worst_need 0.0
+    set worst_room 1e9
+    if {[dict exists $net_sinks $name]} {
+        foreach id [dict get $net_sinks $name] {
+            set worst_need [expr {max($worst_need, [dict get $need $id])}]
+            set worst_room [expr {min($worst_room, [dict get $room $id])}]
+        }
+    }
+    if {[dict exists $net_children $name]} {
+        foreach child [lsort -unique [dict get $net_children $name]] {
+            summarize $child
+            set worst_need [expr {max($worst_need, [dict get $below_need $child])}]
+            set worst_room [expr {min($worst_room, [dict get $below_room $child])}]
+        }
+    }
+    dict set below_need $name $worst_need
+    dict set below_room $name $worst_room
+}
+foreach name $roots {
+    summarize $name
+}
+
+# ============================================================================
+# Plan
+# ============================================================================
+
+# The chain whose delay, with the buffer's own, comes nearest the middle of
+# what the sinks allow, or none
+proc pick_chain {base need room} {
+    global chains small
+    if {$need > $room} {
+        return ""
+    }
+    set goal [expr {$need + min(0.10, ($room - $need) / 2.0)}]
+    set best ""
+    set best_cost 1e9
+    foreach chain $chains {
+        lassign $chain cells delay
+        set total [expr {$delay + $base}]
+        if {$total < $need || $total > $room} {
+            continue
+        }
+        set cost [expr {abs($total - $goal)}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $cells $total]
+        }
+    }
+    return $best
+}
+
+# The buffer that takes over the old net is the driver's own master, or
+# for an inverter or a gate a buffer of about its strength, so that the
+# old net's delay stays as it was. The chain's delay is then the driver's
+# delay into one pin and the delay cells'.
+proc buffer_for {master} {
+    if {[regexp {^sg13g2_buf_[0-9]+$} $master]} {
+        return $master
+    }
+    if {[regexp {^sg13g2_inv_([0-9]+)$} $master -> size]} {
+        set size [expr {$size >= 16 ? 16 : $size >= 8 ? 8 : $size >= 4 ? 4 : 2}]
+        return sg13g2_buf_$size
+    }
+    return sg13g2_buf_4
+}
+
+set plan {}
+set left {}
+proc visit {name} {
+    global below_need below_room net_sinks net_children seen plan left need room small sinks
+    if {[dict get $below_need $name] <= 0.0} {
+        return
+    }
+    set net [dict get $seen $name]
+    set driver [tree_driver $net]
+    if {$driver ne "NULL"} {
+        # Every sink below early and able to take one delay
+        set all_early 1
+        if {[dict exists $net_sinks $name]} {
+            foreach id [dict get $net_sinks $name] {
+                if {[dict get $need $id] <= 0.0} {
+                    set all_early 0
+                }
+            }
+        }
+        if {$all_early && [dict exists $net_children $name]} {
+            foreach child [lsort -unique [dict get $net_children $name]] {
+                if {[dict get $below_need $child] <= 0.0} {
+                    set all_early 0
+                }
+            }
+        }
+        if {$all_early} {
+            set driver_master [[[$driver getInst] getMaster] getName]
+            set buffer [buffer_for $driver_master]
+            set first sg13g2_buf_8
+            foreach candidate [list $driver_master $buffer] {
+                if {[dict exists $small $candidate]} {
+                    set first $candidate
+                    break
+                }
+            }
+            set chain [pick_chain [dict get $small $first] [dict get $below_need $name] [dict get $below_room $name]]
+            if {$chain ne ""} {
+                lappend plan [list net $name {} $buffer {*}$chain]
+                return
+            }
+        }
+    }
+    if {[dict exists $net_children $name]} {
+        foreach child [lsort -unique [dict get $net_children $name]] {
+            visit $child
+        }
+    }
+    if {![dict exists $net_sinks $name]} {
+        return
+    }
+    # Early pins on this net: together, or one by one
+    set early {}
+    set group_need 0.0
+    set group_room 1e9
+    foreach id [dict get $net_sinks $name] {
+        if {[dict get $need $id] > 0.0} {
+            lappend early $id
+            set group_need [expr {max($group_need, [dict get $need $id])}]
+            set group_room [expr {min($group_room, [dict get $room $id])}]
+        }
+    }
+    if {![llength $early]} {
+        return
+    }
+    # A slice's clock pin gets a strong buffer beside it, as its slew sits
+    # near the limit.
+    set buffer [expr {[llength $early] > 4 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+    foreach id $early {
+        if {[[[[lindex [dict get $sinks $id] 3] getInst] getMaster] getName] eq "hb_chan"} {
+            set buffer sg13g2_buf_8
+        }
+    }
+    # The new buffer drives the moved pins over wires about as long as
+    # before, so its delay is taken as the larger of its delay into one
+    # pin and the old driver's delay into the whole net.
+    set base [dict get $small $buffer]
+    if {$driver ne "NULL"} {
+        set driver_inst [$driver getInst]
+        set out_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
+        foreach candidate [$driver_inst getITerms] {
+            if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"
+                    && [[$candidate getNet] getSigType] eq "CLOCK"} {
+                set in_pin [get_pins [$driver_inst getName]/[[$candidate getMTerm] getName]]
+                set a [value $in_pin arrival_max_rise]
+                set b [value $out_pin arrival_max_rise]
+                if {$a ne "" && $b ne ""} {
+                    set base [expr {max($base, $b - $a)}]
+                }
+            }
+        }
+    }
+    set chain [pick_chain $base $group_need $group_room]
+    if {$chain ne ""} {
+        lappend plan [list pins $name $early $buffer {*}$chain]
+        return
+    }
+    foreach id $early {
+        set chain [pick_chain $base [dict get $need $id] [dict get $room $id]]
+        if {$chain ne ""} {
+            lappend plan [list pins $name [list $id] $buffer {*}$chain]
+        } else {
+            lappend left $id
+        }
+    }
+}
+foreach name $roots {
+    visit $name
+}
+
+# ============================================================================
+# Expected arrivals
+# ============================================================================
+
+set shift [dict create]
+proc shift_below {name delay} {
+    global net_sinks net_children shift
+    if {[dict exists $net_sinks $name]} {
+        foreach id [dict get $net_sinks $name] {
+            dict set shift $id $delay
+        }
+    }
+    if {[dict exists $net_children $name]} {
+        foreach child [lsort -unique [dict get $net_children $name]] {
+            shift_below $child $delay
+        }
+    }
+}
+foreach entry $plan {
+    lassign $entry kind name ids buffer cells total
+    if {$kind eq "net"} {
+        shift_below $name $total
+    } else {
+        foreach id $ids {
+            dict set shift $id $total
+        }
+    }
+}
+foreach clock $clocks {
+    set new_high($clock) -1e9
+    set new_low($clock) 1e9
+}
+dict for {id sink} $sinks {
+    lassign $sink clock early late
+    set delay [expr {[dict exists $shift $id] ? [dict get $shift $id] : 0.0}]
+    set new_high($clock) [expr {max($new_high($clock), $late + $delay)}]
+    set new_low($clock) [expr {min($new_low($clock), $early + $delay)}]
+}
+set cell_count 0
+foreach entry $plan {
+    incr cell_count [expr {[llength [lindex $entry 4]] + 1}]
+}
+foreach clock $clocks {
+    puts [format "clock balance: %s expected %.3f to %.3f ns, %.3f" \
+        $clock $new_low($clock) $new_high($clock) [expr {$new_high($clock) - $new_low($clock)}]]
+}
+puts "clock balance: [llength $plan] branches delayed with $cell_count cells, [llength $left] pins left"
+foreach id $left {
+    lassign [dict get $sinks $id] clock early late iterm
+    puts [format "clock balance: left %s/%s on %s, need %.3f, room %.3f" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $clock [dict get $need $id] [dict get $room $id]]
+}
+foreach entry $plan {
+    lassign $entry kind name ids buffer cells total
+    set pins [lmap id $ids {set iterm [lindex [dict get $sinks $id] 3]; string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    puts [format "clock balance: plan %-4s %-60s %3d pins %s +%.3f (%s) %s" \
+        $kind $name [llength $ids] $buffer $total [join $cells] [join [lrange $pins 0 3]]]
+}
+# CLOCK_BALANCE_DRY=1 stops after the plan.
+if {[info exists ::env(CLOCK_BALANCE_DRY)] && $::env(CLOCK_BALANCE_DRY)} {
+    exit
+}
+
+# ============================================================================
+# Edits
+# ============================================================================
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+set added {}
+set touched [dict create]
+set serial 0
+proc new_cell {master_name x y} {
+    global block db serial added
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] "clock_balance_[incr serial]_$master_name"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+    return $inst
+}
+proc new_net {} {
+    global block serial
+    set net [odb::dbNet_create $block "clock_balance_net_[incr serial]"]
+    $net setSigType CLOCK
+    return $net
+}
+proc cell_pin {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        if {$direction eq "in" && [$iterm isInputSignal]} {
+            return $iterm
+        }
+        if {$direction eq "out" && [$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "clock balance: [[$inst getMaster] getName] has no $direction pin"
+}
+
+# Chain from net 'from' through the cells to a buffer whose output is
+# returned, all placed at x y
+proc build_chain {from cells buffer x y} {
+    global touched
+    set net $from
+    foreach master_name [concat $cells [list $buffer]] {
+        set inst [new_cell $master_name $x $y]
+        [cell_pin $inst in] connect $net
+        dict set touched [$net getName] $net
+        set net [new_net]
+        [cell_pin $inst out] connect $net
+    }
+    dict set touched [$net getName] $net
+    return $net
+}
+
+foreach entry $plan {
+    lassign $entry kind name ids buffer cells total
+    set net [dict get $seen $name]
+    if {$kind eq "net"} {
+        # The driver moves to a new net, the chain's last buffer drives the
+        # old net with its wire and loads.
+        set driver [tree_driver $net]
+        lassign [$driver getAvgXY] found x y
+        set head [new_net]
+        $driver disconnect
+        $driver connect $head
+        set tail [build_chain $head $cells $buffer $x $y]
+        foreach iterm [$tail getITerms] {
+            $iterm disconnect
+        }
+        [cell_pin [lindex $added end] out] connect $net
+        odb::dbNet_destroy $tail
+        dict unset touched [$tail getName]
+        dict set touched [$net getName] $net
+    } else {
+        set sum_x 0
+        set sum_y 0
+        foreach id $ids {
+            lassign [[lindex [dict get $sinks $id] 3] getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $ids]}]
+        set y [expr {$sum_y / [llength $ids]}]
+        set tail [build_chain $net $cells $buffer $x $y]
+        foreach id $ids {
+            set iterm [lindex [dict get $sinks $id] 3]
+            $iterm disconnect
+            $iterm connect $tail
+        }
+        dict set touched [$net getName] $net
+    }
+}
+
+# ============================================================================
+# Placement of the new cells and wires of the touched nets
+# ============================================================================
+
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "clock balance: [llength $added] cells added, [dict size $touched] nets routed again"
+
+global_route -end_incremental
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+detailed_route -output_drc $::env(FINAL_DRC) -verbose 1
+
+set round 0
+while {[check_antennas] && [incr round] <= 3} {
+    remove_fillers
+    repair_antennas
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route -output_drc $::env(FINAL_DRC) -verbose 1
+}
+set antenna_nets [check_antennas]
+if {$antenna_nets} {
+    error "clock balance: $antenna_nets nets still break the antenna rule after $round rounds"
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] eq "NULL"} {
+        error "clock balance: [$net getName] has no route"
+    }
+}
+
+write_db $::env(FINAL_OUT)

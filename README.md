@@ -115,9 +115,14 @@ Open:
   073) finds the earliest sinks in banks whose gate hangs on a gate tree
   leaf, the latest behind the skew stage's delay cells and a clock slew
   buffer, and the ungated registers alone spread by 0.71 and 0.78 ns.
-  Next: keep the gates off the gate trees, repeat gate balance and clock
-  drive until no pin moves, and pad the early branches into one window
-  after the last pin is placed.
+  A clock balance stage that delays the early branches of the routed
+  database into one window (`flow/hingeback_lp/clock_balance.tcl`, run
+  only with `make hingeback_lp-final-balance HINGEBACK_LP_BALANCE=1`, not
+  in release 1.1's flow) gave 0.674 and 0.815 ns in its first trial (run
+  074, sign-off's slack and the levels report alone, no whole run), with
+  five fast-corner hold ends missing by up to 20 ps. On `drop_clk` the add
+  output registers bound it: their clock sets the add window against
+  `add_clk`, so they cannot be delayed alone.
 - In `shift` the drop multiplexer's test input cannot be fed from the core
   clock pad in time (need 0.486 ns, best feed 1.352 ns, runs 063 and
   067), so it stays on the core tree, and the shift-mode hold repair took
