@@ -83,10 +83,11 @@ The hand-off views of the revision's top and slice are built from run
   every corner. The earliest sinks are banks whose gate hangs on a gate
   tree leaf, and the ungated registers alone spread by 0.71 and 0.78 ns
   (run 073). A clock balance stage on the routed database, outside the
-  release's flow (``HINGEBACK_LP_BALANCE=1``), gave 0.674 and 0.815 ns in
-  a first trial, with five fast-corner hold ends missing by up to 20 ps
-  and no whole run (run 074). The add output registers, which set the add
-  window against ``add_clk``, bound ``drop_clk`` there.
+  release's flow (``HINGEBACK_LP_BALANCE=1``), gave 0.674 / 0.815 ns and
+  0.659 / 0.815 ns in two trials, with 5 and 11 fast-corner hold ends
+  missing by up to 22 ps and no whole run (runs 074 and 075). The add
+  output registers, which set the add window against ``add_clk``, bound
+  ``drop_clk`` there.
 - In ``shift`` the drop multiplexer's test input cannot be fed from the
   core clock pad in time (need 0.486 ns, best feed 1.352 ns), so it stays
   on the core tree, and the shift-mode hold repair took 652 cells against

@@ -72,11 +72,12 @@ run record                      level     stage WNS    TNS     hold   overflow D
 067 lp_top_rebuild              hingeback final +0.078 0.000   +0.016 0        0   --
 068 lp_top_signoff_rebuild      hingeback final +0.112 0.000   +0.016 --       0   706,834
 069 lp_project_checks_rebuild   both      final +0.112 0.000   -0.002 --       --  --
-070 lp_clock_slew_fix          hingeback final +0.111 0.000   +0.045 --       --  --
-071 lp_make_signoff_one_piece  both      final +0.111 0.000   +0.041 --       0   706,698
-072 lp_top_release             hingeback final +0.111 0.000   +0.041 --       0   706,698
-073 lp_clock_arrivals_antenna  hingeback final --     --      --     --       --  --
-074 lp_clock_balance_trial     hingeback final +0.105 0.000   -0.020 --       --  --
+070 lp_clock_slew_fix           hingeback final +0.111 0.000   +0.045 --       --  --
+071 lp_make_signoff_one_piece   both      final +0.111 0.000   +0.041 --       0   706,698
+072 lp_top_release              hingeback final +0.111 0.000   +0.041 --       0   706,698
+073 lp_clock_arrivals_antenna   hingeback final --     --      --     --       --  --
+074 lp_clock_balance_trial      hingeback final +0.105 0.000   -0.020 --       --  --
+075 lp_clock_balance_second     hingeback final +0.105 0.000   -0.022 --       --  --
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their
@@ -114,11 +115,11 @@ top's are those of run 045, digit for digit. Runs 054 to 059 judge the
 bench alone (``--only`` bench, coverage, mutants and, except at the slice,
 gate-level runs).
 
-Runs 060 to 074 are revision 1.1 (levels ``hb_chan_lp`` and
+Runs 060 to 075 are revision 1.1 (levels ``hb_chan_lp`` and
 ``hingeback_lp``); runs 066 to 069 rebuilt it on an empty cache, and run
-071 is ``make signoff`` of release 1.1 in one piece from a clean clone.
-Run 074 is a trial of the clock balance stage, outside release 1.1's
-flow; its slack is sign-off's extraction and slack alone.
+071 is                          ``make signoff`` of release 1.1 in one piece from a clean clone.
+Runs 074 and 075 are trials of the clock balance stage, outside release
+1.1's flow; their slack is sign-off's extraction and slack alone.
 Run 070's slack is flat timing's, on sign-off's extraction alone. Run 063's slack is sign-off's extraction of the routed
 base variant, before the final repair, the skew round and the add trim;
 its overflow is the global route's.

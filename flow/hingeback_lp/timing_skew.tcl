@@ -120,7 +120,12 @@ if {[info exists ::env(CLOCK_SKEW_WINDOW)]} {
                 dict set earliest $name $early
             }
         }
-        dict set late_arrival [get_full_name $pin] [list $late [lmap clock [get_property $pin clocks] {get_name $clock}]]
+        # Keyed by the database's names, which window_room is given: the
+        # timer's names escape the brackets, so runs 074 and 075, keyed
+        # by those, kept no window at all.
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set late_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+            [list $late [lmap clock [get_property $pin clocks] {get_name $clock}]]
     }
     set handle [open $::env(CHECK_SDC)]
     foreach line [split [read $handle] "\n"] {

@@ -118,9 +118,11 @@ Open:
   A clock balance stage that delays the early branches of the routed
   database into one window (`flow/hingeback_lp/clock_balance.tcl`, run
   only with `make hingeback_lp-final-balance HINGEBACK_LP_BALANCE=1`, not
-  in release 1.1's flow) gave 0.674 and 0.815 ns in its first trial (run
-  074, sign-off's slack and the levels report alone, no whole run), with
-  five fast-corner hold ends missing by up to 20 ps. On `drop_clk` the add
+  in release 1.1's flow) gave 0.674 and 0.815 ns in its first trial and
+  0.659 and 0.815 ns in its second (runs 074 and 075, sign-off's slack
+  and the levels report alone, no whole run), with 5 and 11 fast-corner
+  hold ends missing by up to 22 ps, because the skew stage after it still
+  repairs hold on the base variant's extraction. On `drop_clk` the add
   output registers bound it: their clock sets the add window against
   `add_clk`, so they cannot be delayed alone.
 - In `shift` the drop multiplexer's test input cannot be fed from the core
