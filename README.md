@@ -125,6 +125,11 @@ Open:
   repairs hold on the base variant's extraction. On `drop_clk` the add
   output registers bound it: their clock sets the add window against
   `add_clk`, so they cannot be delayed alone.
+- The project's metal fill (`flow/hingeback/fill_metal.py`) does not
+  repeat exactly: restarted on run 071's own database, the final rounds
+  gave the same `6_final.odb` byte for byte, but the fill cell
+  `hb_metal_fill` of the GDS came out with its shapes in another order and
+  3 more records (run 076). No whole run was made on that GDS.
 - In `shift` the drop multiplexer's test input cannot be fed from the core
   clock pad in time (need 0.486 ns, best feed 1.352 ns, runs 063 and
   067), so it stays on the core tree, and the shift-mode hold repair took
