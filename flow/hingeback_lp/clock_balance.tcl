@@ -44,6 +44,11 @@ set block  [ord::get_db_block]
 set db     [ord::get_db]
 set dbu    [$block getDbUnitsPerMicron]
 set window $::env(CLOCK_BALANCE_WINDOW)
+# Name prefix of the new cells and nets, one for each pass
+set prefix clock_balance
+if {[info exists ::env(CLOCK_BALANCE_PREFIX)]} {
+    set prefix $::env(CLOCK_BALANCE_PREFIX)
+}
 set margin $::env(CLOCK_BALANCE_MARGIN)
 set clocks {core_clk drop_clk}
 
@@ -253,6 +258,78 @@ proc launch_slack {inst} {
     return $worst
 }
 
+# The add output registers launch the add bus, whose window is timed
+# against add_clk, which leaves from a drop_clk tree net through its pad.
+# A register is found from its pad back through the delay chain's cells.
+# These registers and the add_clk pad are delayed together, by the same
+# chain, so the bus keeps its place against add_clk; the registers' room is
+# then the setup slack of the paths that they launch inside the chip.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+set add_regs [dict create]
+set add_clk_iterm "NULL"
+foreach inst [$block getInsts] {
+    if {![string match u_pad_add_* [$inst getName]]} {
+        continue
+    }
+    set c2p [$inst findITerm c2p]
+    if {$c2p eq "NULL" || [$c2p getNet] eq "NULL"} {
+        error "clock balance: pad [$inst getName] has no c2p net"
+    }
+    if {[$inst getName] eq "u_pad_add_clk"} {
+        set add_clk_iterm $c2p
+        continue
+    }
+    set net [$c2p getNet]
+    set found ""
+    for {set step 0} {$step < 20} {incr step} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [$driver getInst]
+        if {[$cell findITerm CLK] ne "NULL"} {
+            set found $cell
+            break
+        }
+        set input [$cell findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    if {$found eq ""} {
+        error "clock balance: no register found behind pad [$inst getName]"
+    }
+    dict set add_regs [$found getName] 1
+}
+if {$add_clk_iterm eq "NULL" || [dict size $add_regs] != 10} {
+    error "clock balance: expected the add_clk pad and 10 add output registers, found [dict size $add_regs]"
+}
+puts "clock balance: add output registers [lsort [dict keys $add_regs]]"
+
+# Setup slack of what a register launches to other registers and gates,
+# output ports left out
+proc internal_slack {inst} {
+    set worst 1e9
+    set clock_pin [get_pins [$inst getName]/CLK]
+    foreach path [find_timing_paths -from $clock_pin -path_delay max \
+            -group_path_count 50 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set end [get_full_name [get_property $path endpoint]]
+        if {[string first / $end] < 0} {
+            continue
+        }
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
 # need: least delay that brings the sink into the window; room: most delay
 # that keeps it under the latest sink and its launched paths in time
 set need [dict create]
@@ -263,7 +340,11 @@ dict for {id sink} $sinks {
     dict set need $id [expr {max(0.0, $floor($clock) - $early)}]
     set inst [$iterm getInst]
     if {![dict exists $launch_cache [$inst getName]]} {
-        dict set launch_cache [$inst getName] [launch_slack $inst]
+        if {[dict exists $add_regs [$inst getName]]} {
+            dict set launch_cache [$inst getName] [internal_slack $inst]
+        } else {
+            dict set launch_cache [$inst getName] [launch_slack $inst]
+        }
     }
     set launch [dict get $launch_cache [$inst getName]]
     dict set room $id [expr {min($high($clock) - $late, $launch - $margin)}]
@@ -273,11 +354,20 @@ dict for {id sink} $sinks {
 # have no room, sets the floor of its clock's window: delaying the others
 # below it would buy nothing. On drop_clk these are the add output
 # registers, whose clock sets the add bus window against add_clk.
+set add_ids {}
+dict for {id sink} $sinks {
+    if {[dict exists $add_regs [[[lindex $sink 3] getInst] getName]]} {
+        lappend add_ids $id
+    }
+}
 foreach clock $clocks {
     set stuck($clock) {}
 }
 dict for {id sink} $sinks {
     lassign $sink clock early late iterm
+    if {$id in $add_ids} {
+        continue
+    }
     if {[dict get $need $id] > [dict get $room $id]} {
         lappend stuck($clock) [list $early [[$iterm getInst] getName]]
     }
@@ -294,6 +384,63 @@ foreach clock $clocks {
 dict for {id sink} $sinks {
     lassign $sink clock early
     dict set need $id [expr {max(0.0, $floor($clock) - $early)}]
+}
+
+# The chain whose delay, with the buffer's own, comes nearest the middle of
+# what the sinks allow, or none
+proc pick_chain {base need room} {
+    global chains small
+    if {$need > $room} {
+        return ""
+    }
+    set goal [expr {$need + min(0.10, ($room - $need) / 2.0)}]
+    set best ""
+    set best_cost 1e9
+    foreach chain $chains {
+        lassign $chain cells delay
+        set total [expr {$delay + $base}]
+        if {$total < $need || $total > $room} {
+            continue
+        }
+        set cost [expr {abs($total - $goal)}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $cells $total]
+        }
+    }
+    return $best
+}
+
+# The add output registers and the add_clk pad: one chain for all, of the
+# registers' greatest need within their least room. Each register gets its
+# own copy beside it and the pad one beside its pin, each ending in the
+# same buffer, so that all move by the same delay. The registers are then
+# out of the rest of the plan.
+set plan {}
+set add_need 0.0
+set add_room 1e9
+foreach id $add_ids {
+    set add_need [expr {max($add_need, [dict get $need $id])}]
+    set add_room [expr {min($add_room, [dict get $room $id])}]
+}
+set add_buffer sg13g2_buf_4
+if {$add_need > 0.0} {
+    set chain [pick_chain [dict get $small $add_buffer] $add_need $add_room]
+    if {$chain eq ""} {
+        puts [format "clock balance: add output registers left, need %.3f, room %.3f" $add_need $add_room]
+    } else {
+        lassign $chain cells total
+        foreach id $add_ids {
+            set iterm [lindex [dict get $sinks $id] 3]
+            lappend plan [list iterm [$iterm getNet] [list $iterm] $add_buffer $cells $total [list $id] {}]
+        }
+        lappend plan [list iterm [$add_clk_iterm getNet] [list $add_clk_iterm] $add_buffer $cells $total {} {}]
+        puts [format "clock balance: add output registers and add_clk pad +%.3f (%s), need %.3f, room %.3f" \
+            $total [join $cells] $add_need $add_room]
+    }
+    foreach id $add_ids {
+        dict set need $id 0.0
+    }
 }
 
 # ============================================================================
@@ -355,11 +502,28 @@ dict for {name net} $seen {
     }
 }
 
-# Least need and room over every sink below a net
+# The add output registers take the add chain alone, and the add_clk
+# pad's branch takes no delay above it, so that no delay higher in the
+# tree moves one of them without the other (run 077 delayed both twice,
+# once by the add chain and once by a branch above).
+set blocked [dict create]
+foreach id $add_ids {
+    dict set room $id 0.0
+}
+set name [[$add_clk_iterm getNet] getName]
+while {1} {
+    dict set blocked $name 1
+    if {![dict exists $net_parent $name]} {
+        break
+    }
+    set name [dict get $net_parent $name]
+}
+
+# Greatest need and least room over every sink below a net
 set below_need [dict create]
 set below_room [dict create]
 proc summarize {name} {
-    global below_need below_room net_sinks net_children need room
+    global below_need below_room net_sinks net_children need room blocked
     if {[dict exists $below_need $name]} {
         return
     }
@@ -378,6 +542,9 @@ proc summarize {name} {
             set worst_room [expr {min($worst_room, [dict get $below_room $child])}]
         }
     }
+    if {[dict exists $blocked $name]} {
+        set worst_room 0.0
+    }
     dict set below_need $name $worst_need
     dict set below_room $name $worst_room
 }
@@ -388,31 +555,6 @@ foreach name $roots {
 # ============================================================================
 # Plan
 # ============================================================================
-
-# The chain whose delay, with the buffer's own, comes nearest the middle of
-# what the sinks allow, or none
-proc pick_chain {base need room} {
-    global chains small
-    if {$need > $room} {
-        return ""
-    }
-    set goal [expr {$need + min(0.10, ($room - $need) / 2.0)}]
-    set best ""
-    set best_cost 1e9
-    foreach chain $chains {
-        lassign $chain cells delay
-        set total [expr {$delay + $base}]
-        if {$total < $need || $total > $room} {
-            continue
-        }
-        set cost [expr {abs($total - $goal)}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best [list $cells $total]
-        }
-    }
-    return $best
-}
 
 # The buffer that takes over the old net is the driver's own master, or
 # for an inverter or a gate a buffer of about its strength, so that the
@@ -429,7 +571,6 @@ proc buffer_for {master} {
     return sg13g2_buf_4
 }
 
-set plan {}
 set left {}
 proc visit {name} {
     global below_need below_room net_sinks net_children seen plan left need room small sinks
@@ -455,8 +596,21 @@ proc visit {name} {
                 }
             }
         }
-        if {$all_early} {
-            set driver_master [[[$driver getInst] getMaster] getName]
+        set driver_master [[[$driver getInst] getMaster] getName]
+        if {$all_early && [string match sg13g2_slgcp_* $driver_master]} {
+            # A clock gate keeps its output net and load, so that its own
+            # delay stays as it was: the chain goes in front of its clock
+            # pin. Moving the gate onto a new net of one pin made it
+            # faster by more than the chain (run 075).
+            set gate_inst [$driver getInst]
+            set clock_iterm [$gate_inst findITerm CLK]
+            set chain [pick_chain [dict get $small sg13g2_buf_2] [dict get $below_need $name] [dict get $below_room $name]]
+            if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL" && $chain ne ""} {
+                lassign $chain cells total
+                lappend plan [list iterm [$clock_iterm getNet] [list $clock_iterm] sg13g2_buf_2 $cells $total {} $name]
+                return
+            }
+        } elseif {$all_early} {
             set buffer [buffer_for $driver_master]
             set first sg13g2_buf_8
             foreach candidate [list $driver_master $buffer] {
@@ -558,9 +712,16 @@ proc shift_below {name delay} {
     }
 }
 foreach entry $plan {
-    lassign $entry kind name ids buffer cells total
+    lassign $entry kind name ids buffer cells total shift_ids shift_net
     if {$kind eq "net"} {
         shift_below $name $total
+    } elseif {$kind eq "iterm"} {
+        foreach id $shift_ids {
+            dict set shift $id $total
+        }
+        if {$shift_net ne ""} {
+            shift_below $shift_net $total
+        }
     } else {
         foreach id $ids {
             dict set shift $id $total
@@ -593,7 +754,12 @@ foreach id $left {
 }
 foreach entry $plan {
     lassign $entry kind name ids buffer cells total
-    set pins [lmap id $ids {set iterm [lindex [dict get $sinks $id] 3]; string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    if {$kind eq "iterm"} {
+        set pins [lmap iterm $ids {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        set name [$name getName]
+    } else {
+        set pins [lmap id $ids {set iterm [lindex [dict get $sinks $id] 3]; string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    }
     puts [format "clock balance: plan %-4s %-60s %3d pins %s +%.3f (%s) %s" \
         $kind $name [llength $ids] $buffer $total [join $cells] [join [lrange $pins 0 3]]]
 }
@@ -619,16 +785,16 @@ set added {}
 set touched [dict create]
 set serial 0
 proc new_cell {master_name x y} {
-    global block db serial added
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] "clock_balance_[incr serial]_$master_name"]
+    global block db serial added prefix
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] "${prefix}_[incr serial]_$master_name"]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend added $inst
     return $inst
 }
 proc new_net {} {
-    global block serial
-    set net [odb::dbNet_create $block "clock_balance_net_[incr serial]"]
+    global block serial prefix
+    set net [odb::dbNet_create $block "${prefix}_net_[incr serial]"]
     $net setSigType CLOCK
     return $net
 }
@@ -650,7 +816,13 @@ proc cell_pin {inst direction} {
 # Chain from net 'from' through the cells to a buffer whose output is
 # returned, all placed at x y
 proc build_chain {from cells buffer x y} {
-    global touched
+    global touched block
+    # A pad's pin lies outside the rows: the chain goes to the nearest
+    # point of the core, 10 um in.
+    set core [$block getCoreArea]
+    set inset [expr {10 * [$block getDbUnitsPerMicron]}]
+    set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, $x))}]
+    set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, $y))}]
     set net $from
     foreach master_name [concat $cells [list $buffer]] {
         set inst [new_cell $master_name $x $y]
@@ -665,6 +837,33 @@ proc build_chain {from cells buffer x y} {
 
 foreach entry $plan {
     lassign $entry kind name ids buffer cells total
+    if {$kind eq "iterm"} {
+        # Given pins, here a clock gate's clock pin or the add registers'
+        # and the add_clk pad's, move behind a chain beside them.
+        set net $name
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $ids {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $ids]}]
+        set y [expr {$sum_y / [llength $ids]}]
+        set tail [build_chain $net $cells $buffer $x $y]
+        foreach iterm $ids {
+            # The add output registers are dont_touch, kept so while the
+            # rest is repaired; the mark is lifted for the move alone.
+            set inst [$iterm getInst]
+            set keep [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $tail
+            $inst setDoNotTouch $keep
+        }
+        dict set touched [$net getName] $net
+        continue
+    }
     set net [dict get $seen $name]
     if {$kind eq "net"} {
         # The driver moves to a new net, the chain's last buffer drives the

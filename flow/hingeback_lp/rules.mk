@@ -264,9 +264,22 @@ HINGEBACK_LP_SLEW_RC_DB     = build/hingeback_lp/results/ihp-sg13g2/hingeback/sl
 HINGEBACK_LP_SLEW_RC        = build/signoff/hingeback_lp_slew_rc
 HINGEBACK_LP_BALANCE_WINDOW = 0.38
 HINGEBACK_LP_SKEW_WINDOW    = 0.42
+# The skew stage then reads sign-off's extraction of the balance stage's
+# database, at the slow and fast corners, so that its hold repair sees the
+# new clock arrivals (runs 074 and 075 read the base variant's and left
+# fast hold misses).
+HINGEBACK_LP_BALANCE_RC_DB  = build/hingeback_lp/results/ihp-sg13g2/hingeback/balance_rc
+# The stage runs twice: the second pass reads sign-off's extraction of the
+# first one's database and delays the sinks that the first left early, as
+# its estimates missed by up to 0.09 ns (run 077).
+HINGEBACK_LP_BALANCE1_RC_DB = build/hingeback_lp/results/ihp-sg13g2/hingeback/balance1_rc
+HINGEBACK_LP_BALANCE1_RC    = build/signoff/hingeback_lp_balance1_rc
+HINGEBACK_LP_BALANCE_RC     = build/signoff/hingeback_lp_balance_rc
 ifeq ($(HINGEBACK_LP_BALANCE),1)
-HINGEBACK_LP_SKEW_FROM      = $(HINGEBACK_LP_FINAL)/6_0_balance.odb
-HINGEBACK_LP_SKEW_KEEP      = CLOCK_SKEW_WINDOW=$(HINGEBACK_LP_SKEW_WINDOW)
+HINGEBACK_LP_SKEW_FROM      = $(HINGEBACK_LP_FINAL)/6_0_balshift.odb
+HINGEBACK_LP_SKEW_KEEP      = CLOCK_SKEW_WINDOW=$(HINGEBACK_LP_SKEW_WINDOW) \
+                              FINAL_SLOW_SPEF=$(HINGEBACK_LP_BALANCE_RC)/parasitics/slow_1p08V_125C.spef \
+                              FINAL_FAST_SPEF=$(HINGEBACK_LP_BALANCE_RC)/parasitics/fast_1p32V_m40C.spef
 else
 HINGEBACK_LP_SKEW_FROM      = $(HINGEBACK_LP_FINAL)/6_0_slew.odb
 HINGEBACK_LP_SKEW_KEEP      =
@@ -284,12 +297,54 @@ ifeq ($(HINGEBACK_LP_BALANCE),1)
 	$(HINGEBACK_LP_FINAL_RUN) CHECK_SDC=constraints/hingeback_lp.sdc \
 	    FINAL_SLOW_SPEF=$(HINGEBACK_LP_SLEW_RC)/parasitics/slow_1p08V_125C.spef \
 	    CLOCK_BALANCE_WINDOW=$(HINGEBACK_LP_BALANCE_WINDOW) CLOCK_BALANCE_MARGIN=0.10 \
-	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_0_slew.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_0_balance.odb \
+	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_0_slew.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_0_balance1.odb \
+	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_balance1_drc.rpt \
+	    openroad -no_init -threads $(HINGEBACK_LP_CORES) -exit flow/hingeback_lp/clock_balance.tcl \
+	    > build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_clock_balance1.log
+	grep "^clock balance:" build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_clock_balance1.log | grep -v "plan "
+	mkdir -p $(HINGEBACK_LP_BALANCE1_RC_DB)
+	cp $(HINGEBACK_LP_FINAL)/6_0_balance1.odb $(HINGEBACK_LP_BALANCE1_RC_DB)/6_final.odb
+	signoff run signoff/hingeback_lp.toml -D variant=balance1_rc --only parasitics --out $(HINGEBACK_LP_BALANCE1_RC) || true
+	test -s $(HINGEBACK_LP_BALANCE1_RC)/parasitics/slow_1p08V_125C.spef
+	$(HINGEBACK_LP_FINAL_RUN) CHECK_SDC=constraints/hingeback_lp.sdc \
+	    FINAL_SLOW_SPEF=$(HINGEBACK_LP_BALANCE1_RC)/parasitics/slow_1p08V_125C.spef \
+	    CLOCK_BALANCE_WINDOW=$(HINGEBACK_LP_BALANCE_WINDOW) CLOCK_BALANCE_MARGIN=0.10 CLOCK_BALANCE_PREFIX=clock_balance2 \
+	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_0_balance1.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_0_balance.odb \
 	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_balance_drc.rpt \
 	    openroad -no_init -threads $(HINGEBACK_LP_CORES) -exit flow/hingeback_lp/clock_balance.tcl \
 	    > build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_clock_balance.log
 	grep "^clock balance:" build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_clock_balance.log | grep -v "plan "
+	mkdir -p $(HINGEBACK_LP_BALANCE_RC_DB)
+	cp $(HINGEBACK_LP_FINAL)/6_0_balance.odb $(HINGEBACK_LP_BALANCE_RC_DB)/6_final.odb
+	signoff run signoff/hingeback_lp.toml -D variant=balance_rc --only parasitics --out $(HINGEBACK_LP_BALANCE_RC) || true
+	test -s $(HINGEBACK_LP_BALANCE_RC)/parasitics/slow_1p08V_125C.spef
+	test -s $(HINGEBACK_LP_BALANCE_RC)/parasitics/fast_1p32V_m40C.spef
 endif
+	$(MAKE) hingeback_lp-final-skew
+
+# The final rounds from the skew stage on, which restart here when only
+# that stage or a later one changed.
+#
+# After the balance stage, hold in shift mode is repaired first, at the
+# slow and fast corners, by the same script without its clock pin delays
+# (SKEW_HOLD_ONLY=1): in shift the drop_clk tree hangs on core_clk, and
+# the balance stage's delays on drop_clk branches left paths from core_clk
+# registers to drop_clk ones short of hold (run 077, 65 ends at the slow
+# corner). The functional skew stage then judges last.
+.PHONY: hingeback_lp-final-skew
+hingeback_lp-final-skew:
+ifeq ($(HINGEBACK_LP_BALANCE),1)
+	test -f $(HINGEBACK_LP_FINAL)/6_0_balance.odb
+	$(HINGEBACK_LP_FINAL_RUN) CHECK_SDC=constraints/hingeback_shift.sdc SKEW_HOLD_ONLY=1 SKEW_PREFIX=shift \
+	    FINAL_SLOW_SPEF=$(HINGEBACK_LP_BALANCE_RC)/parasitics/slow_1p08V_125C.spef \
+	    FINAL_FAST_SPEF=$(HINGEBACK_LP_BALANCE_RC)/parasitics/fast_1p32V_m40C.spef \
+	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_0_balance.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_0_balshift.odb \
+	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_balshift_drc.rpt \
+	    openroad -no_init -threads $(HINGEBACK_LP_CORES) -exit flow/hingeback_lp/timing_skew.tcl \
+	    > build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_shift_hold.log
+	grep -E "^(before|hold round|timing_skew)" build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_shift_hold.log
+endif
+	test -f $(HINGEBACK_LP_SKEW_FROM)
 	$(HINGEBACK_LP_FINAL_RUN) CHECK_SDC=constraints/hingeback_lp.sdc $(HINGEBACK_LP_SKEW_KEEP) \
 	    FINAL_ODB=$(HINGEBACK_LP_SKEW_FROM) FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_1_fill.odb \
 	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_skew_drc.rpt \

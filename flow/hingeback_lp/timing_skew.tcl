@@ -31,6 +31,12 @@ read_spef -corner fast $::env(FINAL_FAST_SPEF)
 set_dont_use $::env(DONT_USE_CELLS)
 set block  [ord::get_db_block]
 set margin 0.08
+# Name prefix of the new cells, so that a second round on the same
+# database (SKEW_PREFIX) makes names of its own
+set prefix final
+if {[info exists ::env(SKEW_PREFIX)]} {
+    set prefix $::env(SKEW_PREFIX)
+}
 
 proc slack_of {paths} {
     if {![llength $paths]} {
@@ -157,9 +163,13 @@ set refused {}
 # A new search frees the paths of the one before, so each path is read
 # into a list first.
 set misses {}
-foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin \
-        -group_path_count 200 -endpoint_path_count 1] {
-    lappend misses [list [get_property $path endpoint] [get_property $path slack]]
+# SKEW_HOLD_ONLY=1 (the shift-mode round after the clock balance stage)
+# leaves the clock pins alone and repairs hold alone.
+if {![info exists ::env(SKEW_HOLD_ONLY)] || !$::env(SKEW_HOLD_ONLY)} {
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin \
+            -group_path_count 200 -endpoint_path_count 1] {
+        lappend misses [list [get_property $path endpoint] [get_property $path slack]]
+    }
 }
 foreach miss $misses {
     lassign $miss end slack
@@ -215,7 +225,7 @@ set skewed 0
 dict for {name cells} $plan {
     foreach cell $cells {
         set clock_pin [get_pins $name/CLK]
-        set label "final_skew_[incr skewed]"
+        set label "${prefix}_skew_[incr skewed]"
         set created [insert_buffer -buffer_cell $cell -net [get_nets -of_objects $clock_pin] \
             -load_pins $clock_pin -buffer_name $label -net_name "${label}_net"]
         [[[sta::sta_to_db_inst $created] getFirstOutput] getNet] setSigType CLOCK
@@ -260,9 +270,16 @@ foreach round {1 2 3} {
                 puts [format "hold: no room at %s (need %.3f, setup room %.3f)" [get_full_name $pin] $need $setup_room]
                 continue
             }
-            set name "final_slow_hold_[incr delayed]"
+            set name "${prefix}_slow_hold_[incr delayed]"
+            # The add output registers are dont_touch, kept so for the add
+            # window; a delay cell at a data pin leaves that window as it
+            # is, so the mark is lifted for the insertion alone.
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            set keep [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
             insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
                 -buffer_name $name -net_name "${name}_net"
+            $inst setDoNotTouch $keep
             incr added
         }
     }
