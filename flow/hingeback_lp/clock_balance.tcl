@@ -10,24 +10,32 @@
 # balanced it, and the gate trees are short, so the routed tree spreads by
 # about 1 ns (make clock-arrivals, run 073). This stage reads every sink's
 # late arrival at the slow corner without derates, on sign-off's slow
-# extraction of the base variant, and delays the early branches into a
+# extraction of its input database (FINAL_SLOW_SPEF), and delays the early branches into a
 # window of CLOCK_BALANCE_WINDOW under the latest sink.
 #
-# A delay goes as high in the tree as it can: on a tree net whose every
-# sink is early, and whose sinks can all take the same delay, the net's
-# driver is moved onto a new net that feeds delay cells and a buffer of
-# the driver's size, which drives the old net. Otherwise the walk goes down
-# to the net's child nets, and a leaf's early pins move together, or one
-# by one, to a new buffer behind delay cells. A sink takes no more delay
-# than the window allows above it, nor more than the setup slack of the
-# paths that it launches, less CLOCK_BALANCE_MARGIN; the paths that it
-# captures gain. The hold that the delays cost is repaired at data pins in
-# the next stage (timing_skew.tcl).
+# A delay goes as high in the tree as it can: on a tree net whose own
+# sinks are all early, each of whose child branches holds an early sink,
+# and whose sinks below can all take the same delay within their room, the
+# net's driver is moved onto a new net that feeds delay cells and a buffer
+# of the driver's size, which drives the old net. A clock gate keeps its
+# net and load instead, and the chain goes in front of its clock pin.
+# Otherwise the walk goes down to the net's child nets, and a leaf's early
+# pins move together, or one by one, to a new buffer behind delay cells. A
+# sink takes no more delay than the window allows above it, nor more than
+# the setup slack of the paths that it launches, less
+# CLOCK_BALANCE_MARGIN; the paths that it captures gain. The add output
+# registers and the add_clk pad are delayed together by copies of one
+# chain, and by nothing above them. The hold that the delays cost is
+# repaired at data pins in the next stages (timing_skew.tcl, in shift and
+# then in func).
 #
 # Delays are estimated from the design's own cells before any edit: the
 # timer is not asked again once a clock net under extracted parasitics has
-# been split (see timing_skew.tcl). The levels report on the final
-# extraction is the measure.
+# been split (see timing_skew.tcl). The estimates miss by up to 0.09 ns
+# (run 077), so the make rules run the stage twice, the second time on
+# sign-off's extraction of the first pass's database, with the cell names
+# of CLOCK_BALANCE_PREFIX. The levels report on the final extraction is
+# the measure.
 foreach lib $::env(CHECK_SLOW_LIBS) {
     read_liberty $lib
 }
@@ -878,8 +886,10 @@ foreach entry $plan {
             $iterm disconnect
         }
         [cell_pin [lindex $added end] out] connect $net
-        odb::dbNet_destroy $tail
+        # The name is read before the net goes: a destroyed net's handle
+        # gave a stale name, and its entry stayed behind (run 078).
         dict unset touched [$tail getName]
+        odb::dbNet_destroy $tail
         dict set touched [$net getName] $net
     } else {
         set sum_x 0
