@@ -261,13 +261,18 @@ The findings are given in the following table.
        section 9.2). Each gate's clock pin is moved up the tree by its
        subtree's delay (``gate_balance.tcl``), and a last routed round
        delays the clock pins of gates and registers whose setup or gating
-       check is short (``timing_skew.tcl``).
+       check is short (``timing_skew.tcl``). A clock balance stage
+       (``clock_balance.tcl``, two passes) delays the early branches of
+       the routed tree into one window, and hold is repaired after it in
+       both modes.
      - sign-off's setup, hold, gating and clock checks at every corner and
        mode pass (runs 068 and 071, +0.111 ns setup and +0.041 ns hold in
-       run 071), and flat timing holds at both corners (run 071). Open:
-       the levels report's skew over gated and free sinks is 1.028 ns on
-       ``core_clk`` and 0.892 ns on ``drop_clk`` against 0.5 ns (runs 069
-       and 071), with its causes by group in run 073
+       run 071), and flat timing holds at both corners (run 071). With the
+       clock balance stage, the levels report's skew over gated and free
+       sinks is 0.449 ns on ``core_clk`` and 0.429 ns on ``drop_clk``
+       against 0.5 ns (run 078; 1.028 and 0.892 ns in run 071, causes by
+       group in run 073), with sign-off's slack passing at every corner and
+       mode in the top's whole run 079 and flat timing at both corners
    * - R21
      - A mutant in a gated bank, such as a gate's clock inverted or an
        enable stuck high on a bank whose input is its whole next state,

@@ -23,6 +23,8 @@ level             whole ``signoff run``        ``signoff run --release``        
 ================  ===========================  ===============================  ====================
 ``hb_chan_lp``    SIGNOFF PASS, 27 checks      SIGNOFF PASS, 28 checks          061, 066, 071
 ``hingeback_lp``  SIGNOFF PASS, 30 checks      SIGNOFF PASS, 31 checks          071, 072
+``hingeback_lp``  SIGNOFF PASS, 30 checks      not run                          078, 079
+with balance
 ================  ===========================  ===============================  ====================
 
 ``make signoff`` ran from a clean clone of commit 51085dd with an empty
@@ -40,10 +42,25 @@ signoff-1.0`` was not run again in this release (362 minutes in run 051),
 because it does not fit beside the revision's runs in one working
 session.
 
-Release 1.1's RTL, scripts and configurations are those of commit
-51085dd. The commits after it add run records, documents, the flat timing
-check's choice of run and the clock arrival report, and change no step of
-``make signoff``.
+Release 1.1's RTL and configurations are those of commit 51085dd. Runs
+071 and 072 missed the clock skew budget of 0.5 ns (1.028 ns on
+``core_clk`` and 0.892 ns on ``drop_clk``). The final rounds of the top
+have since gained a clock balance stage (``clock_balance.tcl``, commit
+39288c4) that delays the early branches of the routed tree into one
+window, in two passes. It is followed by a hold round in ``shift`` and
+then the functional skew stage. The RTL, the constraints and every stage
+before it are unchanged. It was run as follows:
+
+- Run 078 restarted the final rounds from a clock slew database whose
+  SHA-256 equals that of run 071's one-piece build.
+- The skew came to 0.449 ns on ``core_clk`` and 0.429 ns on ``drop_clk``
+  (levels report, slow corner).
+- The top's whole run on that database (run 079) ended SIGNOFF PASS with
+  30 checks, and the project's checks all passed on it, flat timing
+  included.
+
+Two runs were not made again on this database: the top's ``--release``
+run, and ``make signoff`` in one piece. The slice is unchanged.
 
 1.2 Figures
 -----------
@@ -55,16 +72,18 @@ modes.
 =====================================  ======================  ======================
 figure                                 ECO chip (release 1.0)  revision 1.1
 =====================================  ======================  ======================
-setup slack, top (ns)                  +0.111 (050)            +0.111 (071)
-hold slack, top (ns)                   +0.048 (050)            +0.041 (071)
+setup slack, top (ns)                  +0.111 (050)            +0.111 (071), +0.079 (079)
+hold slack, top (ns)                   +0.048 (050)            +0.041 (071), +0.078 (079)
 setup / hold slack, slice (ns)         +0.919 / +0.022 (045)   +0.766 / +0.036 (071)
-power on the workload (mW)             187.84 (050)            133.33 (071)
+power on the workload (mW)             187.84 (050)            133.33 (071), 134.08 (079)
 slice power (mW)                       3.315 (045)             1.745 (071)
-static IR drop, VDD, top / slice       1.26% / 0.088%          0.60% / 0.048%
+static IR drop, VDD, top / slice       1.26% / 0.088%          0.60% / 0.048% (071),
+                                                               0.61% top (079)
 clock pin slew, typical (ps)           --                      126 (071)
-DRC, LVS, antennas                     clean (050)             clean (071)
-skew over registers, core / drop (ns)  0.398 / 0.375 (053)     1.028 / 0.892 (071)
-flat timing, fast hold (ns)            --                      +0.045 (071)
+DRC, LVS, antennas                     clean (050)             clean (071, 079)
+skew over registers, core / drop (ns)  0.398 / 0.375 (053)     1.028 / 0.892 (071),
+                                                               0.449 / 0.429 (078)
+flat timing, fast hold (ns)            --                      +0.045 (071), +0.080 (079)
 die                                    2,610 µm                2,590 µm
 lines / branches covered, top          99.89 / 99.33% (058)    99.89 / 99.39% (071)
 mutants caught, all / control, top     28 of 30 / 20 of 20     26 of 30 / 20 of 20
@@ -77,21 +96,14 @@ The hand-off views of the revision's top and slice are built from run
 1.3 Open items
 --------------
 
-- The clock skew budget of 0.5 ns is missed on the revision's top: 1.028
-  ns on ``core_clk`` and 0.892 ns on ``drop_clk`` at the slow corner (run
-  071), against 0.398 and 0.375 ns on the ECO chip. Setup and hold pass at
-  every corner. The earliest sinks are banks whose gate hangs on a gate
-  tree leaf, and the ungated registers alone spread by 0.71 and 0.78 ns
-  (run 073). A clock balance stage on the routed database, outside the
-  release's flow (``HINGEBACK_LP_BALANCE=1``), gave 0.674 / 0.815 ns and
-  0.659 / 0.815 ns in two trials, with 5 and 11 fast-corner hold ends
-  missing by up to 22 ps and no whole run (runs 074 and 075). The add
-  output registers, which set the add window against ``add_clk``, bound
-  ``drop_clk`` there.
+- The top's ``signoff run --release`` was not run again on run 079's
+  database (run 072 is that of run 071's), and ``make signoff`` was not
+  run again in one piece with the clock balance stage.
 - In ``shift`` the drop multiplexer's test input cannot be fed from the
   core clock pad in time (need 0.486 ns, best feed 1.352 ns), so it stays
   on the core tree, and the shift-mode hold repair took 652 cells against
-  451 in release 1.0's same step (run 067).
+  451 in release 1.0's same step (run 067). The ``shift`` hold round
+  after the clock balance stage took 611 more (run 078).
 - The own run ``rx_edge`` catches the receive store survivor on 10 of 12
   channels, and sign-off's mutants check does not count the own runs.
 - The receive stores' ``local_bytes`` and ``next_pointer`` (768 flops)

@@ -1379,5 +1379,17 @@ setup (``add_data[2]`` at the slow corner) and +0.041 ns of hold
 (``shift``, fast corner) at the top, and +0.766 ns and +0.036 ns in the
 slice. Flat timing across the hierarchy holds at both corners (+0.045 ns
 at the fast one, run 071). The clock skew over related registers at the
-slow corner is 1.028 ns on ``core_clk`` and 0.892 ns on ``drop_clk`` (run
-071), over the budget of 0.5 ns of section 3.4, which is open.
+slow corner was 1.028 ns on ``core_clk`` and 0.892 ns on ``drop_clk`` (run
+071), over the budget of 0.5 ns of section 3.4.
+
+The clock balance stage of the final rounds (``clock_balance.tcl``)
+delays the early branches of the routed tree into one window, in two
+passes. It places 199 cells, and hold is then repaired in ``shift`` (611
+cells) and in ``func``. With it the skew is 0.449 ns on ``core_clk`` and
+0.429 ns on ``drop_clk`` (run 078), within the budget. The add output
+registers and the ``add_clk`` pad are delayed by the same chain, so that
+the add bus keeps its place against ``add_clk``. The top's whole run on
+that database (run 079) gives +0.079 ns of setup and +0.078 ns of hold,
+at 134.08 mW. The top's clock trees then take 8.34 mW on ``core_clk`` and
+4.76 mW on ``drop_clk``, against 8.01 and 4.34 mW in run 071
+(``make power-breakdown``).

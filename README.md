@@ -11,7 +11,7 @@ the elastic stores, the registers and the trace and counter memory.
 
 <img src="doc/hingeback_lp_routed.png" width="300" alt="Revision 1.1, routed">
 
-The picture is revision 1.1 after its last timing round (run 071's final
+The picture is revision 1.1 after its last timing round (run 078's final
 database, `make hingeback_lp-image`). The documents are in `doc/`: the
 specification, the interface (pins, registers, formats), the design
 review, the integration notes, the pad list with its bond diagram and the
@@ -30,9 +30,14 @@ SIGNOFF PASS with 27 checks and the top `hingeback_lp` SIGNOFF PASS with
 150 mW and the ECO chip's 187.84 mW, and every part of the project's
 checks passes, flat timing included. The top's `signoff run --release`
 ends SIGNOFF PASS with 31 checks (run 072), as the slice's did (run 061).
-The clock skew over the top's sinks is 1.028 ns against the
-specification's budget of 0.5 ns, which stays open and is listed in
-`signoff/pending` under `lp-skew`.
+The clock skew over the top's sinks was 1.028 ns there, against the
+specification's budget of 0.5 ns. The final rounds have since gained a
+clock balance stage. From run 071's own clock slew database it brought
+the skew to 0.449 ns on `core_clk` and 0.429 ns on `drop_clk` (run 078).
+The top's whole run on that database ends SIGNOFF PASS with 30 checks
+at 134.08 mW (run 079), and the project's checks pass on it, flat
+timing included. Its `--release`
+run and a one-piece `make signoff` with the stage were not run again.
 
 Release 1.0 (release commit c72b889) holds the frozen chip, its slice and
 the ECO chip, each signed off (runs 045, 050 and 051); its figures are in
@@ -47,18 +52,19 @@ unchanged but for scripts that keep their release 1.0 behaviour by default
 The power on the workload, by share, is given in the following table:
 the ECO chip of release 1.0 (run 050, slices by run 045) against the
 revision (top and slices by run 071, whose slice figures equal run
-061's).
+061's) and the revision with the clock balance stage (top by run 079,
+slices by run 071).
 
-| share | ECO chip | revision 1.1 |
-|---|---|---|
-| output and input pads | 83.59 mW (44.5%) | 83.56 mW (62.7%) |
-| top clock tree and gates | 37.52 mW (20.0%) | 12.36 mW (9.3%) |
-| top registers | 23.54 mW (12.5%) | 13.42 mW (10.1%) |
-| top logic and hold cells | 2.46 mW (1.3%) | 2.10 mW (1.6%) |
-| SRAMs | 0.95 mW (0.5%) | 0.95 mW (0.7%) |
-| slice clock tree and gates, 12 slices | 20.66 mW (11.0%) | 6.65 mW (5.0%) |
-| slice registers, 12 slices | 17.33 mW (9.2%) | 12.59 mW (9.4%) |
-| slice logic and hold cells, 12 slices | 1.80 mW (1.0%) | 1.72 mW (1.3%) |
+| share | ECO chip | revision 1.1 (071) | with clock balance (079) |
+|---|---|---|---|
+| output and input pads | 83.59 mW (44.5%) | 83.56 mW (62.7%) | 83.56 mW (62.3%) |
+| top clock tree and gates | 37.52 mW (20.0%) | 12.36 mW (9.3%) | 13.10 mW (9.8%) |
+| top registers | 23.54 mW (12.5%) | 13.42 mW (10.1%) | 13.42 mW (10.0%) |
+| top logic and hold cells | 2.46 mW (1.3%) | 2.10 mW (1.6%) | 2.11 mW (1.6%) |
+| SRAMs | 0.95 mW (0.5%) | 0.95 mW (0.7%) | 0.95 mW (0.7%) |
+| slice clock tree and gates, 12 slices | 20.66 mW (11.0%) | 6.65 mW (5.0%) | 6.65 mW (5.0%) |
+| slice registers, 12 slices | 17.33 mW (9.2%) | 12.59 mW (9.4%) | 12.59 mW (9.4%) |
+| slice logic and hold cells, 12 slices | 1.80 mW (1.0%) | 1.72 mW (1.3%) | 1.72 mW (1.3%) |
 
 The breakdown is `make power-breakdown` (scripts `power_breakdown.py` and
 `clock_cells.tcl`) on the whole runs' instance tables; each slice counts
@@ -70,18 +76,18 @@ the following table.
 | target | required | ECO chip, release 1.0 | run | revision 1.1 | run |
 |---|---|---|---|---|---|
 | core clock, slice (slow corner, 5% OCV) | 8.573 ns | +0.919 ns setup slack (frozen slice) | 045 | +0.766 ns | 061, 071 |
-| core and bus clocks, top (slow corner, 5% OCV) | 8.573 / 12.860 ns | +0.111 ns setup slack at worst, both modes | 050 | +0.111 ns setup slack at worst (`add_data[2]`; +0.133 ns inside the core), both modes | 071 |
-| hold, slice / top (every corner, both modes) | >= 0 | +0.022 ns / +0.048 ns | 045 / 050 | +0.036 ns / +0.041 ns (fast corner, `shift`); flat timing +0.168 ns slow, +0.045 ns fast | 071 |
+| core and bus clocks, top (slow corner, 5% OCV) | 8.573 / 12.860 ns | +0.111 ns setup slack at worst, both modes | 050 | +0.079 ns setup slack at worst, both modes (+0.111 ns in run 071, before the clock balance stage) | 079 |
+| hold, slice / top (every corner, both modes) | >= 0 | +0.022 ns / +0.048 ns | 045 / 050 | +0.036 ns / +0.078 ns (fast corner, `shift`); flat timing +0.095 ns slow, +0.080 ns fast | 071 / 079 |
 | add outputs, 5 ns before to 1.5 ns after `add_clk`, 10 pF | window | met at every corner | 050 | met at every corner: +0.111 ns slow setup (`add_data[2]`), +0.090 ns fast hold | 071 |
 | receive data, drop, line and SPI budgets | specification | met in both modes at every corner | 050 | met in both modes at every corner | 071 |
 | add latency, drop pad to add pad | <= 6 bus cycles | 5 | 050 | 5 | 060, 071 |
 | bus bytes per cycle | >= 1.0 | 1.0 | 050 | 1.0 | 060, 071 |
 | starting utilization, slice / top | 52% | 52.03% / 52.07% | 045 | 52.03% / 51.91% (65.0% / 55.6% after routing) | 071 |
 | die | larger of the 52% core with its ring and the pad ring; at most a 2,640 µm square | 2,610 µm square, set by the core | 034 | 2,590 µm square, 6.708 mm², set by the core (2,587.6 µm) over the pad ring (2,585 µm) | 063, 067 |
-| clock skew budget, `core_clk` / `drop_clk` (slow) | 0.5 ns | 0.398 / 0.375 ns | 053 | 1.028 / 0.892 ns, **missed** | 071 |
+| clock skew budget, `core_clk` / `drop_clk` (slow) | 0.5 ns | 0.398 / 0.375 ns | 053 | 0.449 / 0.429 ns (1.028 / 0.892 ns before the clock balance stage, run 071) | 078 |
 | signal routing | Metal1 to Metal5 | no router violation, 0 DRC | 050 | 0 router violations, kit DRC deck clean, LVS clean | 071 |
 | static IR drop, slice / top | 1.0% / 2.0% | 0.088% / 1.26% | 045 / 050 | 0.048% / 0.60% | 061 / 071 |
-| power on the workload, chip | at most 150 mW (revision's goal) | 187.84 mW | 050 | 133.33 mW, goal met | 071 |
+| power on the workload, chip | at most 150 mW (revision's goal) | 187.84 mW | 050 | 134.08 mW, goal met (133.33 mW before the clock balance stage, run 071) | 079 |
 | metal density | 35% of the die, 25% of each 800 µm window | kit deck with density passed | 050 | kit deck with density passed | 071 |
 | scan | 8 chains, balanced | 1,339 to 1,393 flops a chain, shift simulated | 053 | 1,363 to 1,366 flops a chain, shift simulated through every chain | 067, 071 |
 | cells | about 32,000 (57,000 at freeze) | 30,055 at the top | 050 | 26,199 (28,483 synthesized) at the top, 2,115 in each slice | 071, 061 |
@@ -98,7 +104,9 @@ revision's slice, signed off whole and with `--release` (run 061, rebuilt
 in runs 066 and 071); the revision's top, signed off by its whole run
 (run 071) and with `--release` (run 072), with sized trees, gate balancing, clock drivers sized by their
 loads' slew, a pad feed for the SPI multiplexer's test input, spare cells,
-a last round of useful skew and slow-corner hold, and an add-window trim;
+a clock balance stage in two passes that brings the skew over the top's
+sinks within its budget (runs 078 and 079), hold rounds in both modes
+after it, a last round of useful skew, and an add-window trim;
 flat timing across the hierarchy at both corners (run 071); `make signoff`
 in one piece from a clean clone (run 071); own runs that catch the top's
 two mutant survivors in gated banks (`make lp-survivors`); the pad list
@@ -108,23 +116,12 @@ slice (`make handoff`, run 071).
 
 Open:
 
-- The clock skew budget of 0.5 ns is missed on the revision's top: the
-  levels report gives 1.028 ns on `core_clk` and 0.892 ns on `drop_clk`
-  at the slow corner (run 071), against 0.398 and 0.375 ns on the ECO
-  chip. Setup and hold pass at every corner. `make clock-arrivals` (run
-  073) finds the earliest sinks in banks whose gate hangs on a gate tree
-  leaf, the latest behind the skew stage's delay cells and a clock slew
-  buffer, and the ungated registers alone spread by 0.71 and 0.78 ns.
-  A clock balance stage that delays the early branches of the routed
-  database into one window (`flow/hingeback_lp/clock_balance.tcl`, run
-  only with `make hingeback_lp-final-balance HINGEBACK_LP_BALANCE=1`, not
-  in release 1.1's flow) gave 0.674 and 0.815 ns in its first trial and
-  0.659 and 0.815 ns in its second (runs 074 and 075, sign-off's slack
-  and the levels report alone, no whole run), with 5 and 11 fast-corner
-  hold ends missing by up to 22 ps, because the skew stage after it still
-  repairs hold on the base variant's extraction. On `drop_clk` the add
-  output registers bound it: their clock sets the add window against
-  `add_clk`, so they cannot be delayed alone.
+- Sign-off records a figure `clock_skew_ns` for the top, with no limit
+  on it, over the top's own registers. It reads 0.928 ns in run 079 and
+  1.212 ns in run 071. The specification's budget is measured by the
+  levels report, as in release 1.0 (0.398 ns there), which gives 0.449 and
+  0.429 ns. The two measures have not been reconciled, and it is not
+  known which sinks set sign-off's figure.
 - The project's metal fill (`flow/hingeback/fill_metal.py`) does not
   repeat exactly: restarted on run 071's own database, the final rounds
   gave the same `6_final.odb` byte for byte, but the fill cell
@@ -132,9 +129,18 @@ Open:
   3 more records (run 076). No whole run was made on that GDS.
 - In `shift` the drop multiplexer's test input cannot be fed from the core
   clock pad in time (need 0.486 ns, best feed 1.352 ns, runs 063 and
-  067), so it stays on the core tree, and the shift-mode hold repair took
-  652 cells against 451 in release 1.0's same step. Next: place the drop
-  multiplexer near the core clock pad.
+  067), so it stays on the core tree. The shift-mode hold repair took 652
+  cells against 451 in release 1.0's same step. The clock balance stage's
+  delays then cost 611 more in the `shift` hold round after it (run 078),
+  1,263 in all. Next: place the drop multiplexer near the core clock pad.
+- The top's `signoff run --release` was not run again on the database of
+  the clock balance stage (run 079 is its whole run with `--record`);
+  run 072 is the release run of run 071's database.
+- `make signoff` was not run again in one piece since the clock balance
+  stage became part of the final rounds. Its parts were run separately:
+  the final rounds were restarted from a clock slew database whose SHA-256
+  equals that of run 071's one-piece build (run 078). The top's whole run
+  (run 079) and the project's checks followed.
 - The own run `rx_edge` catches the receive store survivor on 10 of the
   12 channels (`tb/README.rst`); sign-off's mutants check does not count
   the own runs, and the top meets its bar of 26 of 30 with nothing to
