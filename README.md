@@ -192,9 +192,18 @@ CI. From a clean clone with an empty `build/` it took 241 minutes in one
 piece with exit status 0 (run 071, with `NUM_CORES=8`): the slice's views
 6 minutes, the slice's whole run 73 minutes beside the top's flow, the top
 to its routed base 59 minutes and its final rounds 71, the top's whole
-run 78 minutes and the project's checks 30. After a change to the clock
-slew stage or a later one, `make hingeback_lp-final-slew` restarts the
-final rounds there (53 minutes in run 070). `make -k signoff-1.0` builds release 1.0 as
+run 78 minutes and the project's checks 30. That run predates the
+clock balance stage. The stage's two passes and the hold rounds after it
+took 105 minutes from the first pass to the sealed GDS (run 078), and the
+top's whole run 94 minutes (run 079). A one-piece `make signoff` with the
+stage has not been run. After a change to the clock slew stage or a later
+one, `make hingeback_lp-final-slew` restarts the final rounds there (53
+minutes in run 070, before the balance stage). `make
+hingeback_lp-final-balance` restarts them at the balance stage, and `make
+hingeback_lp-final-skew` at the hold rounds after it. `make
+HINGEBACK_LP_BALANCE=0` takes the steps of runs 071 and 072's final
+rounds. That path has not been run again since the skew stage's
+changes of runs 077 and 078. `make -k signoff-1.0` builds release 1.0 as
 released (362 minutes in run 051). The thread count is fixed by
 `NUM_CORES` (the top's stages by `HINGEBACK_LP_CORES`, release 1.0's by
 `HINGEBACK_CORES`). Other targets: `make handoff` (hand-off views of the
