@@ -90,8 +90,9 @@ mutants caught, all / control, top     28 of 30 / 20 of 20     26 of 30 / 20 of 
                                        (058)                   (071)
 =====================================  ======================  ======================
 
-The hand-off views of the revision's top and slice are built from run
-071's results (``make handoff``, excerpts in ``runs/handoff``).
+The hand-off views of the revision's top are built from run 079's
+results and the slice's from run 071's (``make handoff``, excerpts in
+``runs/handoff``).
 
 1.3 Open items
 --------------

@@ -111,8 +111,8 @@ flat timing across the hierarchy at both corners (run 071); `make signoff`
 in one piece from a clean clone (run 071); own runs that catch the top's
 two mutant survivors in gated banks (`make lp-survivors`); the pad list
 and bond diagram of the revision's die (`doc/pad_list_lp.rst`,
-`doc/bond_diagram_lp.png`); the hand-off views of the revision's top and
-slice (`make handoff`, run 071).
+`doc/bond_diagram_lp.png`); the hand-off views of the revision's top
+(`make handoff`, from run 079) and slice (from run 071).
 
 Open:
 
