@@ -32,7 +32,8 @@ checks passes, flat timing included. The top's `signoff run --release`
 ends SIGNOFF PASS with 31 checks (run 072), as the slice's did (run 061).
 The clock skew over the top's sinks was 1.028 ns there, against the
 specification's budget of 0.5 ns. The final rounds have since gained a
-clock balance stage. From run 071's own clock slew database it brought
+clock balance stage. From a clock slew database equal, by SHA-256, to
+run 071's, it brought
 the skew to 0.449 ns on `core_clk` and 0.429 ns on `drop_clk` (run 078).
 The top's whole run on that database ends SIGNOFF PASS with 30 checks
 at 134.08 mW (run 079), and the project's checks pass on it, flat
