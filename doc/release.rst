@@ -23,7 +23,7 @@ level             whole ``signoff run``        ``signoff run --release``        
 ================  ===========================  ===============================  ====================
 ``hb_chan_lp``    SIGNOFF PASS, 27 checks      SIGNOFF PASS, 28 checks          061, 066, 071
 ``hingeback_lp``  SIGNOFF PASS, 30 checks      SIGNOFF PASS, 31 checks          071, 072
-``hingeback_lp``  SIGNOFF PASS, 30 checks      not run                          078, 079
+``hingeback_lp``  SIGNOFF PASS, 30 checks      SIGNOFF PASS, 31 checks          078, 079, 080
 with balance
 ================  ===========================  ===============================  ====================
 
@@ -59,8 +59,9 @@ before it are unchanged. It was run as follows:
   30 checks, and the project's checks all passed on it, flat timing
   included.
 
-Two runs were not made again on this database: the top's ``--release``
-run, and ``make signoff`` in one piece. The slice is unchanged.
+The top's ``--release`` run on that database ended SIGNOFF PASS with 31
+checks (run 080). ``make signoff`` was not run again in one piece. The
+slice is unchanged.
 
 1.2 Figures
 -----------
@@ -97,9 +98,8 @@ results and the slice's from run 071's (``make handoff``, excerpts in
 1.3 Open items
 --------------
 
-- The top's ``signoff run --release`` was not run again on run 079's
-  database (run 072 is that of run 071's), and ``make signoff`` was not
-  run again in one piece with the clock balance stage.
+- ``make signoff`` was not run again in one piece with the clock balance
+  stage (its parts: runs 078, 079 and 080).
 - In ``shift`` the drop multiplexer's test input cannot be fed from the
   core clock pad in time (need 0.486 ns, best feed 1.352 ns), so it stays
   on the core tree, and the shift-mode hold repair took 652 cells against

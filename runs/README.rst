@@ -82,6 +82,7 @@ run record                      level     stage WNS    TNS     hold   overflow D
 077 lp_clock_balance_third      hingeback final +0.103 0.000   +0.076 --       --  --
 078 lp_clock_balance_two_pass   hingeback final +0.079 0.000   +0.078 --       --  --
 079 lp_top_signoff_balance     hingeback final +0.079 0.000   +0.078 --       0   711,853
+080 lp_top_release_balance     hingeback final +0.079 0.000   +0.078 --       0   711,853
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their
@@ -119,13 +120,14 @@ top's are those of run 045, digit for digit. Runs 054 to 059 judge the
 bench alone (``--only`` bench, coverage, mutants and, except at the slice,
 gate-level runs).
 
-Runs 060 to 079 are revision 1.1 (levels ``hb_chan_lp`` and
+Runs 060 to 080 are revision 1.1 (levels ``hb_chan_lp`` and
 ``hingeback_lp``); runs 066 to 069 rebuilt it on an empty cache, and run
 071 is                          ``make signoff`` of release 1.1 in one piece from a clean clone.
 Runs 074, 075 and 077 are trials of the clock balance stage, outside release
 1.1's flow; their slack is sign-off's extraction and slack alone, as is
 run 078's, the stage's first run in the default final rounds. Run 079
-is the top's whole run on run 078's database. Run
+is the top's whole run on run 078's database, and run 080 its release
+run. Run
 076 repeats release 1.1's final rounds through the new make target.
 Run 070's slack is flat timing's, on sign-off's extraction alone. Run 063's slack is sign-off's extraction of the routed
 base variant, before the final repair, the skew round and the add trim;

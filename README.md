@@ -37,8 +37,8 @@ run 071's, it brought
 the skew to 0.449 ns on `core_clk` and 0.429 ns on `drop_clk` (run 078).
 The top's whole run on that database ends SIGNOFF PASS with 30 checks
 at 134.08 mW (run 079), and the project's checks pass on it, flat
-timing included. Its `--release`
-run and a one-piece `make signoff` with the stage were not run again.
+timing included. Its `--release` run ends SIGNOFF PASS with 31 checks
+(run 080). A one-piece `make signoff` with the stage was not run.
 
 Release 1.0 (release commit c72b889) holds the frozen chip, its slice and
 the ECO chip, each signed off (runs 045, 050 and 051); its figures are in
@@ -134,9 +134,6 @@ Open:
   cells against 451 in release 1.0's same step. The clock balance stage's
   delays then cost 611 more in the `shift` hold round after it (run 078),
   1,263 in all. Next: place the drop multiplexer near the core clock pad.
-- The top's `signoff run --release` was not run again on the database of
-  the clock balance stage (run 079 is its whole run with `--record`);
-  run 072 is the release run of run 071's database.
 - `make signoff` was not run again in one piece since the clock balance
   stage became part of the final rounds. Its parts were run separately:
   the final rounds were restarted from a clock slew database whose SHA-256
