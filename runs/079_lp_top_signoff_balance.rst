@@ -9,8 +9,8 @@ The ``record`` check wrote 15 figures to ``runs/signoff.csv``.
 
 An earlier attempt with ``--release --record`` together was refused by the
 command (SIGNOFF ERROR: a release compares its figures with the record,
-which must be written in a run of its own). The top's ``--release`` run was
-not made on this database.
+which must be written in a run of its own). The top's ``--release`` run
+on this database followed as run 080.
 
 ::
 
