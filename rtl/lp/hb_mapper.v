@@ -272,13 +272,37 @@ module hb_mapper #(
         end
     end
 
-    // Start at target, at a decision point
+    // Expected rise of the fill since the last decision point, in sixteenths
+    // of a bit: the line bits of each byte slot (7.31 in DS3, 5.62 in E3)
+    // less the data bits that the slot takes. A start at target plus this
+    // rise puts the fill on target at the next decision point, so the line
+    // bits from the release on are mapped and the fill keeps its swing.
+    localparam signed [12:0] SLOT_BITS_DS3 = 13'sd117;
+    localparam signed [12:0] SLOT_BITS_E3  = 13'sd90;
+
+    reg  signed [12:0] rise;
+    wire               next_decides = (column == 7'd84) &
+                                      (~e3_mode | row == 4'd2 | row == 4'd5 | row == 4'd8);
+    wire signed [12:0] slot_rise    = (e3_mode ? SLOT_BITS_E3 : SLOT_BITS_DS3)
+                                      - $signed({5'd0, data_bits(kind, stuff_a, stuff_b), 4'd0});
+    wire signed [12:0] start_level  = $signed({1'b0, target, 4'd0}) + rise;
+    wire signed [12:0] hand_level   = $signed({1'b0, on_hand, 4'd0});
+
+    always @(posedge byte_clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+            rise <= 13'sd0;
+        else if (frame_sync | next_decides)
+            rise <= 13'sd0;
+        else
+            rise <= rise + slot_rise;
+    end
+
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n)
             primed <= 1'b0;
         else if (!fifo_ready)
             primed <= 1'b0;
-        else if ((decide_ds3 | decide_e3) && on_hand >= target)
+        else if (slot_open && hand_level >= start_level)
             primed <= 1'b1;
     end
 
@@ -296,9 +320,9 @@ module hb_mapper #(
     wire       fetch     = need_bit & ~have_bit & primed & fifo_valid;
     wire       starved   = need_bit & ~have_bit & ~fetch;
 
-    // Until the start, bytes above target are dropped, so that a line
-    // released long before the next decision point reports no overflow
-    wire       discard   = fifo_valid & ~primed & (on_hand > target + 8'd8);
+    // Until the first frame, bytes above target are dropped, so that the
+    // capture FIFO reports no overflow
+    wire       discard   = fifo_valid & ~primed & ~active & (on_hand > target + 8'd8);
 
     // Bit mover, one bit a cycle. The held byte is the capture FIFO's
     // qualified crossing, so it and its count stay on the free clock.
