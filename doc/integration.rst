@@ -133,7 +133,8 @@ Clock                   Pin            Period                       Relation
 ``rx_clk_1`` to 12      out            at least 17.146 ns           gapped, derived from ``core_clk``
 ======================  =============  ===========================  ==========================================
 
-E3 lines (34.368 MHz) are timed at the DS3 period. Setup uncertainty is 3% of
+``core_clk`` must be within 100 ppm of its nominal frequency. E3 lines
+(34.368 MHz) are timed at the DS3 period. Setup uncertainty is 3% of
 each period and hold uncertainty 50 ps, with a derate of 5% either way on
 cells and wires. A signal that crosses between clocks passes a two-flop
 synchronizer or is held and qualified by a synchronized toggle, and its

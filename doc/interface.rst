@@ -214,7 +214,9 @@ The chip restarts its frame count at each C1 mark and each VC-4's column
 count at that VC-4's J1 mark. Both counts flywheel when the marks stop.
 After a reset of the bus domain, the TU-3 bytes of a VC-4 reach the pointer
 interpreter only from that VC-4's first J1 mark on. Until then its three
-channels stay in LOP and count no indication. A parity error sets
+channels stay in LOP and count no indication. J1 marks before the first C1
+mark after a reset are ignored. After a C1 mark that moves the frame, each
+VC-4 keeps its count until its next J1 mark. A parity error sets
 ``GLOBAL_EVENT`` bit 1, and the byte is used as received.
 
 2.2 VC-4, TUG-3 and channel numbers
@@ -297,7 +299,8 @@ to LOP. This follows the ETSI reading of the ITU-T G.783 state machine.
 Indication              Action
 ======================  ================================================================================
 NDF                     The value is accepted at once, the state becomes NORM and an NDF event is
-                        counted. The eighth NDF of a run leads to LOP instead.
+                        counted. The eighth frame of an NDF run leads to LOP instead, whatever its
+                        value, and later NDFs of the run keep LOP.
 increment, decrement    Accepted only if at least three frames lie between this frame and the frame
                         of the last pointer change (an acceptance or a justification). The window
                         that starts at H3 of this frame uses the pointer moved by one, and the event
@@ -330,6 +333,7 @@ B3 is the BIP-8 over every VC-3 byte written from one J1 up to the byte
 before the next J1, whatever their number. It is compared with the B3 byte
 (VC-3 byte 85) after the second J1, and only if the state stayed NORM from
 the first J1 on. A pointer change within NORM does not stop the comparison.
+A B3 byte that follows the H2 that ends NORM is not compared.
 The number of differing bits (0 to 8) is added to the channel's B3 counter
 and returned as REI on the add side (section 3.3).
 
@@ -383,7 +387,8 @@ after it. This happens for the first J1 after a reset, after a restart of
 the add frame that moved it, and after a re-centre of the transmit store.
 
 A TU-3 is sent as TU-AIS, with all ones in H1, H2, H3 and the payload, until
-its first pointer is set. It returns to TU-AIS from the first H1 at which
+its first pointer is set. The VC-3s read before then are sent as TU-AIS,
+with the line bits they carry. It returns to TU-AIS from the first H1 at which
 the read side of the channel's transmit store is not active. That side is
 inactive while ``CORE_RESET`` is 1 and until it has started at a J1 with 64
 bytes held.
@@ -407,8 +412,7 @@ Byte    Value
 ======  ====================================================================================
 J1      transmit trace byte f mod 16 in the VC-3 built in 8 kHz frame f, with f counted
         by the core domain (section 8)
-B3      BIP-8 over the 765 bytes of the previous VC-3, and 0x00 in the first VC-3 after
-        the slice's core side leaves reset
+B3      BIP-8 over the 765 bytes of the previous VC-3
 C2      0x04
 G1      ``{REI[3:0], RDI, 3'b000}``. REI is the B3 error count (0 to 8) of the channel's
         latest drop report, and RDI is 1 while the channel's drop side is in AIS or LOP.
@@ -490,7 +494,8 @@ on one secondary source (Specification, section 2.5).
 
 ``line_data_N`` is sampled on the rising edge of ``line_clk_N``. The line
 clock runs at 44.736 MHz for DS3 or 34.368 MHz for E3, as selected by
-``CHAN_CTRL`` bit 0, within 20 ppm. The chip does not frame the line signal.
+``CHAN_CTRL`` bit 0, within 20 ppm. The line clock of a channel held in
+``LINE_RESET`` may be absent. The chip does not frame the line signal.
 Its bits enter the C-3 data bits in the order they arrive, bit 7 of each
 C-3 byte first.
 
@@ -597,7 +602,7 @@ Register           Bit    Name                 Function
 ``GLOBAL_CTRL``    0      ``BUS_RESET``        holds the bus domain in reset while 1
 ``GLOBAL_CTRL``    1      ``IRQ_ENABLE``       enables ``irq_n``
 ``GLOBAL_STATUS``  0      ``DROP_CLK_LOST``    1 while no edge of the drop clock watch has been seen for 32
-                                               core cycles
+                                               core cycles. It is 0 after ``rst_n``.
 ``GLOBAL_STATUS``  1      ``BUS_READY``        1 when the bus domain is out of reset and released
 ``GLOBAL_EVENT``   0      drop clock lost      set when ``DROP_CLK_LOST`` rises
 ``GLOBAL_EVENT``   1      drop parity error    set by a parity error on the drop bus
@@ -621,7 +626,9 @@ Register           Bit    Name                   Function
 ``CHAN_STATUS``    0      ``TU_AIS``             drop side in AIS
 ``CHAN_STATUS``    1      ``TU_LOP``             drop side in LOP, or drop clock lost, or a receive store
                                                  underflow in the current or the previous 8 kHz frame
-``CHAN_STATUS``    25:16  receive pointer        pointer in force in NORM, not specified otherwise
+``CHAN_STATUS``    25:16  receive pointer        pointer in force in NORM, taken from the channel's drop
+                                                 report within 20 µs of the H2 that accepted or moved the
+                                                 pointer, not specified otherwise
 ``CHAN_EVENT``     0      AIS entered            drop side entered AIS
 ``CHAN_EVENT``     1      LOP entered            drop side entered LOP
 ``CHAN_EVENT``     2      NDF                    NDF event counted (section 2.4)
@@ -633,13 +640,19 @@ Register           Bit    Name                   Function
 ``CHAN_EVENT``     8      capture underflow      the mapper needed bits and found none, and sent zeros
 ``CHAN_EVENT``     9      desync underflow       the desynchronizer had a carry and no bit
 ``CHAN_MASK``      9:0                           interrupt mask for ``CHAN_EVENT``, 1 enables
-``TX_POINTER``     9:0    transmit pointer       pointer sent on the add side
+``TX_POINTER``     9:0    transmit pointer       pointer carried by the current frame's H1 and H2, so a
+                                                 justification shows from the next frame. Not specified
+                                                 while the TU-3 is TU-AIS.
 =================  =====  =====================  ===============================================================
 
 ``TU_AIS`` and ``TU_LOP`` are live levels. The drop side's AIS and LOP states
 reach them through two-flop synchronizers, a few core cycles after the H2
 that decided them. A receive store underflow holds ``TU_LOP`` at 1 for the
 rest of the 8 kHz frame in which it occurred and for the whole next one.
+
+A pointer event, B3 comparison or J1 reaches its event bit, counter or trace
+byte with the channel's drop report, which is written within 20 µs of the
+H3 that ends the window in which it occurred.
 
 ``E3`` must be changed only while ``CORE_RESET`` and ``LINE_RESET`` are both
 1. Software releases a channel after choosing DS3 or E3, and may clear both
@@ -723,9 +736,11 @@ registers and the memory keep their values through every soft reset.
        TU-3 as TU-AIS until its first pointer goes out with NDF.
    * - ``CORE_RESET[N]``
      - ``rx_clk_N`` is low, and channel N's TU-3 on the add bus is TU-AIS
-       from its next H1. The drop side of channel N, its counters and
-       its status run on. Other channels are not affected.
-     - The receive side restarts at the first J1 once 64 bytes are held,
+       from its next H1. The TU-3's bytes before that H1 are free. The
+       drop side of channel N, its counters and its status run on. No
+       capture event is raised. Other channels are not affected.
+     - The receive side restarts at the first J1 that has 64 bytes written
+       after it,
        and ``rx_clk_N`` starts as given in section 5.2. The add side sends
        TU-AIS until its first pointer goes out with NDF.
    * - ``LINE_RESET[N]``
@@ -771,7 +786,7 @@ outcome is as given in the following table.
    * - SPI access to a receive trace word, and a J1 capture
      - A read returns the word before or after the capture. Of a write and a
        capture the later one stands, and in the same core cycle the order is
-       free.
+       free. A capture takes effect when its drop report is written.
    * - SPI access, and any drop report to the memory
      - The report is delayed, never lost, and a channel's reports are applied
        in order.

@@ -230,7 +230,8 @@ Stores                                        Channels
 ``u_rx_store_e2``, ``u_tx_store_e2``          8, 9, 10
 ============================================  =============
 
-The read side of a channel starts at the first J1 once 64 bytes are held. It
+The read side of a channel starts at the first J1 that has 64 bytes written
+after it. It
 re-centres on underflow (no byte held when one is needed) or overflow (more
 than 120 bytes held) by setting the read pointer to the write pointer less
 64, and reports the event. The receive read side keeps a 765-byte counter per
@@ -302,7 +303,8 @@ Clock                   Source                      Period       Domain
 ``rx_clk_1`` to 12      ports, from ``core_clk``    17.146 ns    gapped receive clocks, at most half the core rate
 ======================  ==========================  ===========  =====================================================
 
-E3 line clocks (29.098 ns) are timed at the DS3 period. Setup uncertainty is
+``core_clk`` must be within 100 ppm of its nominal frequency. E3 line clocks
+(29.098 ns) are timed at the DS3 period. Setup uncertainty is
 3% of each period and hold uncertainty is 50 ps. Inside ``hb_chan`` the
 clock ports are ``core_clk`` and ``line_clk``.
 
@@ -882,7 +884,8 @@ alarm ends, bit written to 0                     a running one ends at a stored 
 ===============================================  ==============================================================
 
 The substitute changes no register, status bit, event, counter or add bus
-byte. In ``shift`` its flops are scanned like the top's other flops, and
+byte, except that no desynchronizer underflow event (``CHAN_EVENT`` bit 9) is
+raised while it runs. In ``shift`` its flops are scanned like the top's other flops, and
 ``rx_data_1`` to ``rx_data_8`` carry the chains as before.
 
 9 Revision 1.1
