@@ -14,34 +14,51 @@ place:
 # ============================================================================
 
 # The checks run on the current release's levels; FLOORPLAN_SLICE and
-# FLOORPLAN_TOP name release 1.0's for floorplan-check-1.0.
+# FLOORPLAN_TOP name release 1.0's for floorplan-check-1.0. CI places the
+# slice but not the top, so there the top's settings are held to the
+# targets on its floorplan database (die, keep-out, macros, utilization,
+# scan replacement), and make signoff checks the placed top with its
+# chains. A missing database fails the check.
 FLOORPLAN_CHECK   = openroad -no_init -exit scripts/check_floorplan.tcl
 FLOORPLAN_SLICE   = hb_chan_lp
 FLOORPLAN_TOP     = hingeback_lp
-TOP_PLACED        = build/$(FLOORPLAN_TOP)/results/ihp-sg13g2/hingeback/base/3_place.odb
+FLOORPLAN_FAILS   = build/$(FLOORPLAN_SLICE)/floorplan_check_fails
 
-.PHONY: floorplan-check floorplan-check-fails floorplan-check-1.0
-floorplan-check: $(FLOORPLAN_SLICE)-place
+.PHONY: floorplan-check floorplan-check-top floorplan-check-fails floorplan-check-1.0
+floorplan-check: $(FLOORPLAN_SLICE)-place $(FLOORPLAN_TOP)-floorplan
 	CHECK_CONFIG=flow/$(FLOORPLAN_SLICE)/config.mk CHECK_WORK=build/$(FLOORPLAN_SLICE) CHECK_STAGE=3_place \
 	    $(FLOORPLAN_CHECK)
-	@if [ -f $(TOP_PLACED) ]; then \
-	    CHECK_CONFIG=flow/$(FLOORPLAN_TOP)/config.mk CHECK_WORK=build/$(FLOORPLAN_TOP) CHECK_STAGE=3_place \
-	        $(FLOORPLAN_CHECK); \
-	else \
-	    echo "NOTE  $(FLOORPLAN_TOP) has no placed database, so only the slice was checked"; \
-	fi
+	CHECK_CONFIG=flow/$(FLOORPLAN_TOP)/config.mk CHECK_WORK=build/$(FLOORPLAN_TOP) CHECK_STAGE=2_floorplan \
+	    $(FLOORPLAN_CHECK)
+
+floorplan-check-top:
+	CHECK_CONFIG=flow/$(FLOORPLAN_TOP)/config.mk CHECK_WORK=build/$(FLOORPLAN_TOP) CHECK_STAGE=3_place \
+	    $(FLOORPLAN_CHECK)
 
 floorplan-check-1.0:
 	$(MAKE) floorplan-check FLOORPLAN_SLICE=hb_chan FLOORPLAN_TOP=hingeback
 
-# The check must fail on settings that break a target. The case allows
-# signals on TopMetal1.
+# The check must fail on settings that break a target (the case allows
+# signals on TopMetal1), on a top database that is missing, and on the
+# slice's placed database given as the top's.
 floorplan-check-fails: $(FLOORPLAN_SLICE)-place
+	mkdir -p $(FLOORPLAN_FAILS)
 	@if CHECK_CONFIG=tests/cases/check_floorplan/wrong_top_layer.mk CHECK_WORK=build/$(FLOORPLAN_SLICE) \
-	    CHECK_STAGE=3_place $(FLOORPLAN_CHECK) > build/$(FLOORPLAN_SLICE)/floorplan_check_fails.log 2>&1; then \
+	    CHECK_STAGE=3_place $(FLOORPLAN_CHECK) > $(FLOORPLAN_FAILS)/top_layer.log 2>&1; then \
 	    echo "floorplan check passed settings with the wrong top layer"; exit 1; \
 	fi
-	grep "FAIL  MAX_ROUTING_LAYER is TopMetal1" build/$(FLOORPLAN_SLICE)/floorplan_check_fails.log
+	grep "FAIL  MAX_ROUTING_LAYER is TopMetal1" $(FLOORPLAN_FAILS)/top_layer.log
+	@if CHECK_CONFIG=flow/$(FLOORPLAN_TOP)/config.mk CHECK_WORK=build/$(FLOORPLAN_TOP) CHECK_STAGE=3_place \
+	    CHECK_ODB=$(FLOORPLAN_FAILS)/missing.odb $(FLOORPLAN_CHECK) > $(FLOORPLAN_FAILS)/missing.log 2>&1; then \
+	    echo "floorplan check passed the top without a database"; exit 1; \
+	fi
+	grep "FAIL  hingeback: no placed database" $(FLOORPLAN_FAILS)/missing.log
+	@if CHECK_CONFIG=flow/$(FLOORPLAN_TOP)/config.mk CHECK_WORK=build/$(FLOORPLAN_TOP) CHECK_STAGE=3_place \
+	    CHECK_ODB=build/$(FLOORPLAN_SLICE)/results/ihp-sg13g2/hb_chan/base/3_place.odb \
+	    $(FLOORPLAN_CHECK) > $(FLOORPLAN_FAILS)/wrong_database.log 2>&1; then \
+	    echo "floorplan check passed the slice's database as the top's"; exit 1; \
+	fi
+	grep "FAIL  0 slices placed, 12 expected" $(FLOORPLAN_FAILS)/wrong_database.log
 
 # ============================================================================
 # Continuous integration
@@ -95,7 +112,7 @@ ci-early: hb_chan_lp-early
 	signoff run signoff/hingeback_lp.toml --early build/hingeback_lp/results/ihp-sg13g2/hingeback/base/1_2_yosys.v
 
 ci-1.0: ci-signoff-1.0 ci-flow-1.0 ci-early-1.0 floorplan-check-1.0
-	$(MAKE) floorplan-check-fails FLOORPLAN_SLICE=hb_chan
+	$(MAKE) floorplan-check-fails FLOORPLAN_SLICE=hb_chan FLOORPLAN_TOP=hingeback
 
 ci-signoff-1.0:
 	signoff run signoff/hb_chan.toml --only lock,design,bench,coverage,mutants
@@ -129,6 +146,7 @@ signoff:
 	status=0; \
 	$(MAKE) hb_chan_lp-signoff-run SIGNOFF_JOBS=$(SIGNOFF_SLICE_JOBS) > build/signoff_hb_chan_lp.log 2>&1 & slice=$$!; \
 	$(MAKE) hingeback_lp-final || status=1; \
+	$(MAKE) floorplan-check-top || status=1; \
 	wait $$slice || { echo "hb_chan_lp sign-off failed, see build/signoff_hb_chan_lp.log"; status=1; }; \
 	tail -3 build/signoff_hb_chan_lp.log; \
 	$(MAKE) hingeback_lp-signoff-run SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) || status=1; \
