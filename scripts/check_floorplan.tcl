@@ -321,9 +321,18 @@ if {$design eq "hingeback"} {
         }
     }
 
+    # Before global placement only the fixed cells (macros, taps) have
+    # their places, and the floorplan parks tie cells at the core's corner.
+    set floorplan_stage [string match 2_* $::env(CHECK_STAGE)]
+    if {$floorplan_stage} {
+        note "cells not placed yet: the keep-out is checked against fixed cells only"
+    }
     set intruders 0
     foreach inst [$block getInsts] {
         if {$inst in $pads} {
+            continue
+        }
+        if {$floorplan_stage && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
             continue
         }
         set box [$inst getBBox]
