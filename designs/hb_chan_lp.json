@@ -41,10 +41,10 @@
    "rtl/hb_sram_2p.v",
    "rtl/hb_sram_1p.v",
    "rtl/hb_clock_reset.v",
-   "rtl/hb_spi.v",
+   "rtl/lp/hb_spi.v",
    "rtl/lp/hb_regs.v",
    "rtl/lp/hb_maint.v",
-   "rtl/hb_drop_frame.v",
+   "rtl/lp/hb_drop_frame.v",
    "rtl/lp/hb_ptr_interp.v",
    "rtl/lp/hb_rx_store.v",
    "rtl/lp/hb_tx_store.v",

@@ -287,30 +287,62 @@ module hb_regs (
     // Alarm levels
     // ------------------------------------------------------------------------
 
-    // Each bit crosses on its own. The levels change at most once a frame,
-    // and no decision combines bits of two channels.
-    wire [11:0] ais_core;
-    wire [11:0] lop_core;
+    // A channel's AIS and LOP bits must cross together, so the pair is held
+    // on the bus side and a toggle flips in the same cycle. The core copies
+    // the held pair when the synchronized toggle moves. The interpreter
+    // changes a channel's state at most once a frame, at its H2.
+    reg  [11:0] alarm_ais;
+    reg  [11:0] alarm_lop;
+    reg  [11:0] alarm_toggle;
+    wire [11:0] alarm_core;
+    reg  [11:0] alarm_taken;
+    wire [11:0] alarm_new;
+    reg  [11:0] ais_core;
+    reg  [11:0] lop_core;
+
+    always @(posedge bus_clk or negedge bus_rst_n) begin
+        if (!bus_rst_n) begin
+            alarm_ais    <= 12'd0;
+            alarm_lop    <= 12'hfff;
+            alarm_toggle <= 12'd0;
+        end else begin
+            alarm_ais    <= ais;
+            alarm_lop    <= lop;
+            alarm_toggle <= alarm_toggle ^ ((ais ^ alarm_ais) | (lop ^ alarm_lop));
+        end
+    end
 
     hb_sync #(
         .WIDTH       (12),
         .RESET_VALUE (0)
-    ) u_ais_sync (
+    ) u_alarm_sync (
         .clk   (core_clk),
         .rst_n (core_rst_n),
-        .d     (ais),
-        .q     (ais_core)
+        .d     (alarm_toggle),
+        .q     (alarm_core)
     );
 
-    hb_sync #(
-        .WIDTH       (12),
-        .RESET_VALUE (12'hfff)
-    ) u_lop_sync (
-        .clk   (core_clk),
-        .rst_n (core_rst_n),
-        .d     (lop),
-        .q     (lop_core)
-    );
+    assign alarm_new = alarm_core ^ alarm_taken;
+
+    // A bus reset sets the held pairs to LOP without always flipping the
+    // toggles, so the core shows LOP itself and follows the toggles until
+    // the bus domain is released again.
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            alarm_taken <= 12'd0;
+            ais_core    <= 12'd0;
+            lop_core    <= 12'hfff;
+        end else begin
+            alarm_taken <= alarm_core;
+            if (bus_reset_req_core) begin
+                ais_core <= 12'd0;
+                lop_core <= 12'hfff;
+            end else begin
+                ais_core <= (ais_core & ~alarm_new) | (alarm_ais & alarm_new);
+                lop_core <= (lop_core & ~alarm_new) | (alarm_lop & alarm_new);
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Bus domain status sender

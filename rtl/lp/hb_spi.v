@@ -62,8 +62,10 @@ module hb_spi (
     assign busy = (ack_spi != req_toggle);
 
     // rd_data is a held core register, sampled here without a synchronizer.
-    // It settles within about 20 core cycles (170 ns) of the read request at
-    // bit 16, and bit 24 comes 800 ns after it at the fastest spi_sclk.
+    // It is loaded only once the synchronized acknowledge shows that this
+    // transfer's read has been answered, else zeros are sent. The core answers
+    // within about 20 core cycles (170 ns) of the request at bit 16, and bit 24
+    // comes 800 ns after it at the fastest spi_sclk.
     always @(posedge spi_clk or negedge transfer_rst_n) begin
         if (!transfer_rst_n) begin
             bit_count <= 6'd0;
@@ -74,7 +76,7 @@ module hb_spi (
                 bit_count <= bit_count + 6'd1;
             end
             if (load_edge) begin
-                shift_q <= (accepted & req_read) ? rd_data : 32'd0;
+                shift_q <= (accepted & req_read & ~busy) ? rd_data : 32'd0;
             end else begin
                 shift_q <= {shift_q[30:0], spi_mosi};
             end
