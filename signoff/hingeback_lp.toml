@@ -153,8 +153,8 @@ reason = "the bus-side snapshot is held from before its toggle changes until the
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ptr_interp.rpt_pointer", "u_ptr_interp.rpt_ais", "u_ptr_interp.rpt_lop", "u_ptr_interp.rpt_j1", "u_ptr_interp.rpt_dec", "u_ptr_interp.rpt_inc", "u_ptr_interp.rpt_ndf", "u_ptr_interp.rpt_ais_entered", "u_ptr_interp.rpt_lop_entered", "u_ptr_interp.rpt_chan", "u_ptr_interp.rpt_b3_errors"]
-to     = ["u_maint.cur_pointer", "u_maint.cur_norm", "u_maint.rpt_steps", "u_maint.cur_j1", "u_maint.cur_events", "u_maint.cur_position", "u_maint.cur_chan", "u_maint.rpt_active", "u_maint.cur_b3"]
+from   = ["u_ptr_interp.rpt_pointer", "u_ptr_interp.rpt_j1_count", "u_ptr_interp.rpt_j1", "u_ptr_interp.rpt_j1_prev", "u_ptr_interp.rpt_restart", "u_ptr_interp.rpt_dec", "u_ptr_interp.rpt_inc", "u_ptr_interp.rpt_ndf", "u_ptr_interp.rpt_ais_entered", "u_ptr_interp.rpt_lop_entered", "u_ptr_interp.rpt_chan", "u_ptr_interp.rpt_b3_errors"]
+to     = ["u_maint.cur_pointer", "u_maint.cur_traced", "u_maint.trace_more", "u_maint.rpt_steps", "u_maint.cur_j1", "u_maint.cur_j1_next", "u_maint.cur_events", "u_maint.cur_position", "u_maint.cur_chan", "u_maint.rpt_active", "u_maint.cur_b3"]
 reason = "each pointer report is held from before its toggle changes until the maintenance unit acknowledges it, and is taken only after the toggle has passed its synchronizer"
 
 [[crossing]]

@@ -16,16 +16,17 @@ module hb_maint (
 
     input  wire         rpt_toggle,
     input  wire [3:0]   rpt_chan,
+    input  wire [1:0]   rpt_j1_count,
     input  wire [7:0]   rpt_j1,
-    input  wire [3:0]   rpt_b3_errors,
+    input  wire [7:0]   rpt_j1_prev,
+    input  wire         rpt_restart,
+    input  wire [4:0]   rpt_b3_errors,
     input  wire         rpt_inc,
     input  wire         rpt_dec,
     input  wire         rpt_ndf,
     input  wire         rpt_ais_entered,
     input  wire         rpt_lop_entered,
     input  wire [9:0]   rpt_pointer,
-    input  wire         rpt_ais,
-    input  wire         rpt_lop,
     output reg          rpt_ack_toggle,
 
     input  wire         frame_sync,
@@ -121,7 +122,7 @@ module hb_maint (
 
     reg  [1:0]  phase;
     reg  [2:0]  kind;
-    reg  [3:0]  addend;
+    reg  [4:0]  addend;
     reg  [1:0]  lane;
     reg  [3:0]  lane_chan;
     reg         spi_pending;
@@ -134,44 +135,44 @@ module hb_maint (
     reg  [4:0]  rpt_steps;
     reg  [3:0]  cur_chan;
     reg  [7:0]  cur_j1;
-    reg  [3:0]  cur_b3;
+    reg  [7:0]  cur_j1_next;
+    reg         trace_more;
+    reg         cur_traced;
+    reg  [4:0]  cur_b3;
     reg  [3:0]  cur_position;
-    reg         cur_norm;
     reg  [4:0]  cur_events;
     reg  [9:0]  cur_pointer;
     wire        rpt_new;
-    wire        rpt_norm;
-    wire        rpt_restart;
     wire [3:0]  rpt_position;
+    wire [3:0]  rei_next;
     wire        spi_counter;
     wire [8:0]  chan_base;
     wire        report_finish;
     wire        trace_capture;
     wire [47:0] trace_position;
-    wire [11:0] trace_norm;
     reg  [3:0]  last_position;
-    reg         last_norm;
     integer     n;
 
-    // trace state of the reporting channel
+    // trace position of the reporting channel
     always @(*) begin
         last_position = 4'd0;
-        last_norm     = 1'b0;
         for (n = 0; n < 12; n = n + 1) begin
             if (rpt_chan == n[3:0]) begin
                 last_position = trace_position[n*4 +: 4];
-                last_norm     = trace_norm[n];
             end
         end
     end
 
-    // The receive trace position restarts at 0 when a pointer is accepted,
-    // which is an NDF event or the first NORM report after AIS or LOP.
+    // A report carries up to two J1 bytes, written to consecutive trace
+    // bytes. The first J1 after a pointer is accepted from AIS or LOP
+    // restarts the trace at byte 0.
     assign rpt_new      = (rpt_core != rpt_ack_toggle) & ~rpt_active;
-    assign rpt_norm     = ~rpt_ais & ~rpt_lop;
-    assign rpt_restart  = ~last_norm | rpt_ndf;
     assign rpt_position = rpt_restart ? 4'd0 : last_position + 4'd1;
     assign chan_base    = {1'b0, cur_chan, 4'd0};
+
+    // REI is coded 0 to 8, while the counter takes the full sum of the
+    // comparisons in the report
+    assign rei_next     = (cur_b3 > 5'd8) ? 4'd8 : cur_b3[3:0];
 
     // counter words are +8..+11 of the twelve channel blocks (words 0..191)
     assign spi_counter  = ~mem_addr[8] & ~(mem_addr[7] & mem_addr[6]) & mem_addr[3] & ~mem_addr[2];
@@ -185,7 +186,7 @@ module hb_maint (
     wire [31:0] counter_next;
     reg  [31:0] byte_next;
 
-    assign operand = (kind == KIND_SUBTRACT) ? ~mem_wdata : {28'd0, addend};
+    assign operand = (kind == KIND_SUBTRACT) ? ~mem_wdata : {27'd0, addend};
     assign sum     = {1'b0, sram_rdata_q} + {1'b0, operand} + {32'd0, (kind == KIND_SUBTRACT)};
 
     // A counter read clears the word only when its transfer completes, by
@@ -224,7 +225,7 @@ module hb_maint (
         if (!core_rst_n) begin
             phase           <= PHASE_IDLE;
             kind            <= KIND_SPI_READ;
-            addend          <= 4'd0;
+            addend          <= 5'd0;
             lane            <= 2'd0;
             lane_chan       <= 4'd0;
             sram_en         <= 1'b0;
@@ -239,9 +240,11 @@ module hb_maint (
             rpt_steps       <= 5'd0;
             cur_chan        <= 4'd0;
             cur_j1          <= 8'd0;
-            cur_b3          <= 4'd0;
+            cur_j1_next     <= 8'd0;
+            trace_more      <= 1'b0;
+            cur_traced      <= 1'b0;
+            cur_b3          <= 5'd0;
             cur_position    <= 4'd0;
-            cur_norm        <= 1'b0;
             cur_events      <= 5'd0;
             cur_pointer     <= 10'd0;
             rpt_event_valid <= 1'b0;
@@ -267,12 +270,14 @@ module hb_maint (
             if (rpt_new) begin
                 rpt_ack_toggle <= rpt_core;
                 rpt_active     <= (rpt_chan < 4'd12);
-                rpt_steps      <= {rpt_ndf, rpt_dec, rpt_inc, (rpt_b3_errors != 4'd0), rpt_norm};
+                rpt_steps      <= {rpt_ndf, rpt_dec, rpt_inc, (rpt_b3_errors != 5'd0), (rpt_j1_count != 2'd0)};
                 cur_chan       <= rpt_chan;
-                cur_j1         <= rpt_j1;
+                cur_j1         <= rpt_j1_count[1] ? rpt_j1_prev : rpt_j1;
+                cur_j1_next    <= rpt_j1;
+                trace_more     <= rpt_j1_count[1];
+                cur_traced     <= (rpt_j1_count != 2'd0);
                 cur_b3         <= rpt_b3_errors;
                 cur_position   <= rpt_position;
-                cur_norm       <= rpt_norm;
                 cur_events     <= {rpt_dec, rpt_inc, rpt_ndf, rpt_lop_entered, rpt_ais_entered};
                 cur_pointer    <= rpt_pointer;
             end
@@ -318,7 +323,8 @@ module hb_maint (
                             kind      <= KIND_TRACE_BYTE;
                             lane      <= cur_position[1:0];
                             phase     <= PHASE_READ;
-                            rpt_steps[STEP_TRACE] <= 1'b0;
+                            trace_more            <= 1'b0;
+                            rpt_steps[STEP_TRACE] <= trace_more;
                         end else if (rpt_steps[STEP_B3]) begin
                             sram_en   <= 1'b1;
                             kind      <= KIND_ADD;
@@ -328,19 +334,19 @@ module hb_maint (
                         end else if (rpt_steps[STEP_INC]) begin
                             sram_en   <= 1'b1;
                             kind      <= KIND_ADD;
-                            addend    <= 4'd1;
+                            addend    <= 5'd1;
                             phase     <= PHASE_READ;
                             rpt_steps[STEP_INC] <= 1'b0;
                         end else if (rpt_steps[STEP_DEC]) begin
                             sram_en   <= 1'b1;
                             kind      <= KIND_ADD;
-                            addend    <= 4'd1;
+                            addend    <= 5'd1;
                             phase     <= PHASE_READ;
                             rpt_steps[STEP_DEC] <= 1'b0;
                         end else if (rpt_steps[STEP_NDF]) begin
                             sram_en   <= 1'b1;
                             kind      <= KIND_ADD;
-                            addend    <= 4'd1;
+                            addend    <= 5'd1;
                             phase     <= PHASE_READ;
                             rpt_steps[STEP_NDF] <= 1'b0;
                         end else begin
@@ -371,6 +377,10 @@ module hb_maint (
                         KIND_TRACE_BYTE: begin
                             sram_en    <= 1'b1;
                             sram_write <= 1'b1;
+                            if (rpt_steps[STEP_TRACE]) begin
+                                cur_j1       <= cur_j1_next;
+                                cur_position <= cur_position + 4'd1;
+                            end
                         end
                         KIND_SUBTRACT: begin
                             sram_en     <= 1'b1;
@@ -518,7 +528,6 @@ module hb_maint (
     generate
         for (k = 0; k < 12; k = k + 1) begin : g_chan
             reg  [3:0] position_q;
-            reg        norm_q;
             reg  [3:0] rei_q;
             reg  [9:0] pointer_q;
             reg  [7:0] j1_q;
@@ -548,12 +557,10 @@ module hb_maint (
 
             always @(posedge report_clk or negedge core_rst_n) begin
                 if (!core_rst_n) begin
-                    norm_q    <= 1'b0;
                     rei_q     <= 4'd0;
                     pointer_q <= 10'd0;
                 end else begin
-                    norm_q    <= cur_norm;
-                    rei_q     <= cur_b3;
+                    rei_q     <= rei_next;
                     pointer_q <= cur_pointer;
                 end
             end
@@ -572,14 +579,13 @@ module hb_maint (
                 if (!core_rst_n) begin
                     position_q <= 4'd0;
                 end else begin
-                    if (finish && cur_norm) begin
+                    if (finish && cur_traced) begin
                         position_q <= cur_position;
                     end
                 end
             end
 
             assign trace_position[k*4 +: 4] = position_q;
-            assign trace_norm[k]             = norm_q;
             assign rx_pointer[k*10 +: 10]    = pointer_q;
             assign tx_j1_byte[k*8 +: 8]      = j1_q;
             assign tx_g1_byte[k*8 +: 8]      = {rei_q, rdi[k], 3'b000};

@@ -25,16 +25,17 @@ module hb_ptr_interp (
     output reg          rpt_toggle,
     input  wire         rpt_ack_toggle,
     output reg  [3:0]   rpt_chan,
+    output reg  [1:0]   rpt_j1_count,
     output reg  [7:0]   rpt_j1,
-    output reg  [3:0]   rpt_b3_errors,
+    output reg  [7:0]   rpt_j1_prev,
+    output reg          rpt_restart,
+    output reg  [4:0]   rpt_b3_errors,
     output reg          rpt_inc,
     output reg          rpt_dec,
     output reg          rpt_ndf,
     output reg          rpt_ais_entered,
     output reg          rpt_lop_entered,
     output reg  [9:0]   rpt_pointer,
-    output reg          rpt_ais,
-    output reg          rpt_lop,
 
     input  wire         scan_en
 );
@@ -300,6 +301,7 @@ module hb_ptr_interp (
 
     reg       data_write;
     reg       data_j1;
+    reg       trace_restart;
     reg [4:0] events;
     reg [3:0] b3_errors;
 
@@ -326,6 +328,7 @@ module hb_ptr_interp (
         nxt_ais           = cur_ais;
         data_write        = 1'b0;
         data_j1           = 1'b0;
+        trace_restart     = 1'b0;
         events            = 5'd0;
         b3_errors         = 4'd0;
 
@@ -375,6 +378,7 @@ module hb_ptr_interp (
                 nxt_ais         = 1'b0;
                 nxt_pend        = PEND_LOAD;
                 nxt_has_pointer = 1'b1;
+                trace_restart   = !cur_norm;
                 events[2]       = ndf_accept || !cur_has_pointer;
             end else if (ais_by_count) begin
                 nxt_lop   = 1'b0;
@@ -462,6 +466,7 @@ module hb_ptr_interp (
     reg [ENTRY_W-1:0]  s2_entry;
     reg                s2_write;
     reg                s2_j1;
+    reg                s2_restart;
     reg [7:0]          s2_byte;
     reg [4:0]          s2_events;
     reg [3:0]          s2_b3_errors;
@@ -474,6 +479,7 @@ module hb_ptr_interp (
             s2_entry     <= ENTRY_RESET;
             s2_write     <= 1'b0;
             s2_j1        <= 1'b0;
+            s2_restart   <= 1'b0;
             s2_byte      <= 8'd0;
             s2_events    <= 5'd0;
             s2_b3_errors <= 4'd0;
@@ -484,6 +490,7 @@ module hb_ptr_interp (
             s2_entry     <= nxt_entry;
             s2_write     <= s1_valid && data_write;
             s2_j1        <= data_j1;
+            s2_restart   <= s1_valid && trace_restart;
             s2_byte      <= s1_byte;
             s2_events    <= s1_valid ? events : 5'd0;
             s2_b3_errors <= s1_valid ? b3_errors : 4'd0;
@@ -547,24 +554,32 @@ module hb_ptr_interp (
     wire                  ack_seen;
     wire                  busy = rpt_toggle ^ ack_seen;
     wire [CHANNELS-1:0]   report_pending;
+    wire [CHANNELS*2-1:0] report_j1_count;
     wire [CHANNELS*8-1:0] report_j1;
-    wire [CHANNELS*4-1:0] report_b3;
+    wire [CHANNELS*8-1:0] report_j1_prev;
+    wire [CHANNELS-1:0]   report_restart;
+    wire [CHANNELS*5-1:0] report_b3;
     wire [CHANNELS*5-1:0] report_events;
     wire                  serve = !busy && report_pending[scan];
 
     generate
         for (g = 0; g < CHANNELS; g = g + 1) begin : g_report
-            reg  [7:0] j1_q;
-            reg  [3:0] b3_q;
+            reg  [1:0] j1_count_q;
+            reg  [7:0] j1_prev_q;
+            reg        restart_q;
+            reg  [4:0] b3_q;
             reg  [4:0] events_q;
             reg        pending_q;
 
-            wire       served = serve && scan == g;
-            wire       hit    = s2_select[g];
-            wire [4:0] b3_sum = (served ? 5'd0 : {1'b0, b3_q}) +
-                                (hit ? {1'b0, s2_b3_errors} : 5'd0);
+            wire       served  = serve && scan == g;
+            wire       hit     = s2_select[g];
+            wire       j1_hit  = hit && s2_write && s2_j1;
+            wire [7:0] j1_last = entry_q[g*ENTRY_W + ENTRY_W-1 -: 8];
+            wire [1:0] j1_kept = served ? 2'd0 : j1_count_q;
+            wire [5:0] b3_sum  = (served ? 6'd0 : {1'b0, b3_q}) +
+                                 (hit ? {2'd0, s2_b3_errors} : 6'd0);
 
-            wire       j1_enable    = hit && s2_report;
+            wire       j1_enable    = j1_hit;
             wire       tally_enable = served || hit;
             wire       j1_clk;
             wire       tally_clk;
@@ -583,22 +598,43 @@ module hb_ptr_interp (
                 .gclk        (tally_clk)
             );
 
+            // The entry holds the latest J1, so only the one before it is
+            // kept here for a report that carries two
             always @(posedge j1_clk or negedge bus_rst_n) begin
                 if (!bus_rst_n) begin
-                    j1_q <= 8'd0;
+                    j1_prev_q <= 8'd0;
                 end else begin
-                    j1_q <= s2_entry[ENTRY_W-1 -: 8];
+                    j1_prev_q <= j1_last;
                 end
             end
 
             // When a serve meets a new event, the served value is the old
-            // one and the event stays for the next report
+            // one and the event stays for the next report. A restart drops
+            // any J1 byte not yet reported, so that it always applies to the
+            // first J1 of a report. None is expected, because AIS or LOP
+            // lasts at least a frame and a report is served within a few
+            // microseconds.
             always @(posedge tally_clk or negedge bus_rst_n) begin
                 if (!bus_rst_n) begin
-                    b3_q     <= 4'd0;
-                    events_q <= 5'd0;
+                    j1_count_q <= 2'd0;
+                    restart_q  <= 1'b0;
+                    b3_q       <= 5'd0;
+                    events_q   <= 5'd0;
                 end else begin
-                    b3_q     <= b3_sum[4] ? 4'd15 : b3_sum[3:0];
+                    if (hit && s2_restart) begin
+                        j1_count_q <= 2'd0;
+                        restart_q  <= 1'b1;
+                    end else begin
+                        if (j1_hit) begin
+                            j1_count_q <= (j1_kept == 2'd2) ? 2'd2 : j1_kept + 2'd1;
+                        end else begin
+                            j1_count_q <= j1_kept;
+                        end
+                        if (served && j1_count_q != 2'd0) begin
+                            restart_q <= 1'b0;
+                        end
+                    end
+                    b3_q     <= b3_sum[5] ? 5'd31 : b3_sum[4:0];
                     events_q <= (served ? 5'd0 : events_q) | (hit ? s2_events : 5'd0);
                 end
             end
@@ -615,36 +651,42 @@ module hb_ptr_interp (
                 end
             end
 
-            assign report_pending[g]       = pending_q;
-            assign report_j1[g*8 +: 8]     = j1_q;
-            assign report_b3[g*4 +: 4]     = b3_q;
-            assign report_events[g*5 +: 5] = events_q;
+            assign report_pending[g]         = pending_q;
+            assign report_j1_count[g*2 +: 2] = j1_count_q;
+            assign report_j1[g*8 +: 8]       = j1_last;
+            assign report_j1_prev[g*8 +: 8]  = j1_prev_q;
+            assign report_restart[g]         = restart_q;
+            assign report_b3[g*5 +: 5]       = b3_q;
+            assign report_events[g*5 +: 5]   = events_q;
         end
     endgenerate
 
     // Selected channel
+    reg [1:0] scan_j1_count;
     reg [7:0] scan_j1;
-    reg [3:0] scan_b3;
+    reg [7:0] scan_j1_prev;
+    reg       scan_restart;
+    reg [4:0] scan_b3;
     reg [4:0] scan_events;
     reg [9:0] scan_pointer;
-    reg       scan_ais;
-    reg       scan_lop;
 
     always @(*) begin
-        scan_j1      = 8'd0;
-        scan_b3      = 4'd0;
-        scan_events  = 5'd0;
-        scan_pointer = 10'd0;
-        scan_ais     = 1'b0;
-        scan_lop     = 1'b0;
+        scan_j1_count = 2'd0;
+        scan_j1       = 8'd0;
+        scan_j1_prev  = 8'd0;
+        scan_restart  = 1'b0;
+        scan_b3       = 5'd0;
+        scan_events   = 5'd0;
+        scan_pointer  = 10'd0;
         for (k = 0; k < CHANNELS; k = k + 1) begin
             if (scan == k[3:0]) begin
-                scan_j1      = scan_j1 | report_j1[k*8 +: 8];
-                scan_b3      = scan_b3 | report_b3[k*4 +: 4];
-                scan_events  = scan_events | report_events[k*5 +: 5];
-                scan_pointer = scan_pointer | pointer_value[k*10 +: 10];
-                scan_ais     = scan_ais | ais[k];
-                scan_lop     = scan_lop | lop[k];
+                scan_j1_count = scan_j1_count | report_j1_count[k*2 +: 2];
+                scan_j1       = scan_j1 | report_j1[k*8 +: 8];
+                scan_j1_prev  = scan_j1_prev | report_j1_prev[k*8 +: 8];
+                scan_restart  = scan_restart | report_restart[k];
+                scan_b3       = scan_b3 | report_b3[k*5 +: 5];
+                scan_events   = scan_events | report_events[k*5 +: 5];
+                scan_pointer  = scan_pointer | pointer_value[k*10 +: 10];
             end
         end
     end
@@ -668,16 +710,17 @@ module hb_ptr_interp (
             scan            <= 4'd0;
             rpt_toggle      <= 1'b0;
             rpt_chan        <= 4'hf;
+            rpt_j1_count    <= 2'd0;
             rpt_j1          <= 8'd0;
-            rpt_b3_errors   <= 4'd0;
+            rpt_j1_prev     <= 8'd0;
+            rpt_restart     <= 1'b0;
+            rpt_b3_errors   <= 5'd0;
             rpt_inc         <= 1'b0;
             rpt_dec         <= 1'b0;
             rpt_ndf         <= 1'b0;
             rpt_ais_entered <= 1'b0;
             rpt_lop_entered <= 1'b0;
             rpt_pointer     <= 10'd0;
-            rpt_ais         <= 1'b0;
-            rpt_lop         <= 1'b0;
         end else begin
             if (!busy) begin
                 scan <= (scan == CHANNELS - 1) ? 4'd0 : scan + 4'd1;
@@ -686,7 +729,10 @@ module hb_ptr_interp (
             if (serve) begin
                 rpt_toggle      <= !rpt_toggle;
                 rpt_chan        <= scan;
+                rpt_j1_count    <= scan_j1_count;
                 rpt_j1          <= scan_j1;
+                rpt_j1_prev     <= scan_j1_prev;
+                rpt_restart     <= scan_restart;
                 rpt_b3_errors   <= scan_b3;
                 rpt_inc         <= scan_events[4];
                 rpt_dec         <= scan_events[3];
@@ -694,8 +740,6 @@ module hb_ptr_interp (
                 rpt_ais_entered <= scan_events[1];
                 rpt_lop_entered <= scan_events[0];
                 rpt_pointer     <= scan_pointer;
-                rpt_ais         <= scan_ais;
-                rpt_lop         <= scan_lop;
             end
         end
     end

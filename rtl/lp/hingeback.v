@@ -704,16 +704,17 @@ module hingeback (
 
     wire         rpt_toggle;
     wire [3:0]   rpt_chan;
+    wire [1:0]   rpt_j1_count;
     wire [7:0]   rpt_j1;
-    wire [3:0]   rpt_b3_errors;
+    wire [7:0]   rpt_j1_prev;
+    wire         rpt_restart;
+    wire [4:0]   rpt_b3_errors;
     wire         rpt_inc;
     wire         rpt_dec;
     wire         rpt_ndf;
     wire         rpt_ais_entered;
     wire         rpt_lop_entered;
     wire [9:0]   rpt_pointer;
-    wire         rpt_ais;
-    wire         rpt_lop;
     wire         rpt_ack_toggle;
 
     hb_maint u_maint (
@@ -727,7 +728,10 @@ module hingeback (
         .mem_rdata       (mem_rdata),
         .rpt_toggle      (rpt_toggle),
         .rpt_chan        (rpt_chan),
+        .rpt_j1_count    (rpt_j1_count),
         .rpt_j1          (rpt_j1),
+        .rpt_j1_prev     (rpt_j1_prev),
+        .rpt_restart     (rpt_restart),
         .rpt_b3_errors   (rpt_b3_errors),
         .rpt_inc         (rpt_inc),
         .rpt_dec         (rpt_dec),
@@ -735,8 +739,6 @@ module hingeback (
         .rpt_ais_entered (rpt_ais_entered),
         .rpt_lop_entered (rpt_lop_entered),
         .rpt_pointer     (rpt_pointer),
-        .rpt_ais         (rpt_ais),
-        .rpt_lop         (rpt_lop),
         .rpt_ack_toggle  (rpt_ack_toggle),
         .frame_sync      (frame_sync),
         .frame_count     (frame_count),
@@ -812,7 +814,10 @@ module hingeback (
         .pointer_value   (),
         .rpt_toggle      (rpt_toggle),
         .rpt_chan        (rpt_chan),
+        .rpt_j1_count    (rpt_j1_count),
         .rpt_j1          (rpt_j1),
+        .rpt_j1_prev     (rpt_j1_prev),
+        .rpt_restart     (rpt_restart),
         .rpt_b3_errors   (rpt_b3_errors),
         .rpt_inc         (rpt_inc),
         .rpt_dec         (rpt_dec),
@@ -820,8 +825,6 @@ module hingeback (
         .rpt_ais_entered (rpt_ais_entered),
         .rpt_lop_entered (rpt_lop_entered),
         .rpt_pointer     (rpt_pointer),
-        .rpt_ais         (rpt_ais),
-        .rpt_lop         (rpt_lop),
         .rpt_ack_toggle  (rpt_ack_toggle),
         .scan_en         (scan_en_in)
     );
