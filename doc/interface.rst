@@ -414,8 +414,9 @@ J1      transmit trace byte f mod 16 in the VC-3 built in 8 kHz frame f, with f 
         by the core domain (section 8)
 B3      BIP-8 over the 765 bytes of the previous VC-3
 C2      0x04
-G1      ``{REI[3:0], RDI, 3'b000}``. REI is the B3 error count (0 to 8) of the channel's
-        latest drop report, and RDI is 1 while the channel's drop side is in AIS or LOP.
+G1      ``{REI[3:0], RDI, 3'b000}``. A drop report sums the B3 comparisons made in its
+        window, 0 when there is none, and REI carries the sum of the channel's latest
+        report, at most 8. RDI is 1 while ``CHAN_STATUS`` shows ``TU_AIS`` or ``TU_LOP``.
 others  0x00
 ======  ====================================================================================
 
@@ -646,8 +647,8 @@ Register           Bit    Name                   Function
 =================  =====  =====================  ===============================================================
 
 ``TU_AIS`` and ``TU_LOP`` are live levels. The drop side's AIS and LOP states
-reach them through two-flop synchronizers, a few core cycles after the H2
-that decided them. A receive store underflow holds ``TU_LOP`` at 1 for the
+reach them together, as one value, a few core cycles after the H2 that
+decided them. A receive store underflow holds ``TU_LOP`` at 1 for the
 rest of the 8 kHz frame in which it occurred and for the whole next one.
 
 A pointer event, B3 comparison or J1 reaches its event bit, counter or trace
