@@ -90,8 +90,8 @@ reason = "the top's flops are stitched into the chains after the first placement
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_clock_reset.drop_divider[2]", "u_maint.rpt_ack_toggle", "u_ptr_interp.rpt_toggle", "u_regs.alarm_toggle", "u_regs.snap_ack", "u_regs.snap_toggle", "u_regs.spi_ack_toggle", "u_rx_store_e1.g_write[*].gray_q", "u_rx_store_e1.g_write[*].j1_toggle_q", "u_rx_store_e1.hold_request", "u_rx_store_e1.u_hold_request_sync.sync_q", "u_rx_store_e2.g_write[*].gray_q", "u_rx_store_e2.g_write[*].j1_toggle_q", "u_rx_store_e2.hold_request", "u_rx_store_e2.u_hold_request_sync.sync_q", "u_rx_store_w1.g_write[*].gray_q", "u_rx_store_w1.g_write[*].j1_toggle_q", "u_rx_store_w1.hold_request", "u_rx_store_w1.u_hold_request_sync.sync_q", "u_rx_store_w2.g_write[*].gray_q", "u_rx_store_w2.g_write[*].j1_toggle_q", "u_rx_store_w2.hold_request", "u_rx_store_w2.u_hold_request_sync.sync_q", "u_spi.req_toggle", "u_tx_store_e1.j1_toggle", "u_tx_store_e1.released", "u_tx_store_e1.write_gray", "u_tx_store_e2.j1_toggle", "u_tx_store_e2.released", "u_tx_store_e2.write_gray", "u_tx_store_w1.j1_toggle", "u_tx_store_w1.released", "u_tx_store_w1.write_gray", "u_tx_store_w2.j1_toggle", "u_tx_store_w2.released", "u_tx_store_w2.write_gray"]
-reason = "store pointers in Gray code, request, acknowledge and alarm toggles, held-request and released flags and the drop clock divider bit, each changing at most once in several cycles of the receiving clock and each through a two-flop synchronizer there"
+from   = ["u_clock_reset.drop_divider[2]", "u_maint.rpt_ack_toggle", "u_ptr_interp.rpt_toggle", "u_regs.alarm_toggle", "u_regs.snap_ack", "u_regs.snap_toggle", "u_regs.spi_ack_toggle", "u_rx_store_e1.g_write[*].gray_q", "u_rx_store_e1.g_write[*].j1_toggle_q", "u_rx_store_e1.hold_request", "u_rx_store_e1.u_hold_request_sync.sync_q", "u_rx_store_e2.g_write[*].gray_q", "u_rx_store_e2.g_write[*].j1_toggle_q", "u_rx_store_e2.hold_request", "u_rx_store_e2.u_hold_request_sync.sync_q", "u_rx_store_w1.g_write[*].gray_q", "u_rx_store_w1.g_write[*].j1_toggle_q", "u_rx_store_w1.hold_request", "u_rx_store_w1.u_hold_request_sync.sync_q", "u_rx_store_w2.g_write[*].gray_q", "u_rx_store_w2.g_write[*].j1_toggle_q", "u_rx_store_w2.hold_request", "u_rx_store_w2.u_hold_request_sync.sync_q", "u_spi.req_toggle", "u_tx_store_e1.j1_toggle", "u_tx_store_e1.released", "u_tx_store_e1.write_gray", "u_tx_store_e1.write_last[15]", "u_tx_store_e1.write_last[23]", "u_tx_store_e1.write_last[7]", "u_tx_store_e2.j1_toggle", "u_tx_store_e2.released", "u_tx_store_e2.write_gray", "u_tx_store_e2.write_last[15]", "u_tx_store_e2.write_last[23]", "u_tx_store_e2.write_last[7]", "u_tx_store_w1.j1_toggle", "u_tx_store_w1.released", "u_tx_store_w1.write_gray", "u_tx_store_w1.write_last[15]", "u_tx_store_w1.write_last[23]", "u_tx_store_w1.write_last[7]", "u_tx_store_w2.j1_toggle", "u_tx_store_w2.released", "u_tx_store_w2.write_gray", "u_tx_store_w2.write_last[15]", "u_tx_store_w2.write_last[23]", "u_tx_store_w2.write_last[7]"]
+reason = "store pointers in Gray code, the top bits of the transmit stores' judged write counts, request, acknowledge and alarm toggles, held-request and released flags and the drop clock divider bit, each changing at most once in several cycles of the receiving clock and each through a two-flop synchronizer there"
 
 # The SPI transfer logic is cleared directly by rst_n or spi_csn high, with
 # no release synchronizer, because spi_sclk runs only during a transfer.

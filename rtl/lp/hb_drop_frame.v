@@ -53,17 +53,21 @@ module hb_drop_frame (
 
     // Only the STM-4 column modulo 4 is used. 1080 columns are a multiple
     // of 4, so a 2-bit counter restarted by C1 flywheels exactly like the
-    // full 9720-byte counter would.
+    // full 9720-byte counter would. The reset leaves the bus at any column,
+    // so the phase is known only from the first C1 mark after it.
     localparam [1:0] C1_NEXT_PHASE = 2'd1;
 
     reg  [1:0] phase;
+    reg        phase_known;
     wire [1:0] au4 = phase;
 
     always @(posedge drop_clk or negedge bus_rst_n) begin
         if (!bus_rst_n) begin
-            phase <= 2'd0;
+            phase       <= 2'd0;
+            phase_known <= 1'b0;
         end else if (c1_mark) begin
-            phase <= C1_NEXT_PHASE;
+            phase       <= C1_NEXT_PHASE;
+            phase_known <= 1'b1;
         end else begin
             phase <= phase + 2'd1;
         end
@@ -76,7 +80,8 @@ module hb_drop_frame (
     // Column k of a VC-4 is held as head (k < 3, with k in tug), or as TUG-3
     // number tug and TUG-3 column tug_col for k >= 3. Slots are given out
     // only after the AU-4's first J1 mark, so that no TU-3 sees H1 and H2
-    // from unaligned counters after a reset.
+    // from unaligned counters after a reset. J1 marks ahead of the first C1
+    // mark are ignored, because the phase could give them to another AU-4.
     reg [3:0]  vc4_aligned;
     reg [3:0]  vc4_head;
     reg [7:0]  vc4_tug;
@@ -95,7 +100,7 @@ module hb_drop_frame (
         end else begin
             for (v = 0; v < 4; v = v + 1) begin
                 if (pad_pl && au4 == v[1:0]) begin
-                    if (j1_mark) begin
+                    if (j1_mark && phase_known) begin
                         vc4_aligned[v]         <= 1'b1;
                         vc4_head[v]            <= 1'b1;
                         vc4_tug[2*v +: 2]      <= 2'd1;

@@ -80,11 +80,18 @@ module hb_tx_store #(
 
     reg  [1:0]  turn;
     reg  [23:0] write_count;
+    wire [2:0]  read_half;
 
+    // The count never enters a second half ahead of the half that the bus
+    // side last judged, and a byte that would take it there is not taken.
+    // The bus side sees the count modulo 256, so a stopped drop clock then
+    // shows it a jump of at most 255 bytes, however long the clock stops.
     wire [7:0]  turn_byte    = tx_byte[turn*8 +: 8];
     wire [7:0]  turn_count   = write_count[turn*8 +: 8];
     wire [6:0]  turn_pointer = turn_count[6:0];
-    wire        turn_take    = tx_valid[turn] && released[turn] && !chan_reset_core[turn] && !bus_reset_req;
+    wire        turn_full    = (turn_pointer == 7'd127) && (turn_count[7] != read_half[turn]);
+    wire        turn_take    = tx_valid[turn] && released[turn] && !chan_reset_core[turn] && !bus_reset_req &&
+                               !turn_full;
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -197,6 +204,7 @@ module hb_tx_store #(
     wire [23:0] write_gray_bus;
     wire [2:0]  j1_toggle_bus;
     wire [2:0]  released_bus;
+    reg  [23:0] write_last;
 
     hb_sync #(.WIDTH(24)) u_sync_write_gray (
         .clk   (bus_clk),
@@ -221,12 +229,19 @@ module hb_tx_store #(
         .q     (released_bus)
     );
 
+    // Top bit of the last write count judged here, back to the core side
+    hb_sync #(.WIDTH(3)) u_sync_read_half (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     ({write_last[23], write_last[15], write_last[7]}),
+        .q     (read_half)
+    );
+
     // ------------------------------------------------------------------------
     // Read state per channel
     // ------------------------------------------------------------------------
 
     reg  [20:0] read_pointer;
-    reg  [23:0] write_last;
     reg  [20:0] j1_mark;
     reg  [2:0]  j1_seen;
     reg  [2:0]  j1_armed;
@@ -263,16 +278,20 @@ module hb_tx_store #(
             assign fill_now[g*7 +: 7]   = held;
             assign selected[g]          = rd_en && (rd_chan == CHANNEL);
 
+            // The write count moves at most one byte a cycle, unless the
+            // bus clock stopped. The jump is added to the last fill so that
+            // a pause counts as an overflow, and the core side never runs
+            // 256 bytes ahead, so the jump is exact. A jump is judged in a
+            // read cycle too, because it wraps the held count and may have
+            // overwritten the byte at the read pointer.
+            assign overflow[g]   = active[g] && (!selected[g] || jumped[g]) && (held_wide > {2'b00, FILL_MAX});
+
             // A word is read only when both its bytes are written, so the
             // two ports never meet on one address.
-            assign serve[g]      = selected[g] && active[g] && (held >= 7'd2);
+            assign serve[g]      = selected[g] && active[g] && !overflow[g] && (held >= 7'd2);
             assign underflow[g]  = selected[g] && active[g] && (held < 7'd2);
-            // The write count moves at most one byte a cycle, unless the
-            // bus clock stopped. The jump is added to the last fill so that a
-            // pause of up to 255 bytes still counts as an overflow.
-            assign overflow[g]   = !selected[g] && active[g] && (held_wide > {2'b00, FILL_MAX});
             assign j1_here[g]    = j1_armed[g] && (pointer == mark);
-            assign start[g]      = !active[g] && j1_armed[g] && (mark_written >= CENTRE);
+            assign start[g]      = !active[g] && j1_armed[g] && !jumped[g] && (mark_written >= CENTRE);
             assign jumped[g]     = jump > 8'd1;
             assign aged[g]       = jumped[g] || (mark_written >= CENTRE);
 
@@ -337,16 +356,18 @@ module hb_tx_store #(
                     j1_seen[c]             <= j1_toggle_bus[c];
                 end else begin
                     // The J1 address is a held value, stable long before its
-                    // toggle has passed the synchronizer
+                    // toggle has passed the synchronizer. A J1 that arrives
+                    // or waits across a jump in the write count may have
+                    // been overwritten, so the next one is used instead.
                     if (j1_toggle_bus[c] != j1_seen[c]) begin
                         j1_seen[c]        <= j1_toggle_bus[c];
                         j1_mark[c*7 +: 7] <= j1_address[c*7 +: 7];
-                        j1_armed[c]       <= 1'b1;
-                        j1_recent[c]      <= 1'b1;
+                        j1_armed[c]       <= !jumped[c];
+                        j1_recent[c]      <= !jumped[c];
                     end else begin
                         if (serve[c] && j1_here[c]) begin
                             j1_armed[c] <= 1'b0;
-                        end else if (underflow[c] || overflow[c]) begin
+                        end else if (underflow[c] || overflow[c] || jumped[c]) begin
                             j1_armed[c] <= keep_armed[c];
                         end
 
