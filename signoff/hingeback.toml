@@ -86,7 +86,7 @@ reason = "the top's flops are stitched into the chains after the first placement
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_clock_reset.drop_divider[2]", "u_maint.rpt_ack_toggle", "u_ptr_interp.entry_q", "u_ptr_interp.rpt_toggle", "u_regs.snap_ack", "u_regs.snap_toggle", "u_regs.spi_ack_toggle", "u_rx_store_e1.g_write[*].gray_q", "u_rx_store_e1.g_write[*].j1_toggle_q", "u_rx_store_e1.hold_request", "u_rx_store_e1.u_hold_request_sync.sync_q", "u_rx_store_e2.g_write[*].gray_q", "u_rx_store_e2.g_write[*].j1_toggle_q", "u_rx_store_e2.hold_request", "u_rx_store_e2.u_hold_request_sync.sync_q", "u_rx_store_w1.g_write[*].gray_q", "u_rx_store_w1.g_write[*].j1_toggle_q", "u_rx_store_w1.hold_request", "u_rx_store_w1.u_hold_request_sync.sync_q", "u_rx_store_w2.g_write[*].gray_q", "u_rx_store_w2.g_write[*].j1_toggle_q", "u_rx_store_w2.hold_request", "u_rx_store_w2.u_hold_request_sync.sync_q", "u_spi.req_toggle", "u_tx_store_e1.j1_toggle", "u_tx_store_e1.released", "u_tx_store_e1.write_gray", "u_tx_store_e2.j1_toggle", "u_tx_store_e2.released", "u_tx_store_e2.write_gray", "u_tx_store_w1.j1_toggle", "u_tx_store_w1.released", "u_tx_store_w1.write_gray", "u_tx_store_w2.j1_toggle", "u_tx_store_w2.released", "u_tx_store_w2.write_gray"]
-reason = "store pointers in Gray code, request and acknowledge toggles, held-request and released flags and the drop clock divider bit, each changing at most once in several cycles of the receiving clock and each through a two-flop synchronizer there"
+reason = "store pointers in Gray code, request and acknowledge toggles, held-request and released flags, the drop clock divider bit and the drop side's AIS and LOP levels (u_ptr_interp.entry_q), each changing at most once in several cycles of the receiving clock and each through a two-flop synchronizer there; the AIS and LOP bits of one channel cross on separate synchronizers, so a read can combine them from different core edges for one cycle"
 
 # The SPI transfer logic is cleared directly by rst_n or spi_csn high, with
 # no release synchronizer, because spi_sclk runs only during a transfer.
@@ -132,7 +132,7 @@ reason = "the SPI request is held in its register until the core acknowledges it
 scheme = "qualified"
 from   = ["u_regs.spi_rd_data"]
 to     = ["u_spi.shift_q"]
-reason = "the read data are held from before the acknowledge toggle changes until the next request, and are loaded only after the toggle has passed its synchronizer on spi_sclk"
+reason = "the read data are held from the core edge that changes the acknowledge toggle until the next request, and are sampled at bit 24 without waiting for the acknowledge: the core answers within about 20 core cycles (170 ns) of the request at bit 16, and bit 24 comes at least 800 ns later at the fastest spi_sclk of 10 MHz"
 
 [[crossing]]
 scheme = "qualified"
