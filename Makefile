@@ -25,5 +25,6 @@ include flow/hingeback_lp/rules.mk
 include flow/common/lp_checks.mk
 include $(wildcard flow/common/lp_equiv.mk)
 include flow/common/lp_survivors.mk
+include flow/common/lp_defects.mk
 include flow/common/power.mk
 include flow/common/clock_arrivals.mk

@@ -11,13 +11,15 @@ LP_DESIGN_FILES  = $(shell jq -r '.files[]' design_lp.json)
 
 # The same four-state runs, levels report, flat timing and shift through
 # every chain as for release 1.0, on the revision's RTL, netlists and
-# sign-off runs, and the proof that every gated bank holds as before.
+# sign-off runs, the proof that every gated bank holds as before, and the
+# own runs against the survivors and against release 1.0's defects.
 .PHONY: lp-checks lp-xcheck lp-levels lp-flat lp-scan
 lp-checks:
 	mkdir -p $(LP_CHECKS_WORK)
 	status=0; \
 	$(MAKE) lp-equiv lp-equiv-fails || status=1; \
 	$(MAKE) lp-survivors || status=1; \
+	$(MAKE) lp-defects || status=1; \
 	$(MAKE) lp-xcheck || status=1; \
 	$(MAKE) lp-levels || status=1; \
 	$(MAKE) lp-flat || status=1; \

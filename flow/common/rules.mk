@@ -67,11 +67,13 @@ floorplan-check-fails: $(FLOORPLAN_SLICE)-place
 # CI judges the current release, 1.1: the lock, design, bench, coverage and
 # mutants at each level (the slice's RTL, then the top's own), the slice's
 # placement and its checks, both levels early, the floorplan checks and the
-# gating proof, and the own runs that catch two of the top's surviving
-# mutants. ci-1.0 does the same for release 1.0. The command's two
-# runs go on in the background beside the flow, with their own cores and
-# folders, and their logs are printed at the end. The flow's own make is
-# not safe under make -j, so the parts are started here and not by -j.
+# gating proof, the own runs that catch two of the top's surviving
+# mutants, and the own runs against release 1.0's defects. ci-1.0 does the
+# same for release 1.0, less the last two. The command's two runs and the
+# defect runs go on in the background beside the flow, with their own
+# cores and folders, and their logs are printed at the end. The flow's own
+# make is not safe under make -j, so the parts are started here and not by
+# -j. The ECO chip's RTL is written first, as both sides read it.
 CI_SLICE_JOBS ?= 5
 CI_TOP_JOBS   ?= 8
 
@@ -79,13 +81,17 @@ CI_TOP_JOBS   ?= 8
 ci:
 	mkdir -p build
 	status=0; \
+	$(MAKE) eco-rtl || exit 1; \
 	$(MAKE) ci-signoff-slice > build/ci_signoff_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) ci-signoff-top > build/ci_signoff_top.log 2>&1 & top=$$!; \
+	$(MAKE) lp-defects DEFECTS_JOBS=2 > build/ci_defects.log 2>&1 & defects=$$!; \
 	$(MAKE) ci-flow ci-early floorplan-check floorplan-check-fails ci-equiv lp-survivors || status=1; \
 	wait $$slice || status=1; \
 	cat build/ci_signoff_slice.log; \
 	wait $$top || status=1; \
 	cat build/ci_signoff_top.log; \
+	wait $$defects || { tail -n 40 build/ci_defects.log; status=1; }; \
+	grep -h "passed on\|failed on\|did not fail\|listed miss" build/ci_defects.log; \
 	exit $$status
 
 ci-signoff: ci-signoff-slice ci-signoff-top

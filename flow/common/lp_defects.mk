@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------------
+# lp_defects.mk
+# Own pin-level runs against release 1.0's defects
+# ----------------------------------------------------------------------------
+
+# Each bench is built twice: on the revision's RTL, where every run must
+# pass, and on the ECO chip's RTL of release 1.0, which still has the
+# defects, where every run must fail with the line that names its defect.
+DEFECTS_WORK      = build/defects
+DEFECTS_JOBS     ?= 3
+DEFECTS_AFTER     = $(shell jq -r '.files[]' design_lp.json)
+DEFECTS_BEFORE    = $(shell jq -r '.files[]' design.json | sed 's#^rtl/#$(ECO_RTL_DIR)/#')
+DEFECTS_MODELS    = $(SURVIVORS_MODELS)
+DEFECTS_VERILATOR = verilator --binary --timing -j $(DEFECTS_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+                    -Wno-ASSIGNIN -DFUNCTIONAL -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+DEFECTS_BENCHES   = trace frame add
+
+# Runs of each bench, and the line each prints on its defect
+DEFECTS_RUNS_trace    = trace_accept trace_increment trace_decrement trace_ndf rei_limit
+DEFECTS_RUNS_frame    = j1_before_c1 first_c1_after_rst
+DEFECTS_RUNS_add      = store_pause line_release_ds3 line_release_e3
+
+DEFECTS_TRACE_CAUGHT  = receive trace word [0-9] reads 0x[0-9a-f]*, expected 0x[0-9a-f]*
+DEFECTS_CAUGHT_trace_accept       = $(DEFECTS_TRACE_CAUGHT)
+DEFECTS_CAUGHT_trace_increment    = $(DEFECTS_TRACE_CAUGHT)
+DEFECTS_CAUGHT_trace_decrement    = $(DEFECTS_TRACE_CAUGHT)
+DEFECTS_CAUGHT_trace_ndf          = $(DEFECTS_TRACE_CAUGHT)
+DEFECTS_CAUGHT_rei_limit          = carries REI [0-9]*, at most 8 expected
+DEFECTS_CAUGHT_j1_before_c1       = in NORM with pointer [0-9]*.*its TU-3 sent only [0-9]*
+DEFECTS_CAUGHT_first_c1_after_rst = in NORM with pointer [0-9]*.*its TU-3 sent only [0-9]*
+DEFECTS_CAUGHT_store_pause        = transmit re-centre (bit 6) not set\|the byte there is 0x[0-9a-f]*, not a J1
+DEFECTS_CAUGHT_line_release_ds3   = first line bit mapped is [0-9]* line clocks after the release
+DEFECTS_CAUGHT_line_release_e3    = first line bit mapped is [0-9]* line clocks after the release\|no line bit mapped within
+
+# A listed miss: the J1 of the last NORM window, sent in row 1 after the H2
+# that enters AIS, is not written to the trace. The run stays in and is
+# expected to fail on both RTL sets until the interpreter is mended.
+DEFECTS_MISSES_trace  = trace_late
+
+# Bench $(1) built in folder $(2) from design files $(3)
+define defects_build
+rm -rf $(2)
+mkdir -p $(2)
+$(DEFECTS_VERILATOR) --top-module hingeback_$(1)_tb --Mdir $(2)/obj $(3) tb/hb_tb_formats_pkg.sv \
+    tb/hb_tb_models_pkg.sv tests/defects/hingeback_$(1)_tb.sv $(DEFECTS_MODELS) \
+    > $(2)/build.log 2>&1 || { tail -n 40 $(2)/build.log; exit 1; }
+endef
+
+# Run $(2) of bench $(1) on release 1.0's RTL fails with its line
+define defects_before
+timeout 600 $(DEFECTS_WORK)/$(1)/before/obj/bench +test=$(2) > $(DEFECTS_WORK)/$(1)/before/$(2).log 2>&1; \
+    grep -q "^BENCH FAIL" $(DEFECTS_WORK)/$(1)/before/$(2).log \
+    || { echo "$(2) did not fail on release 1.0's RTL"; exit 1; }
+grep -m 3 "$(DEFECTS_CAUGHT_$(2))" $(DEFECTS_WORK)/$(1)/before/$(2).log
+
+endef
+
+# Every run of bench $(1) on the revision's RTL passes, and on release
+# 1.0's fails with its line
+define defects_bench
+$(call defects_build,$(1),$(DEFECTS_WORK)/$(1)/after,$(DEFECTS_AFTER))
+$(call defects_build,$(1),$(DEFECTS_WORK)/$(1)/before,$(DEFECTS_BEFORE))
+for run in $(DEFECTS_RUNS_$(1)); do \
+    timeout 600 $(DEFECTS_WORK)/$(1)/after/obj/bench +test=$$run > $(DEFECTS_WORK)/$(1)/after/$$run.log 2>&1; \
+    grep -qx "BENCH PASS" $(DEFECTS_WORK)/$(1)/after/$$run.log \
+        && ! grep -q "BENCH FAIL" $(DEFECTS_WORK)/$(1)/after/$$run.log \
+        && echo "$$run passed on the revision's RTL" \
+        || { grep -h "^ERROR\|^BENCH" $(DEFECTS_WORK)/$(1)/after/$$run.log | head -n 20; \
+             echo "$$run failed on the revision's RTL"; exit 1; }; \
+done
+$(foreach run,$(DEFECTS_RUNS_$(1)),$(call defects_before,$(1),$(run)))
+for run in $(DEFECTS_MISSES_$(1)); do \
+    timeout 600 $(DEFECTS_WORK)/$(1)/after/obj/bench +test=$$run > $(DEFECTS_WORK)/$(1)/after/$$run.log 2>&1; \
+    echo "listed miss $$run on the revision's RTL: $$(grep -h "^BENCH" $(DEFECTS_WORK)/$(1)/after/$$run.log)"; \
+    grep -m 3 "^ERROR" $(DEFECTS_WORK)/$(1)/after/$$run.log || true; \
+done
+endef
+
+.PHONY: lp-defects lp-defects-trace lp-defects-frame lp-defects-add
+lp-defects: lp-defects-trace lp-defects-frame lp-defects-add
+
+lp-defects-trace lp-defects-frame lp-defects-add: eco-rtl
+	$(call defects_bench,$(patsubst lp-defects-%,%,$@))
