@@ -83,6 +83,7 @@ run record                      level     stage WNS    TNS     hold   overflow D
 078 lp_clock_balance_two_pass   hingeback final +0.079 0.000   +0.078 --       --  --
 079 lp_top_signoff_balance     hingeback final +0.079 0.000   +0.078 --       0   711,853
 080 lp_top_release_balance     hingeback final +0.079 0.000   +0.078 --       0   711,853
+081 lp_defect_mends            both      rtl   --     --      --     --       --  --
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their
@@ -132,3 +133,6 @@ run. Run
 Run 070's slack is flat timing's, on sign-off's extraction alone. Run 063's slack is sign-off's extraction of the routed
 base variant, before the final repair, the skew round and the add trim;
 its overflow is the global route's.
+
+Run 081 mends release 1.0's defects in the revision's RTL and judges the
+RTL, the own defect runs, the gating proof and the floorplan check.
