@@ -63,6 +63,12 @@ The top's ``--release`` run on that database ended SIGNOFF PASS with 31
 checks (run 080). ``make signoff`` was not run again in one piece. The
 slice is unchanged.
 
+Since then the revision's RTL mends seven defects of release 1.0
+(Specification, section 9.10, run 081), in the slice's mapper and six
+units of the top. The verdicts and figures above are of the RTL before
+the mends (commit c5e6f0e). The mended RTL had not been laid out and
+signed off at this commit.
+
 1.2 Figures
 -----------
 
@@ -217,3 +223,13 @@ the bond diagram are generated from the frozen chip's final database
   G.707, clause 10.1.2.2, and was not compared with the Recommendation.
 - The ECO chip's chains are 1,339 to 1,393 flops long (run 053), because
   its 216 new flops join five of the eight chains next to frozen flops.
+- The defects given in the Specification, section 9.10, stay in release
+  1.0, whose RTL is kept as released: the receive trace takes one byte per
+  NORM report and restarts at every NDF, REI can exceed 8, a transmit store
+  need not re-centre after a drop clock pause, line bits are dropped for
+  up to a DS3 row or an E3 subframe after ``LINE_RESET`` ends, J1 marks
+  before the first C1 mark after a reset can align the wrong VC-4, a
+  ``CHAN_STATUS`` read or a G1 can mix the old and new AIS and LOP bits
+  for a core cycle, and the SPI read data are loaded at bit 24 without
+  waiting for the acknowledge. The own runs of ``make lp-defects`` fail on
+  the ECO chip's RTL with each of them (run 081). Revision 1.1 mends them.

@@ -19,6 +19,17 @@ release page. `runs/README.rst` lists every run.
 
 ## Status
 
+Revision 1.1's RTL now mends seven defects that release 1.0 shows at the
+pins (Specification, section 9.10): the receive trace, REI above 8,
+transmit store overflow after a drop clock pause, line bits dropped after
+`LINE_RESET`, J1 marks before the first C1 mark, the AIS and LOP crossing
+and the SPI read data load. The locked bench passes on the mended RTL, an
+own run for each defect passes there and fails on release 1.0's RTL
+(`make lp-defects`), and the gating proof holds against the ECO chip's
+RTL with the same mends (run 081). The layout figures below are those of
+the revision before the mends (commit c5e6f0e). The mended RTL has not
+been laid out and signed off at this commit.
+
 Release 1.1 is revision 1.1 (Specification, section 9): the ECO chip's
 function, pin for pin, with 2,883 of the top's 6,222 flops and 105 of each
 slice's 393 behind 220 clock gates, and clock trees built from buffers
@@ -157,6 +168,21 @@ Open:
   guidance for this kit lets up to 220 stand there.
 - The E3 C-3 byte layout still rests on one secondary transcription of
   ITU-T G.707, clause 10.1.2.2.
+- The interpreter writes the payload bytes of rows 0 and 1 that follow the
+  H2 which leaves NORM with the new state, while the Interface, section
+  2.4, hands them to the old window. A J1 there (pointers 595 to 764)
+  never reaches the receive trace. The own run `trace_late` shows it and
+  stays in as a listed miss (run 081).
+- The first frame after `rst_n` carries an extra `add_c1j1` pulse 3 bus
+  cycles after the drop C1 mark, 2 cycles ahead of the copy that the
+  Interface, section 3.1, gives (seen in the own add runs, not mended).
+- After a drop clock pause, the one or two reads that straddle its end
+  can return a byte written over during the pause, because the bus side
+  sees the write count's jump only through its synchronizer.
+- Release 1.0 keeps the seven defects that revision 1.1 mends
+  (Specification, section 9.10), because its RTL stays as released. Its
+  sign-off configurations now state the real bound of the SPI read data
+  and name the AIS and LOP levels that cross on separate synchronizers.
 
 ## Test command
 
