@@ -901,9 +901,9 @@ at both levels are built from buffers sized to their loads. The variant is
 named ``lp`` at each level (``hingeback_lp``, ``hb_chan_lp``), while the
 levels, modules, clocks, modes, ports and pads keep their names.
 
-The revision's RTL is the ECO chip's RTL with the gates added. Every module
-that differs from release 1.0 is kept whole in ``rtl/lp/``, and the rest
-come from ``rtl/``. ``make lp-diff`` writes the difference against the ECO
+The revision's RTL is the ECO chip's RTL with the gates added and the
+defects of section 9.10 mended. Every module that differs from release 1.0
+is kept whole in ``rtl/lp/``, and the rest come from ``rtl/``. ``make lp-diff`` writes the difference against the ECO
 chip's RTL, so the change can be read on its own.
 
 9.1 Power of the ECO chip
@@ -1162,22 +1162,27 @@ next-state function is proved equal (``equiv_make``, ``equiv_simple``,
 same set of registers, each on the same clock and edge, and every gate's
 test enable on ``scan_en``. An unproven point fails the target.
 
-The proof closes for all ten modules, as given in the following table
-(run 060, 2 min 47 s at four jobs).
+The reference of the proof is the ECO chip's RTL with the defect mends of
+section 9.10 in its ungated form (``rtl/lp/mends.patch``). The proof
+closes for all twelve modules of ``rtl/lp/``, as given in the following
+table (run 081, at four jobs). ``hb_drop_frame`` and ``hb_spi`` carry
+mends and no gates.
 
 ==================  =========  =====  ===========  ==============
 Module              Registers  Gates  Gated bits   Points proved
 ==================  =========  =====  ===========  ==============
-``hb_ptr_interp``   1,345      36     1,128        2,231
-``hb_regs``         643        40     447          1,905
-``hb_maint``        488        28     336          1,130
+``hb_ptr_interp``   1,404      36     1,176        2,589
+``hb_regs``         715        40     447          1,977
+``hb_maint``        487        28     324          1,118
 ``hb_rx_store``     475        15     123          969
 ``hb_ptr_gen``      420        24     300          706
-``hb_tx_store``     226        6      45           590
-``hb_mapper``       92         5      69           152
+``hb_tx_store``     226        6      45           594
+``hb_mapper``       105        5      82           205
+``hb_drop_frame``   100        0      0            119
+``hb_spi``          89         0      0            96
 ``hb_demapper``     66         3      36           100
 ``hb_chan``         1          0      0            46
-``hingeback``       0          0      0            1,535
+``hingeback``       0          0      0            1,545
 ==================  =========  =====  ===========  ==============
 
 ``make lp-equiv-fails`` removes the write-one-to-clear term from the
@@ -1396,3 +1401,43 @@ that database (run 079) gives +0.079 ns of setup and +0.078 ns of hold,
 at 134.08 mW. The top's clock trees then take 8.34 mW on ``core_clk`` and
 4.76 mW on ``drop_clk``, against 8.01 and 4.34 mW in run 071
 (``make power-breakdown``).
+
+9.10 Defect mends
+-----------------
+
+Release 1.0 left the defects given in the following table at the chip's
+pins, and revision 1.1 mends them. Each has an own pin-level run (``make
+lp-defects``) that passes on the revision's RTL and fails on the ECO
+chip's RTL of release 1.0, which keeps them.
+
+==================  ========================================================  ====================================================
+Unit                Defect in release 1.0                                     Mend in revision 1.1
+==================  ========================================================  ====================================================
+``hb_ptr_interp``,  The receive trace took one byte per NORM report, so the   A report carries the J1s captured since the last one
+``hb_maint``        acceptance frame wrote a stale byte, a window without a   (0, 1 or 2), each is written once in order, and only
+                    J1 repeated one, a window with two lost one, and every    the first J1 after an acceptance from AIS or LOP
+                    NDF restarted the count at byte 0.                        restarts at byte 0.
+``hb_maint``        REI carried the report's B3 error sum up to 15.           REI is the sum limited to 8. The counter takes the
+                                                                              whole sum, now 5 bits wide.
+``hb_tx_store``     A write count jump that met a read was never judged, and  Every jump is judged, and the core side stops 128
+                    a pause of the drop clock over 255 bytes wrapped the      bytes ahead of the count the bus side last judged,
+                    8-bit count, so overflowed stores did not re-centre.      so a pause of any length re-centres the store.
+``hb_mapper``       After ``LINE_RESET`` the mapper started only at the next  It starts once the bits on hand reach target plus the
+                    justification decision and dropped the bits before it.    fill's expected rise since the last decision point.
+``hb_drop_frame``   J1 marks before the first C1 mark after a reset aligned   They are ignored until a C1 mark has set the phase.
+                    the VC-4 that the unset column phase named.
+``hb_regs``         ``TU_AIS`` and ``TU_LOP`` crossed on separate             The pair is held on the bus side with a toggle, and
+                    synchronizers, so a read could see a mix of both states.  the core takes both bits when the toggle has passed
+                                                                              its synchronizer.
+``hb_spi``          The read data were loaded at bit 24 whether or not the    They are loaded only once the synchronized
+                    core had answered.                                        acknowledge shows the read answered.
+==================  ========================================================  ====================================================
+
+The transmit store's core side drops the mapper's bytes while it is held
+128 bytes ahead, as it drops them in reset. The one or two reads that
+straddle the end of a pause can still return a byte written over during
+the pause, because the bus side sees the jump only through its
+synchronizer. The pointer generator then finds the J1s in their places
+and sends no NDF. The gating proof of section 9.4 takes the ECO chip's
+RTL with the same mends in its ungated form as its reference
+(``rtl/lp/mends.patch``).
