@@ -1239,29 +1239,35 @@ cells (runs 063 and 067).
 ------------
 
 Both outlines follow the rule of section 6.1 on the revision's netlists.
-The removed enable multiplexers make both netlists smaller, as given in
-the following table (run 061 for the slice, run 063 for the top).
+The removed enable multiplexers made both netlists smaller, and the
+defect mends of section 9.10 add to them again, as given in the following
+table (release 1.1 before the mends: run 061 for the slice, run 063 for
+the top; with the mends: run 082).
 
-==========================================  ======================  ======================
-Item                                        Release 1.0             Revision 1.1
-==========================================  ======================  ======================
-slice synthesized cells, A_cells,slice      36,743 µm²              35,317 µm²
-slice core (56 rows)                        333.60 x 211.68 µm      320.64 x 211.68 µm
-slice outline                               343.20 x 219.24 µm      330.24 x 219.24 µm
-top cells, synthesized, no buffers          0.494 mm²               0.483 mm²
-12 slice outlines                           0.903 mm²               0.869 mm²
-synthesized netlist with SRAMs              1.937 mm²               1.892 mm²
-S_core at 52%                               1,930 µm                1,907.6 µm
-die from the core, S_core + 2 x 340 µm      2,610 µm                2,587.6 µm
-die from the pad ring                       2,585 µm                2,585 µm
-die, rounded to the nearest 10 µm           2,610 µm                2,590 µm
-core, keep-out side                         1,930 µm, 386 µm        1,910 µm, 382 µm
-starting utilization, top                   52.07%                  51.9%
-==========================================  ======================  ======================
+==========================================  ==============  ==============  ==============
+Item                                        Release 1.0     1.1, unmended   1.1, mended
+==========================================  ==============  ==============  ==============
+slice synthesized cells, A_cells,slice      36,743 µm²      35,317 µm²      36,894 µm²
+slice core (56 rows)                        333.60 x        320.64 x        335.04 x
+                                            211.68 µm       211.68 µm       211.68 µm
+slice outline                               343.20 x        330.24 x        344.64 x
+                                            219.24 µm       219.24 µm       219.24 µm
+top cells, synthesized, no buffers          0.494 mm²       0.483 mm²       0.498 mm²
+12 slice outlines                           0.903 mm²       0.869 mm²       0.907 mm²
+synthesized netlist with SRAMs              1.937 mm²       1.892 mm²       1.945 mm²
+S_core at 52%                               1,930 µm        1,907.6 µm      1,933.9 µm
+die from the core, S_core + 2 x 340 µm      2,610 µm        2,587.6 µm      2,613.9 µm
+die from the pad ring                       2,585 µm        2,585 µm        2,585 µm
+die, rounded to the nearest 10 µm           2,610 µm        2,590 µm        2,610 µm
+core, keep-out side                         1,930 µm,       1,910 µm,       1,930 µm,
+                                            386 µm          382 µm          386 µm
+starting utilization, top                   52.07%          51.9%           52.2%
+==========================================  ==============  ==============  ==============
 
-The core still sets the die, by 2.6 µm over the pad ring, so the top
-starts at 52% within the rounding of 0.27 points and the levels report
-holds it to that band as before. The slice starts at 52.0%.
+With the mends the core sets the die by 28.9 µm over the pad ring, and
+the rounding down to 2,610 µm starts the top at 52.2%, within the levels
+report's band. The slice starts at 52.0%. The die stays under the limit
+of a 2,640 µm square.
 
 9.8 Clock trees
 ---------------
