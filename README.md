@@ -197,11 +197,14 @@ lock,design,bench,coverage,mutants` and the same for
 `signoff/hingeback_lp.toml`, the revision's slice flow through placement
 with its placed-database checks, `signoff run --early` at both levels (the
 slice on its placed database, the top on its synthesized netlist), the
-floorplan check with its deliberate failing input, and the gating proof
-(`make lp-equiv`) with its deliberate failing input (`make
-lp-equiv-fails`), and the own survivor runs (`make lp-survivors`). The
-command's two runs go on in the background beside the flow, with 8 cores
-for the top and 5 for the slice. On a clean checkout with an empty HOME,
+floorplan check (the placed slice and the top's floorplan) with its
+deliberate failing inputs (wrong settings, a missing top database and the
+slice's database given as the top's), the gating proof (`make lp-equiv`)
+with its deliberate failing input (`make lp-equiv-fails`), the own
+survivor runs (`make lp-survivors`) and the own runs against release
+1.0's defects (`make lp-defects`). The command's two runs and the defect
+runs go on in the background beside the flow, with 8 cores for the top,
+5 for the slice and 2 for each defect bench build. On a clean checkout with an empty HOME,
 `.ci/run` took 53 minutes for commit d931e3a, and 90 minutes on a clone
 while the top's layout was being built beside it. `make ci-1.0` runs the same for
 release 1.0's levels.
@@ -209,9 +212,10 @@ release 1.0's levels.
 `make -k signoff` builds release 1.1 from a clean checkout: the revision's
 slice to GDS and its views, its whole `signoff run` beside the top's flow,
 the top to GDS with its final repair, skew round, seal ring and fill, the
-top's whole `signoff run`, and then the project's checks on the revision
-(`make lp-checks`: the gating proof, four-state runs, levels report, flat
-timing and the shift through every chain of both levels). It runs outside
+top's floorplan check on its placed database, the top's whole `signoff
+run`, and then the project's checks on the revision (`make lp-checks`: the
+gating proof, the own survivor and defect runs, four-state runs, levels
+report, flat timing and the shift through every chain of both levels). It runs outside
 CI. From a clean clone with an empty `build/` it took 241 minutes in one
 piece with exit status 0 (run 071, with `NUM_CORES=8`): the slice's views
 6 minutes, the slice's whole run 73 minutes beside the top's flow, the top
