@@ -113,12 +113,15 @@ for {set round 1} {$round <= 3} {incr round} {
 # the clock pins of the top's own registers, gates and SRAMs move: a
 # slice's clock pin or a buffer's input moved to such a buffer puts the
 # whole slice or subtree one buffer later, which the hold read through the
-# slice's views does not cover in flat timing (run 069). Those stay on the
-# old net and are printed with their slew.
+# slice's views does not cover in flat timing (run 069). The add output
+# registers stay too, because they are dont_touch and their clock is
+# matched to add_clk's. Those stay on the old net and are printed with
+# their slew.
 set own_clock_pins {}
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] getName] ne "hb_chan"} {
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] getName] ne "hb_chan"
+            && ![[$iterm getInst] isDoNotTouch]} {
         dict set own_clock_pins [$iterm getId] 1
     }
 }
