@@ -17,7 +17,7 @@ DEFECTS_VERILATOR = verilator --binary --timing -j $(DEFECTS_JOBS) -Wno-fatal -W
 DEFECTS_BENCHES   = trace frame add
 
 # Runs of each bench, and the line each prints on its defect
-DEFECTS_RUNS_trace    = trace_accept trace_increment trace_decrement trace_ndf rei_limit
+DEFECTS_RUNS_trace    = trace_accept trace_increment trace_decrement trace_ndf rei_limit rei_sum
 DEFECTS_RUNS_frame    = j1_before_c1 first_c1_after_rst
 DEFECTS_RUNS_add      = store_pause line_release_ds3 line_release_e3
 
@@ -27,6 +27,7 @@ DEFECTS_CAUGHT_trace_increment    = $(DEFECTS_TRACE_CAUGHT)
 DEFECTS_CAUGHT_trace_decrement    = $(DEFECTS_TRACE_CAUGHT)
 DEFECTS_CAUGHT_trace_ndf          = $(DEFECTS_TRACE_CAUGHT)
 DEFECTS_CAUGHT_rei_limit          = carries REI [0-9]*, at most 8 expected
+DEFECTS_CAUGHT_rei_sum            = carries REI [0-9]*, at most 8 expected
 DEFECTS_CAUGHT_j1_before_c1       = in NORM with pointer [0-9]*.*its TU-3 sent only [0-9]*
 DEFECTS_CAUGHT_first_c1_after_rst = in NORM with pointer [0-9]*.*its TU-3 sent only [0-9]*
 DEFECTS_CAUGHT_store_pause        = transmit re-centre (bit 6) not set\|the byte there is 0x[0-9a-f]*, not a J1

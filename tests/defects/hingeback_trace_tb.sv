@@ -520,7 +520,7 @@ module hingeback_trace_tb;
     int  steady_first   = -1;
     int  steady_last    = -1;
 
-    localparam int STEADY_REI = 6;
+    int  steady_rei     = 6;
 
     function automatic void g1_seen(int channel, byte value, int frame);
         int rei;
@@ -531,9 +531,9 @@ module hingeback_trace_tb;
                            channel, value, frame, rei));
         if (frame >= steady_first && frame <= steady_last && steady_first >= 0) begin
             steady_count[channel]++;
-            if (rei != STEADY_REI)
+            if (rei != steady_rei)
                 fail($sformatf("channel %0d: G1 0x%02x of add frame %0d carries REI %0d, expected %0d",
-                               channel, value, frame, rei, STEADY_REI));
+                               channel, value, frame, rei, steady_rei));
         end
     endfunction
 
@@ -946,12 +946,13 @@ module hingeback_trace_tb;
 
     // Every B3 is sent with six bits inverted. The NDF jumps from the first
     // pointer to the second cut a VC-3 short, which puts two B3 comparisons
-    // in one window.
+    // in one window. The run rei_sum inverts all eight bits, so such a
+    // window sums 16 errors, which the counter must take whole.
     localparam int  FLIP_ON   = 5;
     localparam int  JUMP_FROM = 14;
     localparam int  JUMPS     = 4;
     localparam int  FLIP_OFF  = 26;
-    localparam byte FLIP_MASK = 8'h3f;
+    byte            flip_mask = 8'h3f;
 
     int rei_high [12] = '{738, 687, 694, 701, 708, 715, 722, 729, 745, 752, 759, 764};
     int rei_low  [12] = '{400, 375, 350, 325, 300, 275, 250, 225, 200, 175, 150, 125};
@@ -977,7 +978,7 @@ module hingeback_trace_tb;
         steady_first = FLIP_ON + 4;
         steady_last  = JUMP_FROM;
         for (int channel = 1; channel <= 12; channel++)
-            b3_flip[channel] = FLIP_MASK;
+            b3_flip[channel] = flip_mask;
 
         wait_frame(FLIP_OFF);
         for (int channel = 1; channel <= 12; channel++)
@@ -985,7 +986,7 @@ module hingeback_trace_tb;
 
         wait_frame(FLIP_OFF + 3);
         for (int channel = 1; channel <= 12; channel++) begin
-            check_counter(channel, B3_WORD, $countones(FLIP_MASK) * b3_flipped[channel], "B3", "flipped B3");
+            check_counter(channel, B3_WORD, $countones(flip_mask) * b3_flipped[channel], "B3", "flipped B3");
             note($sformatf("channel %0d: %0d G1 bytes read, %0d in steady frames, %0d B3 bytes flipped",
                            channel, g1_count[channel], steady_count[channel], b3_flipped[channel]));
             checks += g1_count[channel];
@@ -1039,6 +1040,11 @@ module hingeback_trace_tb;
             "trace_ndf":       run_trace_ndf();
             "trace_late":      run_trace_late();
             "rei_limit":       run_rei_limit();
+            "rei_sum":         begin
+                                   flip_mask  = 8'hff;
+                                   steady_rei = 8;
+                                   run_rei_limit();
+                               end
             default:           fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
