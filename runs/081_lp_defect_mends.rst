@@ -73,5 +73,13 @@ cells that the floorplan parks at the core's corner, inside the keep-out.
 Before global placement the keep-out is now held against fixed cells
 only.
 
-Not run here: sign-off's coverage and mutants on the mended RTL (CI runs
-them), and any check of the receive side after a drop clock pause.
+Sign-off's CI checks of the top (``--only
+lock,design,bench,coverage,mutants``, four jobs, 71 minutes) passed on
+the mended RTL: coverage 3 of 3, and mutants 26 of 30 and the control
+draw. One survivor is new: bit 4 of the interpreter's report sum held at
+0, which only a window with 16 errors shows. The own run ``rei_sum`` was
+added for it. It inverts all eight B3 bits, passes on the revision's RTL,
+and fails on a copy with that fault (``B3 counter reads 136, expected
+168``). The slice's mutants are in run 082.
+
+Not run here: any check of the receive side after a drop clock pause.
