@@ -16,19 +16,19 @@ hb_chan,timed_endpoints,2784
 hb_chan,wire_length_um,84593.5
 hb_chan_lp,bench_add_latency_cycles,5
 hb_chan_lp,bench_bus_bytes_per_cycle,1
-hb_chan_lp,cell_area_um2,44126.2
-hb_chan_lp,core_area_um2,67873.1
-hb_chan_lp,die_area_um2,72401.8
-hb_chan_lp,excepted_endpoints,1040
+hb_chan_lp,cell_area_um2,46359.7
+hb_chan_lp,core_area_um2,70921.3
+hb_chan_lp,die_area_um2,75558.9
+hb_chan_lp,excepted_endpoints,1066
 hb_chan_lp,exceptions,12
-hb_chan_lp,hold_slack_ns,0.035668
+hb_chan_lp,hold_slack_ns,0.043908
 hb_chan_lp,max_delays_ns,32.8595
 hb_chan_lp,period_ns,8.573
-hb_chan_lp,power_mw,1.74543
-hb_chan_lp,setup_slack_ns,0.766295
-hb_chan_lp,synth_cells,2233
-hb_chan_lp,timed_endpoints,2810
-hb_chan_lp,wire_length_um,76036.1
+hb_chan_lp,power_mw,1.77725
+hb_chan_lp,setup_slack_ns,0.512062
+hb_chan_lp,synth_cells,2365
+hb_chan_lp,timed_endpoints,2901
+hb_chan_lp,wire_length_um,80887.7
 hingeback,bench_add_latency_cycles,5
 hingeback,bench_bus_bytes_per_cycle,1
 hingeback,cell_area_um2,734464

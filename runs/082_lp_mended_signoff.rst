@@ -1,0 +1,59 @@
+082 The mended revision built and signed off
+============================================
+
+``make -k signoff NUM_CORES=8`` ran from a fresh clone of commit 4300cb6,
+the first with every RTL mend of run 081, with an empty ``build/``. It
+built the slice to its views in 6 minutes and its whole run beside the
+top's flow, and the top to its routed base in 55 minutes of the flow's
+stages (detailed route 36 minutes).
+
+The slice's whole run ended SIGNOFF FAIL on mutants alone, 25 of 30
+against 26, with every other check passed (bench, coverage, gate-level
+runs, equivalence, crossings, timing, power, IR drop, DRC and LVS). Three
+survivors lie in the mapper's new start level:
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 3651 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+        note: survivor 8 (all): rtl/lp/hb_mapper.v:129: the case match for 'KIND_DS3_C1: data_bits = 4'd5;'
+              stuck at 0, in the logic of u_mapper.slot_rise
+        note: survivor 12 (all): rtl/lp/hb_mapper.v:285: bit 1 of a constant inverted in 'row == 4'd8'
+        note: survivor 29 (all): rtl/lp/hb_mapper.v:285: 'row == 4'd8' stuck at 1 in
+              '~e3_mode | row == 4'd2 | row == 4'd5 | row == 4'd8'
+
+Each moves the start fill by a few bits. The expected rise at the end of
+an E3 row is -2.7 or -5.3 bits, and the C1 byte's data bits are 5, so the
+capture FIFO's margin takes the error and no rule of the Interface tells
+the mapped bits apart at the pins. The frame start also clears the rise
+after row 8, so survivor 12 changes no output, though the prover did not
+decide it within its minute. The other two survivors are release 1.0's
+(the desynchronizer's offset reset and a capture FIFO Gray term). The miss
+stands in ``signoff/pending``. The slice's figures against run 071 are
+given in the following table.
+
+==================================  ==================  ==================
+figure                              run 071             run 082
+==================================  ==================  ==================
+setup / hold slack (ns)             +0.766 / +0.036     +0.512 / +0.044
+power (mW)                          1.745               1.777
+cell area (um2)                     44,126              46,360
+synthesized cells                   2,233               2,365
+outline (um)                        330.24 x 219.24     344.64 x 219.24
+mutants, all                        28 of 30            25 of 30
+==================================  ==================  ==================
+
+The top's first final round stopped in the clock slew stage:
+
+::
+
+    clock slew: round 1 clkbuf_4_5_0_u_ptr_interp.g_entry\[2\].entry_clk sg13g2_buf_8 -> sg13g2_buf_16, ...
+    [ERROR ODB-0370] Attempt to disconnect term CLK of dont_touch instance u_add_frame.add_data\[1\]$_DFF_PN0_
+    Error: clock_slew.tcl, 181 ODB-0370
+
+A far-pin buffer had taken the clock pins of the add output registers,
+which are dont_touch and whose clock is matched to ``add_clk``'s. They
+now stay on their net (commit 5a4bb23). The clone was brought to that
+commit, whose other changes touch no layout input, and the top's final
+rounds, its floorplan check, its whole run and the project's checks were
+started again from the routed base. The run is therefore not one piece.
