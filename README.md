@@ -168,6 +168,12 @@ Open:
   guidance for this kit lets up to 220 stand there.
 - The E3 C-3 byte layout still rests on one secondary transcription of
   ITU-T G.707, clause 10.1.2.2.
+- The mended slice misses sign-off's mutants bar, 25 of 30 against 26
+  (run 082, `signoff/pending`). Three survivors lie in the mapper's start
+  level and move the start fill by 5.3 bits or less, within the capture
+  FIFO's margin, so no rule at the pins tells them apart. One of them is
+  cleared again by the frame start. The slice is therefore not signed
+  off with the mends.
 - The interpreter writes the payload bytes of rows 0 and 1 that follow the
   H2 which leaves NORM with the new state, while the Interface, section
   2.4, hands them to the old window. A J1 there (pointers 595 to 764)
