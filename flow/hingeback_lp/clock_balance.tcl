@@ -187,6 +187,7 @@ proc small_delay {master_name} {
 
 set chain_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1}
 set small [dict create]
+set measured {}
 foreach master [concat $chain_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}] {
     set delay [small_delay $master]
     if {$delay eq "" && $master eq "sg13g2_buf_16"} {
@@ -194,12 +195,24 @@ foreach master [concat $chain_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13
         # read as sg13g2_buf_8's, the next size down.
         continue
     }
+    if {$delay eq "" && $master in $chain_cells} {
+        # A chain cell whose delay cannot be read is left out of the chains
+        puts "clock balance: no instance of $master drives one pin, so chains leave it out"
+        continue
+    }
     if {$delay eq ""} {
         error "clock balance: no instance of $master drives one pin, so its delay is unknown"
+    }
+    if {$master in $chain_cells} {
+        lappend measured $master
     }
     dict set small $master $delay
     puts [format "clock balance: %-22s %.3f ns into one pin" $master $delay]
 }
+if {[llength $measured] < 2} {
+    error "clock balance: only [llength $measured] chain cells have a known delay"
+}
+set chain_cells $measured
 
 # Chains of up to three cells and their delays, shortest first
 set chains [list [list {} 0.0]]
