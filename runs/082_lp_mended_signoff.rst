@@ -55,5 +55,18 @@ A far-pin buffer had taken the clock pins of the add output registers,
 which are dont_touch and whose clock is matched to ``add_clk``'s. They
 now stay on their net (commit 5a4bb23). The clone was brought to that
 commit, whose other changes touch no layout input, and the top's final
-rounds, its floorplan check, its whole run and the project's checks were
-started again from the routed base. The run is therefore not one piece.
+rounds were started again from the routed base. The clock slew stage then
+sized 13 drivers and added one buffer, and the first pass of the clock
+balance stage stopped:
+
+::
+
+    clock balance: sg13g2_dlygate4sd1_1   0.221 ns into one pin
+    Error: clock_balance.tcl, 202 clock balance: no instance of sg13g2_dlygate4sd2_1 drives one pin,
+        so its delay is unknown
+
+The stage reads each chain cell's delay from instances that drive one
+pin, and this layout has none of that cell. A chain cell without such an
+instance is now left out of the chains (commit b8b0374). The final
+rounds were restarted at the balance stage from the clock slew database.
+The run is therefore not one piece.
