@@ -40,7 +40,11 @@ power (mW)                          1.745               1.777
 cell area (um2)                     44,126              46,360
 synthesized cells                   2,233               2,365
 outline (um)                        330.24 x 219.24     344.64 x 219.24
-mutants, all                        28 of 30            25 of 30
+static IR drop                      0.048%              0.053%
+clock pin slew, typical (ps)        --                  51.6
+lines / branches covered            100 / 100%          100 / 100%
+mutants, all / control              28 of 30 / 19 of    25 of 30 / 19 of
+                                    20                  20
 ==================================  ==================  ==================
 
 The top's first final round stopped in the clock slew stage:
