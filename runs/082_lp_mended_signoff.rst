@@ -74,3 +74,63 @@ pin, and this layout has none of that cell. A chain cell without such an
 instance is now left out of the chains (commit b8b0374). The final
 rounds were restarted at the balance stage from the clock slew database.
 The run is therefore not one piece.
+
+From the clock slew database the final rounds took 95 minutes. The
+clock balance stage's two passes placed 128 and 39 cells, the ``shift``
+hold round 441 hold cells and the functional skew stage 16, and the add
+trim removed nothing:
+
+::
+
+    clock balance: core_clk before 2.556 to 3.219 ns, 0.664; window from 2.839
+    clock balance: core_clk expected 2.854 to 3.223 ns, 0.369                     (second pass)
+    clock balance: drop_clk expected 3.329 to 3.703 ns, 0.373                     (second pass)
+    clock balance: add output registers and add_clk pad +0.300 (sg13g2_buf_1), need 0.267, room 0.400
+    timing_skew: 0 skew cells, 441 hold cells, 655 nets routed again              (shift)
+    timing_skew: 0 skew cells, 16 hold cells, 23 nets routed again                (func)
+
+The floorplan check passed on the placed top (56.1%, 12 slices, 4 store
+pairs, keep-out 386 um, 6,352 scan flops on 8 chains). The tree stage's
+``shift`` hold repair inserted 824 cells, against 652 before the mends,
+so with the 441 of the final rounds the ``shift`` hold cells come to
+1,265 (1,263 in run 078).
+
+The top's whole run (``--record``, 14 jobs) passed every check that had
+finished when this record was written: crossings (14 of 14, with the
+alarm pair's qualified entry), equivalence, slack in both modes at every
+corner, clocks, electrical, bench (28 of 28), coverage, gate-level runs,
+RTL against netlist, power, IR drop, routing, LVS and mutants. Its DRC
+check, with the density deck, was still running. The worst slacks from
+its timing tables are given in the following table.
+
+==================================  ==================  ==================
+figure                              run 079             run 082
+==================================  ==================  ==================
+setup slack, slow (ns)              +0.079              +0.586 (add bus)
+internal setup slack, slow (ns)     --                  +0.747
+hold slack, worst (ns)              +0.078              +0.033 (``shift``,
+                                                        fast)
+hold slack, ``func`` fast (ns)      --                  +0.069
+power on the workload (mW)          134.08              135.05 (top cells
+                                                        113.72, slices
+                                                        12 x 1.777)
+skew, ``core_clk`` / ``drop_clk``,  0.449 / 0.429       0.500 / 0.429
+slow (ns)
+skew, fast (ns)                     0.228 / 0.214       0.226 / 0.196
+die (um)                            2,590               2,610
+==================================  ==================  ==================
+
+The power is the sum of the whole run's instance table and the slices'
+own run, as sign-off counts it. The skew is the levels report's, and
+``core_clk`` meets the budget of 0.5 ns with no margin.
+
+The project's checks were run in the clone on this database beside the
+whole run: the four-state runs on the RTL and netlists passed, the shift
+passed through every chain of the top and the slice (810 bits through
+405 flops in the slice), and flat timing across the hierarchy passed
+(+0.586 / +0.126 ns setup and hold at the slow corner, +4.561 / +0.053 ns
+at the fast one). The levels report failed on the top's starting
+utilization, 52.28% against its band of 51.73% to 52.27%: the die from
+the core, 2,613.9 um, rounds down to 2,610 um and the core snaps to
+1,929.60 x 1,927.80 um. The gating proof, the own survivor runs and the
+own defect runs were run on the same RTL in the working tree (run 081).

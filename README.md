@@ -11,8 +11,8 @@ the elastic stores, the registers and the trace and counter memory.
 
 <img src="doc/hingeback_lp_routed.png" width="300" alt="Revision 1.1, routed">
 
-The picture is revision 1.1 after its last timing round (run 078's final
-database, `make hingeback_lp-image`). The documents are in `doc/`: the
+The picture is the mended revision 1.1 after its last timing round (run
+082's final database, `make hingeback_lp-image`). The documents are in `doc/`: the
 specification, the interface (pins, registers, formats), the design
 review, the integration notes, the pad list with its bond diagram and the
 release page. `runs/README.rst` lists every run.
@@ -26,9 +26,18 @@ transmit store overflow after a drop clock pause, line bits dropped after
 and the SPI read data load. The locked bench passes on the mended RTL, an
 own run for each defect passes there and fails on release 1.0's RTL
 (`make lp-defects`), and the gating proof holds against the ECO chip's
-RTL with the same mends (run 081). The layout figures below are those of
-the revision before the mends (commit c5e6f0e). The mended RTL has not
-been laid out and signed off at this commit.
+RTL with the same mends (run 081). The mended revision was built by
+`make -k signoff` from a clean clone (run 082), which stopped twice in the
+top's final rounds on faults of its scripts and was restarted there after
+each fix, so it is not one piece. The slice's whole run failed on
+mutants alone (25 of 30 against 26, listed in `signoff/pending`), so the
+mended slice is not signed off. The top's whole run passed every check
+that had finished when this was written, its DRC check still running:
+setup +0.586 ns, hold +0.033 ns, about 135.05 mW on the workload (top
+cells and the slices' own run), skew 0.500 ns on `core_clk` and 0.429 ns
+on `drop_clk`, die 2,610 µm. The figures in the rest of this page are
+those of the revision before the mends (commit c5e6f0e), unless a run of
+082 or later is named.
 
 Release 1.1 is revision 1.1 (Specification, section 9): the ECO chip's
 function, pin for pin, with 2,883 of the top's 6,222 flops and 105 of each
