@@ -69,10 +69,10 @@ units of the top. The verdicts and figures above are of the RTL before
 the mends (commit c5e6f0e). The mended revision was built by ``make -k
 signoff`` from a clean clone (run 082), restarted twice in the top's final
 rounds after fixes of the clock slew and clock balance stages. Its slice
-failed sign-off's mutants bar alone (25 of 30 against 26). Its top passed
-every check of its whole run that had finished when this page was
-written, with DRC still running: setup +0.586 ns, hold +0.033 ns, about
-135.05 mW, skew 0.500 / 0.429 ns. The levels report failed on the top's
+failed sign-off's mutants bar alone (25 of 30 against 26). Its top's
+whole run passed 28 checks, DRC and LVS among them, and failed
+``levels`` alone, which reads the slice's failed run: setup +0.586 ns,
+hold +0.033 ns, 135.04 mW, skew 0.500 / 0.429 ns. The levels report failed on the top's
 starting utilization (52.28% against 52.27%). Release 1.1 with the mends
 is therefore not signed off.
 

@@ -95,13 +95,23 @@ pairs, keep-out 386 um, 6,352 scan flops on 8 chains). The tree stage's
 so with the 441 of the final rounds the ``shift`` hold cells come to
 1,265 (1,263 in run 078).
 
-The top's whole run (``--record``, 14 jobs) passed every check that had
-finished when this record was written: crossings (14 of 14, with the
-alarm pair's qualified entry), equivalence, slack in both modes at every
-corner, clocks, electrical, bench (28 of 28), coverage, gate-level runs,
-RTL against netlist, power, IR drop, routing, LVS and mutants. Its DRC
-check, with the density deck, was still running. The worst slacks from
-its timing tables are given in the following table.
+The top's whole run (``--record``, 14 jobs, 99 minutes) ended SIGNOFF
+FAIL with 28 checks passed: crossings (14 of 14, with the alarm pair's
+qualified entry), equivalence, slack in both modes at every corner,
+clocks, electrical, bench (28 of 28), coverage (99.89% of lines, 99.17%
+of branches), gate-level runs, RTL against netlist, power, IR drop
+(0.61%), routing, LVS, DRC with the density deck, and mutants (26 of 30,
+control 20 of 20). The one failure is ``levels``, which reads the
+slice's whole run and finds it failed:
+
+::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+        fail hb_chan: /var/cache/hingeback/clean_build/signoff/hb_chan_lp/report.json says FAIL
+    figures: ... cell_area_um2=7.2974e+05 ... power_mw=135.04 period_ns=8.573 setup_slack_ns=0.58554
+        hold_slack_ns=0.032554
+
+The worst slacks are given in the following table.
 
 ==================================  ==================  ==================
 figure                              run 079             run 082
@@ -111,17 +121,15 @@ internal setup slack, slow (ns)     --                  +0.747
 hold slack, worst (ns)              +0.078              +0.033 (``shift``,
                                                         fast)
 hold slack, ``func`` fast (ns)      --                  +0.069
-power on the workload (mW)          134.08              135.05 (top cells
-                                                        113.72, slices
-                                                        12 x 1.777)
+power on the workload (mW)          134.08              135.04
 skew, ``core_clk`` / ``drop_clk``,  0.449 / 0.429       0.500 / 0.429
 slow (ns)
 skew, fast (ns)                     0.228 / 0.214       0.226 / 0.196
 die (um)                            2,590               2,610
 ==================================  ==================  ==================
 
-The power is the sum of the whole run's instance table and the slices'
-own run, as sign-off counts it. The skew is the levels report's, and
+Sign-off's own figure ``clock_skew_ns`` reads 1.199 ns (0.928 in run
+079), and its clock pin slew 122.5 ps. The skew is the levels report's, and
 ``core_clk`` meets the budget of 0.5 ns with no margin.
 
 The project's checks were run in the clone on this database beside the

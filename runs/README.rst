@@ -85,7 +85,7 @@ run record                      level     stage WNS    TNS     hold   overflow D
 080 lp_top_release_balance     hingeback final +0.079 0.000   +0.078 --       0   711,853
 081 lp_defect_mends            both      rtl   --     --      --     --       --  --
 082 lp_mended_signoff          hb_chan   final +0.512 0.000   +0.044 --       0   46,360
-082 lp_mended_signoff          hingeback final +0.586 0.000   +0.033 --       --  --
+082 lp_mended_signoff          hingeback final +0.586 0.000   +0.033 --       0   729,735
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their
@@ -139,4 +139,4 @@ its overflow is the global route's.
 Run 081 mends release 1.0's defects in the revision's RTL and judges the
 RTL, the own defect runs, the gating proof and the floorplan check. Run
 082 builds and signs off the mended revision; its rows give the slice and
-the top, whose DRC figure had not been read when the row was written.
+the top.

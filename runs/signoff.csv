@@ -61,16 +61,16 @@ hingeback_eco,timed_endpoints,39253
 hingeback_eco,wire_length_um,2.58953e+06
 hingeback_lp,bench_add_latency_cycles,5
 hingeback_lp,bench_bus_bytes_per_cycle,1
-hingeback_lp,cell_area_um2,711853
-hingeback_lp,core_area_um2,3.64493e+06
-hingeback_lp,die_area_um2,6.7081e+06
-hingeback_lp,excepted_endpoints,14232
+hingeback_lp,cell_area_um2,729735
+hingeback_lp,core_area_um2,3.71988e+06
+hingeback_lp,die_area_um2,6.8121e+06
+hingeback_lp,excepted_endpoints,14620
 hingeback_lp,exceptions,24
-hingeback_lp,hold_slack_ns,0.078327
+hingeback_lp,hold_slack_ns,0.032554
 hingeback_lp,max_delays_ns,28.573
 hingeback_lp,period_ns,8.573
-hingeback_lp,power_mw,134.082
-hingeback_lp,setup_slack_ns,0.07933
-hingeback_lp,synth_cells,28483
-hingeback_lp,timed_endpoints,39655
-hingeback_lp,wire_length_um,2.33935e+06
+hingeback_lp,power_mw,135.043
+hingeback_lp,setup_slack_ns,0.585541
+hingeback_lp,synth_cells,29541
+hingeback_lp,timed_endpoints,40469
+hingeback_lp,wire_length_um,2.39768e+06

@@ -31,11 +31,12 @@ RTL with the same mends (run 081). The mended revision was built by
 top's final rounds on faults of its scripts and was restarted there after
 each fix, so it is not one piece. The slice's whole run failed on
 mutants alone (25 of 30 against 26, listed in `signoff/pending`), so the
-mended slice is not signed off. The top's whole run passed every check
-that had finished when this was written, its DRC check still running:
-setup +0.586 ns, hold +0.033 ns, about 135.05 mW on the workload (top
-cells and the slices' own run), skew 0.500 ns on `core_clk` and 0.429 ns
-on `drop_clk`, die 2,610 µm. The figures in the rest of this page are
+mended slice is not signed off. The top's whole run ended SIGNOFF FAIL
+with 28 checks passed, DRC, LVS, crossings and mutants among them, and
+only `levels` failed, because it reads the slice's failed run: setup
++0.586 ns, hold +0.033 ns, 135.04 mW on the workload against the goal of
+150 mW, skew 0.500 ns on `core_clk` and 0.429 ns on `drop_clk`, die
+2,610 µm. The figures in the rest of this page are
 those of the revision before the mends (commit c5e6f0e), unless a run of
 082 or later is named.
 
