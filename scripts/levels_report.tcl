@@ -128,10 +128,20 @@ set start_use       [expr {100.0 * $start_total / ($core_width * $core_height)}]
 
 # The outline is rounded to whole sites at the slice (width only, at a
 # fixed row count) and to 10 um of die side at the top, which moves the
-# start by at most this much either way.
+# start by at most this much either way. At the top the core inside the
+# rounded die is then cut down to whole sites and rows, by up to one site
+# in width and one row in height.
 set rounding $::env(LEVEL_ROUNDING)
 if {$design eq "hingeback"} {
-    set tolerance [expr {52.0 * $rounding * (1.0 / $core_width + 1.0 / $core_height)}]
+    set floorplan_rows [$floorplan_block getRows]
+    if {[llength $floorplan_rows] == 0} {
+        fail "$design: the floorplan has no rows, so the core's snap to the row grid is not known"
+        verdict
+    }
+    set site        [[lindex $floorplan_rows 0] getSite]
+    set site_width  [expr {double([$site getWidth]) / $floorplan_dbu}]
+    set row_height  [expr {double([$site getHeight]) / $floorplan_dbu}]
+    set tolerance   [expr {52.0 * (($rounding + $site_width) / $core_width + ($rounding + $row_height) / $core_height)}]
 } else {
     set tolerance [expr {52.0 * 0.5 * $rounding / $core_width}]
 }

@@ -34,10 +34,23 @@ DEFECTS_CAUGHT_store_pause        = transmit re-centre (bit 6) not set\|the byte
 DEFECTS_CAUGHT_line_release_ds3   = first line bit mapped is [0-9]* line clocks after the release
 DEFECTS_CAUGHT_line_release_e3    = first line bit mapped is [0-9]* line clocks after the release\|no line bit mapped within
 
-# A listed miss: the J1 of the last NORM window, sent in row 1 after the H2
-# that enters AIS, is not written to the trace. The run stays in and is
-# expected to fail on both RTL sets until the interpreter is mended.
+# Listed misses, which stay in and are expected to fail until the design is
+# mended. trace_late: the J1 of the last NORM window, sent in row 1 after the
+# H2 that enters AIS, is not written to the trace. line_stop: after a line
+# clock stop, the mapper stays started on an empty capture FIFO and sends
+# starved zeros among the line bits until the fill reaches its target again.
 DEFECTS_MISSES_trace  = trace_late
+DEFECTS_MISSES_add    = line_stop
+
+# Own runs that must pass on the revision's RTL and that sign-off also runs
+# as an extra bench of the slice. line_stop_reset answers a surviving mutant
+# of the capture FIFO (bit 0 of the core side's write pointer stuck at 1 in
+# its Gray decode), and must fail on a copy of the design with that fault.
+DEFECTS_OWN_add       = line_stop_reset
+DEFECTS_FAULT_FILE    = rtl/hb_capture.v
+DEFECTS_FAULT         = s/write_pointer_core <= from_gray(write_gray_core);/write_pointer_core <= from_gray(write_gray_core) | 1'b1;/
+DEFECTS_FAULT_RUN     = line_stop_reset
+DEFECTS_FAULT_CAUGHT  = piece [0-9]* of the add payload ([0-9]* bits) follows the line only over its first [0-9]* bits
 
 # Bench $(1) built in folder $(2) from design files $(3)
 define defects_build
@@ -70,6 +83,14 @@ for run in $(DEFECTS_RUNS_$(1)); do \
         || { grep -h "^ERROR\|^BENCH" $(DEFECTS_WORK)/$(1)/after/$$run.log | head -n 20; \
              echo "$$run failed on the revision's RTL"; exit 1; }; \
 done
+for run in $(DEFECTS_OWN_$(1)); do \
+    timeout 600 $(DEFECTS_WORK)/$(1)/after/obj/bench +test=$$run > $(DEFECTS_WORK)/$(1)/after/$$run.log 2>&1; \
+    grep -qx "BENCH PASS" $(DEFECTS_WORK)/$(1)/after/$$run.log \
+        && ! grep -q "BENCH FAIL" $(DEFECTS_WORK)/$(1)/after/$$run.log \
+        && echo "$$run passed on the revision's RTL" \
+        || { grep -h "^ERROR\|^BENCH" $(DEFECTS_WORK)/$(1)/after/$$run.log | head -n 20; \
+             echo "$$run failed on the revision's RTL"; exit 1; }; \
+done
 $(foreach run,$(DEFECTS_RUNS_$(1)),$(call defects_before,$(1),$(run)))
 for run in $(DEFECTS_MISSES_$(1)); do \
     timeout 600 $(DEFECTS_WORK)/$(1)/after/obj/bench +test=$$run > $(DEFECTS_WORK)/$(1)/after/$$run.log 2>&1; \
@@ -78,8 +99,23 @@ for run in $(DEFECTS_MISSES_$(1)); do \
 done
 endef
 
-.PHONY: lp-defects lp-defects-trace lp-defects-frame lp-defects-add
-lp-defects: lp-defects-trace lp-defects-frame lp-defects-add
+.PHONY: lp-defects lp-defects-trace lp-defects-frame lp-defects-add lp-defects-fault
+lp-defects: lp-defects-trace lp-defects-frame lp-defects-add lp-defects-fault
+
+# The add bench on a copy of the revision's design files with the fault
+lp-defects-fault:
+	rm -rf $(DEFECTS_WORK)/fault
+	mkdir -p $(DEFECTS_WORK)/fault/rtl
+	cp $(DEFECTS_AFTER) $(DEFECTS_WORK)/fault/rtl/
+	sed -i "$(DEFECTS_FAULT)" $(DEFECTS_WORK)/fault/rtl/$(notdir $(DEFECTS_FAULT_FILE))
+	if cmp -s $(DEFECTS_FAULT_FILE) $(DEFECTS_WORK)/fault/rtl/$(notdir $(DEFECTS_FAULT_FILE)); then \
+	    echo "fault not found in $(DEFECTS_FAULT_FILE), so no faulty copy was made"; exit 1; \
+	fi
+	$(call defects_build,add,$(DEFECTS_WORK)/fault/build,$(addprefix $(DEFECTS_WORK)/fault/rtl/,$(notdir $(DEFECTS_AFTER))))
+	timeout 600 $(DEFECTS_WORK)/fault/build/obj/bench +test=$(DEFECTS_FAULT_RUN) > $(DEFECTS_WORK)/fault/$(DEFECTS_FAULT_RUN).log 2>&1; \
+	    grep -q "^BENCH FAIL" $(DEFECTS_WORK)/fault/$(DEFECTS_FAULT_RUN).log \
+	    || { echo "$(DEFECTS_FAULT_RUN) did not fail on the faulty capture FIFO"; exit 1; }
+	grep -m 3 "$(DEFECTS_FAULT_CAUGHT)" $(DEFECTS_WORK)/fault/$(DEFECTS_FAULT_RUN).log
 
 lp-defects-trace lp-defects-frame lp-defects-add: eco-rtl
 	$(call defects_bench,$(patsubst lp-defects-%,%,$@))

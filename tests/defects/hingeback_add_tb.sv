@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // hingeback_add_tb.sv
-// Add side checks after drop clock pauses and line resets
+// Add side checks after drop clock pauses, line resets and line clock stops
 // ----------------------------------------------------------------------------
 
 `timescale 1ns / 1ps
@@ -176,10 +176,15 @@ module hingeback_add_tb;
 
     // One line runs at a time, with new bits on the falling edge. The index
     // of the bit taken at each rising edge is kept for the last 8192 edges.
+    // The clock stops low after the falling edge that follows rising edge
+    // line_hold_at, and runs again when line_held is cleared.
     int      line_channel = 0;
     real     line_period  = 0.0;
     longint  taken_index [$];
     realtime taken_time  [$];
+    longint  line_rises   = 0;
+    longint  line_hold_at = -1;
+    bit      line_held    = 0;
 
     initial begin : line_clock
         real next_edge;
@@ -190,6 +195,7 @@ module hingeback_add_tb;
             #(next_edge - $realtime) line_clk[line_channel] = 1;
             taken_index.push_back(line_sent[line_channel] - 1);
             taken_time.push_back($realtime);
+            line_rises++;
             if (taken_time.size() > 8192) begin
                 void'(taken_index.pop_front());
                 void'(taken_time.pop_front());
@@ -198,6 +204,11 @@ module hingeback_add_tb;
             #(next_edge - $realtime) line_clk[line_channel] = 0;
             line_data[line_channel] = line_bit(line_channel, line_sent[line_channel]);
             line_sent[line_channel]++;
+            if (line_rises == line_hold_at) begin
+                line_held = 1;
+                wait (!line_held);
+                next_edge = $realtime;
+            end
         end
     end
 
@@ -1046,6 +1057,222 @@ module hingeback_add_tb;
     endtask
 
     // ========================================================================
+    // Runs: line_stop and line_stop_reset
+    // ========================================================================
+
+    // The line clock of a running DS3 channel stops STOPS times, for STOP_US
+    // each, with no LINE_RESET. While it is stopped the mapper finds no bits,
+    // so it sends zeros and raises a capture underflow (CHAN_EVENT bit 8),
+    // and no capture overflow (bit 7) may be raised. The bits sampled before
+    // the stop in whole bytes must all be sent, in order, with no other bit
+    // among them.
+    //
+    // In line_stop the clock then simply runs again, and the line bits after
+    // it must follow those before it, none lost, sent twice or out of order.
+    // In line_stop_reset, LINE_RESET is set as the clock runs again and
+    // cleared LINE_RESET_US later, so each stop starts from a mapper that was
+    // released as the Interface gives, and only the bits up to each stop and
+    // those after each release are judged.
+    //
+    // The add payload is cut at every zero run of GAP_BITS or more: the
+    // line's PRBS has no zero run longer than 14 bits, and a stop starves the
+    // mapper for several hundred bits. Each piece, which starts and ends
+    // with a one, must be a run of consecutive line bits. Before a stop, the
+    // line bits after the piece up to the last whole byte sampled must all be
+    // zero, since only those can hide among the zeros sent while starved. In
+    // line_stop, the line bits between two pieces must all be zero, so that
+    // none was lost.
+    //
+    // The clock runs for RUN_BYTES + r bytes before stop r, so the capture
+    // FIFO's write pointer stops at even and odd codes.
+    localparam int  STOPS         = 4;
+    localparam int  RUN_BYTES     = 101;
+    localparam real STOP_US       = 10.0;
+    localparam real LINE_RESET_US = 4.0;
+    localparam real SETTLE_US     = 20.0;
+    localparam real TAIL_US       = 40.0;
+    localparam int  GAP_BITS      = 64;
+
+    task automatic run_line_stop(bit reprime);
+        int        channel;
+        bit [31:0] value;
+        realtime   start;
+        longint    stop_index [STOPS];
+        bit        stream [$];
+        int        piece_first [$];
+        int        piece_last [$];
+        longint    piece_line [$];
+        int        zeros;
+        int        position;
+        int        count;
+        bit [14:0] window;
+        longint    base;
+        longint    latest;
+        longint    line_index;
+        longint    piece_end;
+        int        mismatch;
+        int        lost;
+        int        stops_judged;
+        real       tail_us;
+
+        if (!$value$plusargs("channel=%d", channel))
+            channel = 5;
+        follower[channel].e3       = 0;
+        follower[channel].demap_on = 1;
+        line_channel = channel;
+        line_period  = DS3_PERIOD;
+
+        start = $realtime;
+        reg_write(chan_address(channel, CHAN_CTRL), CORE_HELD | LINE_HELD);
+        reg_write(chan_address(channel, CHAN_CTRL), 32'h0);
+        wait_pointers(1 << (channel - 1), start, 1000.0, "start");
+        wait_us(2.0 * FRAME_US);
+        judging = 1;
+        reg_write(chan_address(channel, CHAN_EVENT), ALL_EVENTS);
+
+        follower[channel].bits.delete();
+        follower[channel].collect = 1;
+        for (int round = 0; round < STOPS; round++) begin
+            line_hold_at = line_rises + 8 * (RUN_BYTES + round);
+            wait (line_held);
+            stop_index[round] = taken_index[$];
+            wait_us(STOP_US);
+            reg_read(chan_address(channel, CHAN_EVENT), value);
+            if (value[8] != 1'b1)
+                fail($sformatf("ch%0d stop %0d: CHAN_EVENT is 0x%03x, capture underflow (bit 8) not set while the line clock is stopped",
+                               channel, round + 1, value[9:0]));
+            if (value[7] != 1'b0)
+                fail($sformatf("ch%0d stop %0d: CHAN_EVENT is 0x%03x, capture overflow (bit 7) set",
+                               channel, round + 1, value[9:0]));
+            if (reprime) begin
+                reg_write(chan_address(channel, CHAN_CTRL), LINE_HELD);
+                line_held = 0;
+                wait_us(LINE_RESET_US);
+                reg_write(chan_address(channel, CHAN_CTRL), 32'h0);
+                wait_us(SETTLE_US);
+            end else begin
+                line_held = 0;
+            end
+            reg_write(chan_address(channel, CHAN_EVENT), ALL_EVENTS);
+        end
+        line_hold_at = -1;
+        if (!$value$plusargs("tail_us=%f", tail_us))
+            tail_us = TAIL_US;
+        wait_us(tail_us);
+        follower[channel].collect = 0;
+        reg_read(chan_address(channel, CHAN_EVENT), value);
+        if (value[7] != 1'b0)
+            fail($sformatf("ch%0d: CHAN_EVENT is 0x%03x after the last stop, capture overflow (bit 7) set",
+                           channel, value[9:0]));
+
+        // Pieces between zero runs of GAP_BITS or more
+        stream = follower[channel].bits;
+        count  = stream.size();
+        if (verbose)
+            for (int k = 0; k < count; k += 100) begin
+                string text;
+                text = "";
+                for (int j = k; j < k + 100 && j < count; j++)
+                    text = {text, stream[j] ? "1" : "0"};
+                note($sformatf("payload bits from %0d: %s", k, text));
+            end
+        zeros    = 0;
+        position = 0;
+        while (position < count && stream[position] == 0)
+            position++;
+        if (position < count)
+            piece_first.push_back(position);
+        for (int k = position; k < count; k++) begin
+            if (stream[k] == 0) begin
+                zeros++;
+                continue;
+            end
+            if (zeros >= GAP_BITS) begin
+                piece_last.push_back(k - zeros - 1);
+                piece_first.push_back(k);
+            end
+            zeros = 0;
+        end
+        if (piece_first.size() > piece_last.size()) begin
+            position = count - 1;
+            while (stream[position] == 0)
+                position--;
+            piece_last.push_back(position);
+        end
+        if (piece_first.size() != STOPS + 1) begin
+            fail($sformatf("ch%0d: add payload has %0d pieces between zero runs of %0d bits or more, %0d expected",
+                           channel, piece_first.size(), GAP_BITS, STOPS + 1));
+            return;
+        end
+
+        // Each piece is a run of consecutive line bits
+        latest = line_sent[channel] - 1;
+        for (int p = 0; p <= STOPS; p++) begin
+            if (piece_last[p] - piece_first[p] + 1 < 64) begin
+                fail($sformatf("ch%0d: piece %0d of the add payload holds only %0d bits", channel, p,
+                               piece_last[p] - piece_first[p] + 1));
+                return;
+            end
+            window = 0;
+            for (int k = piece_first[p]; k < piece_first[p] + 15; k++)
+                window = {window[13:0], stream[k]};
+            base       = (longint'(prbs_index[window]) - 14 - channel_phase(channel) + 2 * PRBS_PERIOD) % PRBS_PERIOD;
+            line_index = latest - ((latest - base) % PRBS_PERIOD + PRBS_PERIOD) % PRBS_PERIOD;
+            while (line_index + (piece_last[p] - piece_first[p]) > latest)
+                line_index -= PRBS_PERIOD;
+            mismatch = -1;
+            for (int k = piece_first[p]; k <= piece_last[p] && mismatch < 0; k++)
+                if (line_index < 0 || stream[k] != line_bit(channel, line_index + (k - piece_first[p])))
+                    mismatch = k - piece_first[p];
+            if (mismatch >= 0) begin
+                fail($sformatf("ch%0d: piece %0d of the add payload (%0d bits) follows the line only over its first %0d bits",
+                               channel, p, piece_last[p] - piece_first[p] + 1, mismatch));
+                return;
+            end
+            piece_line.push_back(line_index);
+        end
+
+        // Every whole byte before a stop sent, and in line_stop no line bit
+        // lost between two pieces
+        stops_judged = 0;
+        for (int p = 0; p < STOPS; p++) begin
+            piece_end = piece_line[p] + (piece_last[p] - piece_first[p]);
+            if (piece_end > stop_index[p]) begin
+                fail($sformatf("ch%0d stop %0d: piece ends at line bit %0d, after the last bit sampled, %0d",
+                               channel, p + 1, piece_end, stop_index[p]));
+                continue;
+            end
+            lost = 0;
+            for (longint index = piece_end + 1; index <= stop_index[p] - 7; index++)
+                lost += line_bit(channel, index);
+            if (lost != 0) begin
+                fail($sformatf("ch%0d stop %0d: line bits sent up to %0d, %0d ones sampled in whole bytes before the stop at %0d not sent",
+                               channel, p + 1, piece_end, lost, stop_index[p]));
+                continue;
+            end
+            if (!reprime) begin
+                if (piece_line[p + 1] <= piece_end) begin
+                    fail($sformatf("ch%0d stop %0d: line bits %0d to %0d sent again after the line clock ran again",
+                                   channel, p + 1, piece_line[p + 1], piece_end));
+                    continue;
+                end
+                for (longint index = piece_end + 1; index < piece_line[p + 1]; index++)
+                    lost += line_bit(channel, index);
+                if (lost != 0) begin
+                    fail($sformatf("ch%0d stop %0d: line bits %0d to %0d never sent, %0d of them ones",
+                                   channel, p + 1, piece_end + 1, piece_line[p + 1] - 1, lost));
+                    continue;
+                end
+            end
+            note($sformatf("ch%0d stop %0d: line bits sent up to %0d, last bit sampled %0d, sent again from %0d",
+                           channel, p + 1, piece_end, stop_index[p], piece_line[p + 1]));
+            stops_judged++;
+        end
+        if (stops_judged != STOPS)
+            fail($sformatf("only %0d of %0d stops judged", stops_judged, STOPS));
+    endtask
+
+    // ========================================================================
     // Sequencer
     // ========================================================================
 
@@ -1073,6 +1300,8 @@ module hingeback_add_tb;
             "store_pause":      run_store_pause();
             "line_release_ds3": run_line_release(0);
             "line_release_e3":  run_line_release(1);
+            "line_stop":        run_line_stop(0);
+            "line_stop_reset":  run_line_stop(1);
             default:            fail($sformatf("unknown test %s", test_name));
         endcase
 
