@@ -17,7 +17,7 @@ DEFECTS_VERILATOR = verilator --binary --timing -j $(DEFECTS_JOBS) -Wno-fatal -W
 DEFECTS_BENCHES   = trace frame add
 
 # Runs of each bench, and the line each prints on its defect
-DEFECTS_RUNS_trace    = trace_accept trace_increment trace_decrement trace_ndf rei_limit rei_sum
+DEFECTS_RUNS_trace    = trace_accept trace_increment trace_decrement trace_ndf trace_late rei_limit rei_sum
 DEFECTS_RUNS_frame    = j1_before_c1 first_c1_after_rst
 DEFECTS_RUNS_add      = store_pause line_release_ds3 line_release_e3
 
@@ -26,6 +26,7 @@ DEFECTS_CAUGHT_trace_accept       = $(DEFECTS_TRACE_CAUGHT)
 DEFECTS_CAUGHT_trace_increment    = $(DEFECTS_TRACE_CAUGHT)
 DEFECTS_CAUGHT_trace_decrement    = $(DEFECTS_TRACE_CAUGHT)
 DEFECTS_CAUGHT_trace_ndf          = $(DEFECTS_TRACE_CAUGHT)
+DEFECTS_CAUGHT_trace_late         = $(DEFECTS_TRACE_CAUGHT)
 DEFECTS_CAUGHT_rei_limit          = carries REI [0-9]*, at most 8 expected
 DEFECTS_CAUGHT_rei_sum            = carries REI [0-9]*, at most 8 expected
 DEFECTS_CAUGHT_j1_before_c1       = in NORM with pointer [0-9]*.*its TU-3 sent only [0-9]*
@@ -34,12 +35,10 @@ DEFECTS_CAUGHT_store_pause        = transmit re-centre (bit 6) not set\|the byte
 DEFECTS_CAUGHT_line_release_ds3   = first line bit mapped is [0-9]* line clocks after the release
 DEFECTS_CAUGHT_line_release_e3    = first line bit mapped is [0-9]* line clocks after the release\|no line bit mapped within
 
-# Listed misses, which stay in and are expected to fail until the design is
-# mended. trace_late: the J1 of the last NORM window, sent in row 1 after the
-# H2 that enters AIS, is not written to the trace. line_stop: after a line
-# clock stop, the mapper stays started on an empty capture FIFO and sends
-# starved zeros among the line bits until the fill reaches its target again.
-DEFECTS_MISSES_trace  = trace_late
+# A listed miss, which stays in and is expected to fail until the design is
+# mended. line_stop: after a line clock stop, the mapper stays started on an
+# empty capture FIFO and sends starved zeros among the line bits until the
+# fill reaches its target again.
 DEFECTS_MISSES_add    = line_stop
 
 # Own runs that must pass on the revision's RTL and that sign-off also runs

@@ -425,9 +425,10 @@ module hb_ptr_interp (
             data_j1    = data_write && cur_pointer == 10'd0;
         end
 
-        // Payload
+        // Payload. Bytes up to the next H3 belong to the window that the
+        // last H3 opened, so an H2 that leaves NORM does not stop them.
         if (s1_payload) begin
-            data_write = cur_norm && cur_period_norm && !(s1_first && cur_skip_first);
+            data_write = cur_period_norm && !(s1_first && cur_skip_first);
             data_j1    = data_write && s1_offset == cur_pointer;
         end
 
@@ -439,7 +440,8 @@ module hb_ptr_interp (
                 nxt_bip_acc       = s1_byte;
                 nxt_b3_index      = 7'd0;
                 nxt_check_pending = cur_bip_armed;
-                nxt_bip_armed     = 1'b1;
+                // a J1 after the H2 that left NORM starts no B3 check
+                nxt_bip_armed     = cur_norm;
             end else begin
                 nxt_bip_acc = cur_bip_acc ^ s1_byte;
                 if (cur_b3_index != B3_INDEX) begin
