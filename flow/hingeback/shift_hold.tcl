@@ -42,7 +42,24 @@ proc worst_hold {} {
 
 puts "shift hold before repair: [worst_hold]"
 
+# A chain link whose only loads sit on the kept add flops stops the repair
+# (RSZ-3009, no loads left to buffer). The flops' flags are lifted for the
+# repair alone: hold repair only adds buffers ahead of their inputs, and
+# their output nets stay kept.
+set kept_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 0
+        lappend kept_flops $inst
+    }
+}
+puts "shift hold: [llength $kept_flops] kept flops open to the repair"
+
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+
+foreach inst $kept_flops {
+    $inst setDoNotTouch 1
+}
 
 detailed_placement
 check_placement -verbose
