@@ -66,6 +66,14 @@ export SCAN_DOMAIN_ORDER = drop core spi
 
 export PRE_GLOBAL_ROUTE_TCL = $(LP_DIR)/route.tcl
 
+# Antenna repair runs in the hooks after each routing step, where the kept
+# add path nets can take diodes, in place of the stock steps
+export SKIP_ANTENNA_REPAIR           = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+export HINGEBACK_ANTENNA_ITERATIONS  = 5
+export POST_GLOBAL_ROUTE_TCL         = $(LP_DIR)/route_antennas.tcl
+export POST_DETAIL_ROUTE_TCL         = $(LP_DIR)/detail_antennas.tcl
+
 # ============================================================================
 # Constraints
 # ============================================================================
