@@ -32,10 +32,10 @@
 # Delays are estimated from the design's own cells before any edit: the
 # timer is not asked again once a clock net under extracted parasitics has
 # been split (see timing_skew.tcl). The estimates miss by up to 0.09 ns
-# (run 077), so the make rules run the stage twice, the second time on
-# sign-off's extraction of the first pass's database, with the cell names
-# of CLOCK_BALANCE_PREFIX. The levels report on the final extraction is
-# the measure.
+# (run 077), so the make rules run the stage three times, each later pass
+# on sign-off's extraction of the one before's database, with the cell
+# names of CLOCK_BALANCE_PREFIX. The levels report on the final extraction
+# is the measure.
 foreach lib $::env(CHECK_SLOW_LIBS) {
     read_liberty $lib
 }
@@ -58,6 +58,12 @@ if {[info exists ::env(CLOCK_BALANCE_PREFIX)]} {
     set prefix $::env(CLOCK_BALANCE_PREFIX)
 }
 set margin $::env(CLOCK_BALANCE_MARGIN)
+# Greatest half perimeter of a group of pins moved behind one chain (um)
+set span 150
+if {[info exists ::env(CLOCK_BALANCE_SPAN)]} {
+    set span $::env(CLOCK_BALANCE_SPAN)
+}
+set span_dbu [expr {round($span * $dbu)}]
 set clocks {core_clk drop_clk}
 
 proc value {pin property} {
@@ -655,19 +661,74 @@ proc visit {name} {
     if {![dict exists $net_sinks $name]} {
         return
     }
-    # Early pins on this net: together, or one by one
+    # Early pins on this net, in groups that lie close together: each
+    # group goes behind a chain of its own, placed at its centre. A group
+    # spans at most CLOCK_BALANCE_SPAN um (half perimeter) and 8 pins, and
+    # a slice's clock pin is a group of its own. One buffer at the centre
+    # of pins 0.5 to 2 mm apart gave slices 0.29 ns and registers 0.18 ns
+    # of clock slew at the typical corner (run 084), and made the slices
+    # late.
     set early {}
-    set group_need 0.0
-    set group_room 1e9
     foreach id [dict get $net_sinks $name] {
         if {[dict get $need $id] > 0.0} {
             lappend early $id
-            set group_need [expr {max($group_need, [dict get $need $id])}]
-            set group_room [expr {min($group_room, [dict get $room $id])}]
         }
     }
     if {![llength $early]} {
         return
+    }
+    foreach group [sink_groups $early] {
+        plan_group $name $driver $group
+    }
+}
+
+# Groups of the given sinks by place, in a fixed order: a pin joins the
+# first group whose box it keeps within the span and whose count stays
+# at 8 or less; a slice's pin stays alone.
+proc sink_groups {ids} {
+    global sinks span_dbu
+    set groups {}
+    set boxes {}
+    foreach id $ids {
+        set iterm [lindex [dict get $sinks $id] 3]
+        lassign [$iterm getAvgXY] found x y
+        set slice [expr {[[[$iterm getInst] getMaster] getName] eq "hb_chan"}]
+        set joined 0
+        if {!$slice} {
+            for {set i 0} {$i < [llength $groups]} {incr i} {
+                lassign [lindex $boxes $i] kind x0 y0 x1 y1
+                if {$kind ne "cells" || [llength [lindex $groups $i]] >= 8} {
+                    continue
+                }
+                set nx0 [expr {min($x0, $x)}]
+                set ny0 [expr {min($y0, $y)}]
+                set nx1 [expr {max($x1, $x)}]
+                set ny1 [expr {max($y1, $y)}]
+                if {($nx1 - $nx0) + ($ny1 - $ny0) <= $span_dbu} {
+                    lset groups $i [concat [lindex $groups $i] [list $id]]
+                    lset boxes $i [list cells $nx0 $ny0 $nx1 $ny1]
+                    set joined 1
+                    break
+                }
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $id]
+            lappend boxes [list [expr {$slice ? "slice" : "cells"}] $x $y $x $y]
+        }
+    }
+    return $groups
+}
+
+# One group of early pins on tree net 'name': together behind one chain,
+# or one by one
+proc plan_group {name driver early} {
+    global need room small sinks plan left
+    set group_need 0.0
+    set group_room 1e9
+    foreach id $early {
+        set group_need [expr {max($group_need, [dict get $need $id])}]
+        set group_room [expr {min($group_room, [dict get $room $id])}]
     }
     # A slice's clock pin gets a strong buffer beside it, as its slew sits
     # near the limit.
@@ -679,9 +740,13 @@ proc visit {name} {
     }
     # The new buffer drives the moved pins over wires about as long as
     # before, so its delay is taken as the larger of its delay into one
-    # pin and the old driver's delay into the whole net.
+    # pin and the old driver's delay into the whole net. A slice's buffer
+    # stands beside its one pin and adds its delay into one pin: the old
+    # driver's delay into a net of 12 slices (0.202 ns) left every slice
+    # without a chain that fits its room (run 084).
     set base [dict get $small $buffer]
-    if {$driver ne "NULL"} {
+    set alone [expr {$buffer eq "sg13g2_buf_8" && [llength $early] == 1}]
+    if {$driver ne "NULL" && !$alone} {
         set driver_inst [$driver getInst]
         set out_pin [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]
         foreach candidate [$driver_inst getITerms] {

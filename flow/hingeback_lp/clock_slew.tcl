@@ -125,6 +125,35 @@ foreach pin [all_registers -clock_pins] {
         dict set own_clock_pins [$iterm getId] 1
     }
 }
+# Groups of pins by place, in a fixed order: a pin joins the first group
+# whose box it keeps within 150 um of half perimeter.
+proc far_groups {iterms} {
+    set span [expr {150 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set groups {}
+    set boxes {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set joined 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [lindex $boxes $i] x0 y0 x1 y1
+            set nx0 [expr {min($x0, $x)}]
+            set ny0 [expr {min($y0, $y)}]
+            set nx1 [expr {max($x1, $x)}]
+            set ny1 [expr {max($y1, $y)}]
+            if {($nx1 - $nx0) + ($ny1 - $ny0) <= $span} {
+                lset groups $i [concat [lindex $groups $i] [list $iterm]]
+                lset boxes $i [list $nx0 $ny0 $nx1 $ny1]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $iterm]
+            lappend boxes [list $x $y $x $y]
+        }
+    }
+    return $groups
+}
 set added 0
 set new_master [$db findMaster $::env(CLOCK_SLEW_BUFFER)]
 dict for {name entry} [clock_slew_over $limit] {
@@ -159,28 +188,33 @@ dict for {name entry} [clock_slew_over $limit] {
         puts [format "clock slew: left %s, only pins of slices or buffers over the limit" $name]
         continue
     }
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $far {
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
+    # The far pins go in groups that lie close together, each behind a
+    # buffer of its own at its centre: one buffer at the centre of two
+    # groups 1 mm apart left both at 0.175 ns (run 084).
+    foreach group [far_groups $far] {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        incr added
+        set buffer [odb::dbInst_create $block $new_master "clock_slew_buffer_$added"]
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block "clock_slew_net_$added"]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        dict set resized [$buffer getName] $buffer
+        puts [format "clock slew: %s with %d pins of %s, worst clock pin %.3f ns" \
+            [$buffer getName] [llength $group] $name $worst]
     }
-    incr added
-    set buffer [odb::dbInst_create $block $new_master "clock_slew_buffer_$added"]
-    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block "clock_slew_net_$added"]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $branch
-    }
-    dict set resized [$buffer getName] $buffer
-    puts [format "clock slew: %s with %d pins of %s, worst clock pin %.3f ns" \
-        [$buffer getName] [llength $far] $name $worst]
 }
 puts "clock slew: [dict size $resized] buffers sized up or added, $added of them added"
 if {![dict size $resized]} {

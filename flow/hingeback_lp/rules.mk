@@ -270,11 +270,16 @@ HINGEBACK_LP_SKEW_WINDOW    = 0.42
 # new clock arrivals (runs 074 and 075 read the base variant's and left
 # fast hold misses).
 HINGEBACK_LP_BALANCE_RC_DB  = build/hingeback_lp/results/ihp-sg13g2/hingeback/balance_rc
-# The stage runs twice: the second pass reads sign-off's extraction of the
-# first one's database and delays the sinks that the first left early, as
-# its estimates missed by up to 0.09 ns (run 077).
+# The stage runs three times: each later pass reads sign-off's extraction
+# of the one before's database and delays the sinks that it left early, as
+# its estimates missed by up to 0.09 ns (run 077). After two passes the
+# skew was 0.500 ns on core_clk (run 084, before its slices' clock slew
+# was mended), with the earliest sinks 0.05 ns under the second pass's
+# estimate; the third pass planned 9 chains on that database.
 HINGEBACK_LP_BALANCE1_RC_DB = build/hingeback_lp/results/ihp-sg13g2/hingeback/balance1_rc
 HINGEBACK_LP_BALANCE1_RC    = build/signoff/hingeback_lp_balance1_rc
+HINGEBACK_LP_BALANCE2_RC_DB = build/hingeback_lp/results/ihp-sg13g2/hingeback/balance2_rc
+HINGEBACK_LP_BALANCE2_RC    = build/signoff/hingeback_lp_balance2_rc
 HINGEBACK_LP_BALANCE_RC     = build/signoff/hingeback_lp_balance_rc
 ifeq ($(HINGEBACK_LP_BALANCE),1)
 HINGEBACK_LP_SKEW_FROM      = $(HINGEBACK_LP_FINAL)/6_0_balshift.odb
@@ -310,7 +315,19 @@ ifeq ($(HINGEBACK_LP_BALANCE),1)
 	$(HINGEBACK_LP_FINAL_RUN) CHECK_SDC=constraints/hingeback_lp.sdc \
 	    FINAL_SLOW_SPEF=$(HINGEBACK_LP_BALANCE1_RC)/parasitics/slow_1p08V_125C.spef \
 	    CLOCK_BALANCE_WINDOW=$(HINGEBACK_LP_BALANCE_WINDOW) CLOCK_BALANCE_MARGIN=0.10 CLOCK_BALANCE_PREFIX=clock_balance2 \
-	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_0_balance1.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_0_balance.odb \
+	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_0_balance1.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_0_balance2.odb \
+	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_balance2_drc.rpt \
+	    openroad -no_init -threads $(HINGEBACK_LP_CORES) -exit flow/hingeback_lp/clock_balance.tcl \
+	    > build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_clock_balance2.log
+	grep "^clock balance:" build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_clock_balance2.log | grep -v "plan "
+	mkdir -p $(HINGEBACK_LP_BALANCE2_RC_DB)
+	cp $(HINGEBACK_LP_FINAL)/6_0_balance2.odb $(HINGEBACK_LP_BALANCE2_RC_DB)/6_final.odb
+	signoff run signoff/hingeback_lp.toml -D variant=balance2_rc --only parasitics --out $(HINGEBACK_LP_BALANCE2_RC) || true
+	test -s $(HINGEBACK_LP_BALANCE2_RC)/parasitics/slow_1p08V_125C.spef
+	$(HINGEBACK_LP_FINAL_RUN) CHECK_SDC=constraints/hingeback_lp.sdc \
+	    FINAL_SLOW_SPEF=$(HINGEBACK_LP_BALANCE2_RC)/parasitics/slow_1p08V_125C.spef \
+	    CLOCK_BALANCE_WINDOW=$(HINGEBACK_LP_BALANCE_WINDOW) CLOCK_BALANCE_MARGIN=0.10 CLOCK_BALANCE_PREFIX=clock_balance3 \
+	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_0_balance2.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_0_balance.odb \
 	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_balance_drc.rpt \
 	    openroad -no_init -threads $(HINGEBACK_LP_CORES) -exit flow/hingeback_lp/clock_balance.tcl \
 	    > build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_clock_balance.log
