@@ -1261,12 +1261,15 @@ die from the pad ring                       2,585 µm        2,585 µm        2,
 die, rounded to the nearest 10 µm           2,610 µm        2,590 µm        2,610 µm
 core, keep-out side                         1,930 µm,       1,910 µm,       1,930 µm,
                                             386 µm          382 µm          386 µm
-starting utilization, top                   52.07%          51.9%           52.2%
+starting utilization, top                   52.07%          51.9%           52.28%
 ==========================================  ==============  ==============  ==============
 
-With the mends the core sets the die by 28.9 µm over the pad ring, and
-the rounding down to 2,610 µm starts the top at 52.2%, within the levels
-report's band. The slice starts at 52.0%. The die stays under the limit
+With the mends the core sets the die by 28.9 µm over the pad ring. The
+rounding down to 2,610 µm and the core's snap to whole sites and rows
+inside it (1,929.60 x 1,927.80 µm) start the top at 52.28%. The levels
+report's band allows for both, up to 5 µm of rounding and one site (0.48
+µm) or row (3.78 µm) of snap on each side, and runs from 51.62% to
+52.38% (run 083). The slice starts at 52.0%. The die stays under the limit
 of a 2,640 µm square.
 
 9.8 Clock trees
