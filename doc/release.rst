@@ -68,13 +68,29 @@ Since then the revision's RTL mends seven defects of release 1.0
 units of the top. The verdicts and figures above are of the RTL before
 the mends (commit c5e6f0e). The mended revision was built by ``make -k
 signoff`` from a clean clone (run 082), restarted twice in the top's final
-rounds after fixes of the clock slew and clock balance stages. Its slice
-failed sign-off's mutants bar alone (25 of 30 against 26). Its top's
-whole run passed 28 checks, DRC and LVS among them, and failed
-``levels`` alone, which reads the slice's failed run: setup +0.586 ns,
-hold +0.033 ns, 135.04 mW, skew 0.500 / 0.429 ns. The levels report failed on the top's
-starting utilization (52.28% against 52.27%). Release 1.1 with the mends
-is therefore not signed off.
+rounds after fixes of the clock slew and clock balance stages, so the
+build is not one piece. Its slice first missed sign-off's mutants bar
+(25 of 30 against 26), and the levels report's band for the top's start
+left out the core's snap to sites and rows. On the same layout, with an
+own run of line clock stops counted as an extra bench of the slice, the
+whole runs end as given in the following table (run 083).
+
+================  ===========================  ====================================
+level             whole ``signoff run``        figures
+================  ===========================  ====================================
+``hb_chan_lp``    SIGNOFF PASS, 26 checks      setup +0.512 ns, hold +0.044 ns,
+                                               1.777 mW, mutants 26 of 30
+``hingeback_lp``  SIGNOFF PASS, 29 checks      setup +0.586 ns, hold +0.033 ns,
+                                               135.04 mW, skew 0.500 / 0.429 ns
+================  ===========================  ====================================
+
+The project's checks passed on that layout, the levels report among them
+(top start 52.28% within 51.62% to 52.38%). Neither level was run with
+``--release``. At a release the extra bench does not count, and the
+slice's own bench catches 25 of 30 mutants. The receive trace still
+loses a J1 that follows the H2 which leaves NORM (own run ``trace_late``,
+a listed miss), so the first of the seven defects is mended only in
+part, and the mended revision is not released.
 
 1.2 Figures
 -----------
@@ -104,9 +120,10 @@ mutants caught, all / control, top     28 of 30 / 20 of 20     26 of 30 / 20 of 
                                        (058)                   (071)
 =====================================  ======================  ======================
 
-The hand-off views of the revision's top are built from run 079's
-results and the slice's from run 071's (``make handoff``, excerpts in
-``runs/handoff``).
+The hand-off views of the revision's top and slice were built last
+from run 083's whole runs on the mended layout (``make handoff``,
+excerpts in ``runs/handoff``). Those of the revision before the mends
+came from runs 079 and 071.
 
 1.3 Open items
 --------------
@@ -130,6 +147,18 @@ results and the slice's from run 071's (``make handoff``, excerpts in
   cumulative ratios of 204.2 to 214.0 against 200 (run 073).
 - The E3 C-3 byte layout still rests on one secondary transcription of
   ITU-T G.707, clause 10.1.2.2.
+- The mended revision (runs 082 and 083) has no ``--release`` run and no
+  one-piece ``make signoff``, and its slice meets the mutants bar only with
+  the extra bench.
+- The interpreter writes the payload bytes that follow the H2 which leaves
+  NORM with the new state, so a J1 at offsets 680 to 764 of the last NORM
+  window never reaches the receive trace (own run ``trace_late``).
+- After a line clock stop without ``LINE_RESET`` the mapper sends starved
+  zeros among the first 90 to 550 line bits once the clock runs again
+  (own run ``line_stop``, run 083).
+- The first frame after ``rst_n`` carries an extra ``add_c1j1`` pulse, and
+  the one or two transmit store reads that straddle the end of a drop
+  clock pause can return a byte written over during the pause.
 
 2 Release 1.0
 =============

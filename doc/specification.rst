@@ -1455,4 +1455,6 @@ The mended revision's layout (run 082) keeps the die at 2,610 µm, set by
 the core. Its top gives +0.586 ns of setup (``add_data`` at the slow
 corner), +0.033 ns of hold (``shift``, fast corner), 135.04 mW on
 the workload and a skew of 0.500 ns on ``core_clk`` and 0.429 ns on
-``drop_clk``. Its slice gives +0.512 ns and +0.044 ns at 1.777 mW.
+``drop_clk``. Its slice gives +0.512 ns and +0.044 ns at 1.777 mW. Both
+whole runs end SIGNOFF PASS on that layout (run 083), the slice's with an
+own run of line clock stops as an extra bench.

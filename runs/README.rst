@@ -86,6 +86,8 @@ run record                      level     stage WNS    TNS     hold   overflow D
 081 lp_defect_mends            both      rtl   --     --      --     --       --  --
 082 lp_mended_signoff          hb_chan   final +0.512 0.000   +0.044 --       0   46,360
 082 lp_mended_signoff          hingeback final +0.586 0.000   +0.033 --       0   729,735
+083 lp_line_stop_signoff        hb_chan   final +0.512 0.000   +0.044 --       0   46,360
+083 lp_line_stop_signoff        hingeback final +0.586 0.000   +0.033 --       0   729,735
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their
@@ -139,4 +141,5 @@ its overflow is the global route's.
 Run 081 mends release 1.0's defects in the revision's RTL and judges the
 RTL, the own defect runs, the gating proof and the floorplan check. Run
 082 builds and signs off the mended revision; its rows give the slice and
-the top.
+the top. Run 083 repeats both whole runs on run 082's databases, with the
+slice's extra bench of line clock stops.

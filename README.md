@@ -29,16 +29,18 @@ own run for each defect passes there and fails on release 1.0's RTL
 RTL with the same mends (run 081). The mended revision was built by
 `make -k signoff` from a clean clone (run 082), which stopped twice in the
 top's final rounds on faults of its scripts and was restarted there after
-each fix, so it is not one piece. The slice's whole run failed on
-mutants alone (25 of 30 against 26, listed in `signoff/pending`), so the
-mended slice is not signed off. The top's whole run ended SIGNOFF FAIL
-with 28 checks passed, DRC, LVS, crossings and mutants among them, and
-only `levels` failed, because it reads the slice's failed run: setup
-+0.586 ns, hold +0.033 ns, 135.04 mW on the workload against the goal of
-150 mW, skew 0.500 ns on `core_clk` and 0.429 ns on `drop_clk`, die
-2,610 µm. The figures in the rest of this page are
-those of the revision before the mends (commit c5e6f0e), unless a run of
-082 or later is named.
+each fix, so it is not one piece. On that layout, with an own run of line
+clock stops counted as an extra bench of the slice, the slice's whole run
+ends SIGNOFF PASS with 26 checks (mutants 26 of 30) and the top's whole run
+SIGNOFF PASS with 29 checks (run 083): setup +0.586 ns, hold +0.033 ns, 135.04 mW on the
+workload against the goal of 150 mW, skew 0.500 ns on `core_clk` and
+0.429 ns on `drop_clk`, die 2,610 µm. The project's checks pass on it,
+the levels report among them (top start 52.28%). The receive trace still
+loses a J1 that follows the H2 which leaves NORM (own run `trace_late`, a
+listed miss), so the first defect is mended only in part, and the mended
+revision is not released. The figures in the rest
+of this page are those of the revision before the mends (commit c5e6f0e),
+unless a run of 082 or later is named.
 
 Release 1.1 is revision 1.1 (Specification, section 9): the ECO chip's
 function, pin for pin, with 2,883 of the top's 6,222 flops and 105 of each
@@ -134,7 +136,8 @@ in one piece from a clean clone (run 071); own runs that catch the top's
 two mutant survivors in gated banks (`make lp-survivors`); the pad list
 and bond diagram of the revision's die (`doc/pad_list_lp.rst`,
 `doc/bond_diagram_lp.png`); the hand-off views of the revision's top
-(`make handoff`, from run 079) and slice (from run 071).
+and slice (`make handoff`, from run 083's whole runs on the mended
+layout).
 
 Open:
 
@@ -178,15 +181,20 @@ Open:
   guidance for this kit lets up to 220 stand there.
 - The E3 C-3 byte layout still rests on one secondary transcription of
   ITU-T G.707, clause 10.1.2.2.
-- The mended slice misses sign-off's mutants bar, 25 of 30 against 26
-  (run 082, `signoff/pending`). Three survivors lie in the mapper's start
-  level and move the start fill by 5.3 bits or less, within the capture
-  FIFO's margin, so no rule at the pins tells them apart. One of them is
-  cleared again by the frame start. The slice is therefore not signed
-  off with the mends.
+- The mended slice meets sign-off's mutants bar, 26 of 30, only with the
+  extra bench `line_stop_reset` (run 083). Its own bench catches 25, so a
+  `--release` run of the slice would fail, and none was made. Three
+  survivors lie in the mapper's start level and move the start fill by
+  5.3 bits or less, within the capture FIFO's margin, so no rule at the
+  pins tells them apart (`tb/README.rst`).
+- After a line clock stop without `LINE_RESET`, the mapper stays started
+  on the empty capture FIFO and sends starved zeros among the first 90 to
+  550 line bits once the clock runs again, 8 to 16 zeros each time (run
+  083). The Interface gives no rule for this case. The own run `line_stop`
+  shows it and stays in as a listed miss.
 - The interpreter writes the payload bytes of rows 0 and 1 that follow the
   H2 which leaves NORM with the new state, while the Interface, section
-  2.4, hands them to the old window. A J1 there (pointers 595 to 764)
+  2.4, hands them to the old window. A J1 there (offsets 680 to 764)
   never reaches the receive trace. The own run `trace_late` shows it and
   stays in as a listed miss (run 081).
 - The first frame after `rst_n` carries an extra `add_c1j1` pulse 3 bus
@@ -218,7 +226,8 @@ deliberate failing inputs (wrong settings, a missing top database and the
 slice's database given as the top's), the gating proof (`make lp-equiv`)
 with its deliberate failing input (`make lp-equiv-fails`), the own
 survivor runs (`make lp-survivors`) and the own runs against release
-1.0's defects (`make lp-defects`). The command's two runs and the defect
+1.0's defects and of line clock stops, with a faulty copy of the capture
+FIFO that the stop run must fail (`make lp-defects`). The command's two runs and the defect
 runs go on in the background beside the flow, with 8 cores for the top,
 5 for the slice and 2 for each defect bench build. On a clean checkout with an empty HOME,
 `.ci/run` took 53 minutes for commit d931e3a, and 90 minutes on a clone
