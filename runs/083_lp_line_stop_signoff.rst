@@ -63,7 +63,9 @@ whole sites and rows, which took the mended top's core to 1,929.60 x
 to the rounding on each side, and runs from 51.62% to 52.38%. The top
 starts at 52.28% and passes. With 20 rows taken off the floorplan's core,
 the report fails (``starting utilization 54.42% outside 51.61% to
-52.39%``).
+52.39%``). The script is shared with release 1.0, whose top starts at
+52.07% (run 045), inside the old band and the new one, so its verdict
+does not change. It was not run again for release 1.0.
 
 Whole runs
 ----------
