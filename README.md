@@ -192,8 +192,8 @@ Open:
   550 line bits once the clock runs again, 8 to 16 zeros each time (run
   083). The Interface gives no rule for this case. The own run `line_stop`
   shows it and stays in as a listed miss.
-- The interpreter writes the payload bytes of rows 0 and 1 that follow the
-  H2 which leaves NORM with the new state, while the Interface, section
+- The interpreter writes the payload bytes of row 1 that follow the H2
+  which leaves NORM with the new state, while the Interface, section
   2.4, hands them to the old window. A J1 there (offsets 680 to 764)
   never reaches the receive trace. The own run `trace_late` shows it and
   stays in as a listed miss (run 081).
