@@ -230,8 +230,10 @@ survivor runs (`make lp-survivors`) and the own runs against release
 FIFO that the stop run must fail (`make lp-defects`). The command's two runs and the defect
 runs go on in the background beside the flow, with 8 cores for the top,
 5 for the slice and 2 for each defect bench build. On a clean checkout with an empty HOME,
-`.ci/run` took 53 minutes for commit d931e3a, and 90 minutes on a clone
-while the top's layout was being built beside it. `make ci-1.0` runs the same for
+`.ci/run` took 53 minutes for commit d931e3a, 90 minutes on a clone
+while the top's layout was being built beside it, and 38 minutes for
+commit 9cd7413 on a clean clone with an empty HOME, where it ended with
+exit status 0. `make ci-1.0` runs the same for
 release 1.0's levels.
 
 `make -k signoff` builds release 1.1 from a clean checkout: the revision's
