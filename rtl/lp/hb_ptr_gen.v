@@ -113,6 +113,12 @@ module hb_ptr_gen (
     wire [8:0]  stm1_col = col[10:2];
     wire [1:0]  au4      = col[1:0];
 
+    // A frame mark moves the frame unless the counter would have reached its
+    // restart slot at the same edge anyway. The offsets measured before a
+    // move belong to the old frame, so a pending new data flag is dropped
+    // and the next J1 is measured again in the new one.
+    wire        frame_moved = spine_mark && !((row == 4'd0) && (col == RESTART_COL - 11'd1));
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             row     <= 4'd0;
@@ -417,14 +423,15 @@ module hb_ptr_gen (
                 end
             end
 
-            // A J1 mismatch wins over the clear at H1
+            // A J1 mismatch wins over the clear at H1; a frame move clears
+            // the flag too (no mismatch is judged at a frame mark)
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     ndf_pending[n] <= 1'b0;
                 end else begin
                     if (ndf_enable) begin
                         ndf_pending[n] <= 1'b1;
-                    end else if (pointer_enable) begin
+                    end else if (pointer_enable || frame_moved) begin
                         ndf_pending[n] <= 1'b0;
                     end
                 end
