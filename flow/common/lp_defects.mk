@@ -18,7 +18,7 @@ DEFECTS_BENCHES   = trace frame add
 
 # Runs of each bench, and the line each prints on its defect
 DEFECTS_RUNS_trace    = trace_accept trace_increment trace_decrement trace_ndf trace_late rei_limit rei_sum
-DEFECTS_RUNS_frame    = j1_before_c1 first_c1_after_rst
+DEFECTS_RUNS_frame    = j1_before_c1 first_c1_after_rst ndf_before_c1 ndf_bus_release
 DEFECTS_RUNS_add      = store_pause line_release_ds3 line_release_e3
 
 DEFECTS_TRACE_CAUGHT  = receive trace word [0-9] reads 0x[0-9a-f]*, expected 0x[0-9a-f]*
@@ -31,14 +31,18 @@ DEFECTS_CAUGHT_rei_limit          = carries REI [0-9]*, at most 8 expected
 DEFECTS_CAUGHT_rei_sum            = carries REI [0-9]*, at most 8 expected
 DEFECTS_CAUGHT_j1_before_c1       = in NORM with pointer [0-9]*.*its TU-3 sent only [0-9]*
 DEFECTS_CAUGHT_first_c1_after_rst = in NORM with pointer [0-9]*.*its TU-3 sent only [0-9]*
+DEFECTS_CAUGHT_ndf_before_c1      = NDF to offset [0-9]* (H1 0x[0-9a-f]*, H2 0x[0-9a-f]*) at .*not a J1
+DEFECTS_CAUGHT_ndf_bus_release    = NDF to offset [0-9]* (H1 0x[0-9a-f]*, H2 0x[0-9a-f]*) at .*not a J1
 DEFECTS_CAUGHT_store_pause        = transmit re-centre (bit 6) not set\|the byte there is 0x[0-9a-f]*, not a J1
 DEFECTS_CAUGHT_line_release_ds3   = first line bit mapped is [0-9]* line clocks after the release
 DEFECTS_CAUGHT_line_release_e3    = first line bit mapped is [0-9]* line clocks after the release\|no line bit mapped within
 
-# A listed miss, which stays in and is expected to fail until the design is
-# mended. line_stop: after a line clock stop, the mapper stays started on an
-# empty capture FIFO and sends starved zeros among the line bits until the
-# fill reaches its target again.
+# A listed miss, which stays in and is expected to fail. line_stop: after a
+# line clock stop with LINE_RESET at 0, the mapper stays started on an empty
+# capture FIFO and sends starved zeros among the line bits until the fill
+# reaches its target again. The Interface, section 5.1, allows a line clock
+# to be absent only while LINE_RESET holds the channel, so the run lies
+# outside it and the design is not changed for it.
 DEFECTS_MISSES_add    = line_stop
 
 # Own runs that must pass on the revision's RTL and that sign-off also runs

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // hingeback_frame_tb.sv
-// Chip testbench for drop bus framing after resets
+// Chip testbench for framing and NDF pointers after resets
 // ----------------------------------------------------------------------------
 
 `timescale 1ns / 1ps
@@ -17,12 +17,15 @@ module hingeback_frame_tb;
     localparam int        ADDR_GLOBAL_STATUS = 'h0003;
     localparam int        ADDR_MEMORY        = 'h1000;
 
+    localparam int        CHAN_CTRL          = 0;
     localparam int        CHAN_STATUS        = 1;
     localparam int        CHAN_EVENT         = 2;
+    localparam int        TRACE_WORD         = 4;
     localparam int        NDF_WORD           = 11;
 
     localparam bit [31:0] BUS_RESET          = 32'h1;
     localparam bit [31:0] BUS_READY          = 32'h2;
+    localparam bit [31:0] LINE_HELD          = 32'h4;
     localparam bit [31:0] EVENTS_ALL         = 32'h3ff;
     localparam bit [31:0] EVENTS_BAD         = 32'h01b;
     localparam bit [31:0] EVENT_NDF          = 32'h004;
@@ -33,6 +36,10 @@ module hingeback_frame_tb;
 
     function automatic int ndf_address(int channel);
         return ADDR_MEMORY + 16 * (channel - 1) + NDF_WORD;
+    endfunction
+
+    function automatic int trace_address(int channel, int word);
+        return ADDR_MEMORY + 16 * (channel - 1) + TRACE_WORD + word;
     endfunction
 
     // ========================================================================
@@ -142,8 +149,9 @@ module hingeback_frame_tb;
     // Clocks
     // ========================================================================
 
-    real core_period = 8.573;
-    real drop_period = 12.8595;
+    real core_period  = 8.573;
+    real drop_period  = 12.8595;
+    bit  drop_running = 1;
 
     initial begin : core_clock
         int period_ps;
@@ -161,6 +169,10 @@ module hingeback_frame_tb;
         real next_edge;
         next_edge = 0.0;
         forever begin
+            if (!drop_running) begin
+                wait (drop_running);
+                next_edge = $realtime;
+            end
             next_edge += drop_period / 2.0;
             #(next_edge - $realtime) drop_clk = 1;
             next_edge += drop_period / 2.0;
@@ -632,6 +644,488 @@ module hingeback_frame_tb;
     endtask
 
     // ========================================================================
+    // Add bus NDF checks
+    // ========================================================================
+
+    // Transmit trace bytes carry the position in the high nibble and a tag
+    // of the channel in the low one. No tag is 0x0, 0x8 or 0xf, so a trace
+    // byte never equals 0x00, 0xff, C2 or G1, nor a C-3 byte of a channel
+    // in LINE_RESET.
+    localparam int TRACE_TAG [1:12]  = '{1, 2, 3, 5, 6, 7, 9, 10, 11, 12, 13, 14};
+    localparam int FOLLOW_FRAMES     = 3;
+    localparam real FRAME_NS         = 125000.0;
+
+    function automatic byte trace_byte(int channel, int position);
+        return byte'(16 * (position % 16) + TRACE_TAG[channel]);
+    endfunction
+
+    function automatic int trace_position(int channel, byte value);
+        if (value[3:0] != TRACE_TAG[channel][3:0])
+            return -1;
+        return value[7:4];
+    endfunction
+
+    function automatic bit [31:0] trace_word(int channel, int word);
+        return {trace_byte(channel, 4 * word), trace_byte(channel, 4 * word + 1),
+                trace_byte(channel, 4 * word + 2), trace_byte(channel, 4 * word + 3)};
+    endfunction
+
+    // Add frame position
+    bit      add_watch     = 0;
+    bit      add_synced    = 0;
+    int      add_row       = 0;
+    int      add_column    = 0;
+    int      since_mark    = 1000;
+    int      add_moves     = 0;
+    string   stage         = "";
+
+    // Pointer bytes of the frame under way
+    byte     sent_h1        [1:12];
+    byte     sent_h2        [1:12];
+    bit      h1_seen        [1:12];
+    bit      h2_seen        [1:12];
+
+    // Window under way, frame 0 being the NDF frame
+    int      window_pointer [1:12];
+    int      window_frame   [1:12];
+    bit      window_found   [1:12];
+    bit      window_missed  [1:12];
+    int      stray_offset   [1:12];
+    byte     stray_byte     [1:12];
+
+    // Latest NDF and the frames after it
+    int      run_pointer    [1:12];
+    int      run_frames     [1:12];
+    int      run_j1s        [1:12];
+    bit      run_failed     [1:12];
+    int      trace_next     [1:12];
+    byte     ndf_h1         [1:12];
+    byte     ndf_h2         [1:12];
+    realtime ndf_time       [1:12];
+    realtime j1_time        [1:12];
+
+    int      ndf_judged     [1:12];
+
+    function automatic void clear_watch();
+        add_synced     = 0;
+        since_mark     = 1000;
+        add_moves      = 0;
+        h1_seen        = '{default: 0};
+        h2_seen        = '{default: 0};
+        window_pointer = '{default: -1};
+        run_pointer    = '{default: -1};
+        run_frames     = '{default: 0};
+        run_j1s        = '{default: 0};
+        run_failed     = '{default: 0};
+        ndf_time       = '{default: 0.0};
+    endfunction
+
+    function automatic string ndf_text(int channel);
+        return $sformatf("ch%0d NDF to offset %0d (H1 0x%02x, H2 0x%02x) at %.3f us", channel,
+                         {ndf_h1[channel][1:0], ndf_h2[channel]}, ndf_h1[channel], ndf_h2[channel],
+                         ndf_time[channel] / 1000.0);
+    endfunction
+
+    function automatic void open_window(int channel, int frame);
+        window_pointer[channel] = run_pointer[channel];
+        window_frame[channel]   = frame;
+        window_found[channel]   = 0;
+        window_missed[channel]  = 0;
+        stray_offset[channel]   = -1;
+    endfunction
+
+    function automatic void close_window(int channel);
+        if (window_pointer[channel] >= 0 && !window_found[channel])
+            fail($sformatf("%s: frame %0d of the %s ended before offset %0d", stage, window_frame[channel],
+                           ndf_text(channel), window_pointer[channel]));
+        if (window_missed[channel] && stray_offset[channel] >= 0)
+            note($sformatf("%s: ch%0d carried trace byte 0x%02x at offset %0d of that window", stage, channel,
+                           stray_byte[channel], stray_offset[channel]));
+        window_pointer[channel] = -1;
+    endfunction
+
+    // A restart of the add frame ends every window under way
+    function automatic void cut_windows();
+        for (int channel = 1; channel <= 12; channel++) begin
+            if (window_pointer[channel] >= 0 && !window_found[channel]) begin
+                fail($sformatf("%s: the add frame restarted before offset %0d of frame %0d of the %s", stage,
+                               window_pointer[channel], window_frame[channel], ndf_text(channel)));
+                run_failed[channel] = 1;
+            end
+            window_pointer[channel] = -1;
+            run_pointer[channel]    = -1;
+            h1_seen[channel]        = 0;
+            h2_seen[channel]        = 0;
+        end
+    endfunction
+
+    // H1 and H2 are judged at H3, where the window starts
+    function automatic void pointer_end(int channel);
+        bit [9:0] value;
+        bit [9:0] pointer;
+        byte      normal_h1;
+        close_window(channel);
+        if (!(h1_seen[channel] && h2_seen[channel]))
+            return;
+        h1_seen[channel] = 0;
+        h2_seen[channel] = 0;
+        value = {sent_h1[channel][1:0], sent_h2[channel]};
+
+        if (sent_h1[channel][7:4] == 4'b1001) begin
+            ndf_h1[channel]      = sent_h1[channel];
+            ndf_h2[channel]      = sent_h2[channel];
+            ndf_time[channel]    = $realtime;
+            run_frames[channel]  = 0;
+            run_j1s[channel]     = 0;
+            run_failed[channel]  = 0;
+            trace_next[channel]  = -1;
+            run_pointer[channel] = -1;
+            checks++;
+            if (sent_h1[channel][3:2] != 2'b10 || value > VC3_BYTES - 1) begin
+                fail($sformatf("%s: %s, SS 10 and an offset up to 764 expected", stage, ndf_text(channel)));
+                run_failed[channel] = 1;
+                return;
+            end
+            run_pointer[channel] = value;
+            open_window(channel, 0);
+            return;
+        end
+
+        if (run_pointer[channel] < 0 || run_frames[channel] == FOLLOW_FRAMES)
+            return;
+        run_frames[channel]++;
+        checks++;
+        pointer   = run_pointer[channel];
+        normal_h1 = {4'b0110, 2'b10, pointer[9:8]};
+        if (sent_h1[channel] != normal_h1 || sent_h2[channel] != pointer[7:0]) begin
+            fail($sformatf("%s: frame %0d after the %s carries H1 0x%02x, H2 0x%02x, 0x%02x and 0x%02x expected",
+                           stage, run_frames[channel], ndf_text(channel), sent_h1[channel], sent_h2[channel],
+                           normal_h1, pointer[7:0]));
+            run_pointer[channel] = -1;
+            run_failed[channel]  = 1;
+            return;
+        end
+        open_window(channel, run_frames[channel]);
+    endfunction
+
+    function automatic void payload_byte(int channel, int offset, byte value);
+        int position;
+        if (window_pointer[channel] < 0)
+            return;
+        position = trace_position(channel, value);
+        if (offset != window_pointer[channel]) begin
+            if (window_missed[channel] && stray_offset[channel] < 0 && position >= 0) begin
+                stray_offset[channel] = offset;
+                stray_byte[channel]   = value;
+            end
+            return;
+        end
+
+        window_found[channel] = 1;
+        j1_time[channel]      = $realtime;
+        checks++;
+        if (window_frame[channel] == 0) begin
+            ndf_judged[channel]++;
+            if (position < 0) begin
+                fail($sformatf("%s: %s, and the byte at that offset is 0x%02x, not a J1 (trace bytes 0x%02x to 0x%02x)",
+                               stage, ndf_text(channel), value, trace_byte(channel, 0), trace_byte(channel, 15)));
+                window_missed[channel] = 1;
+                run_pointer[channel]   = -1;
+                run_failed[channel]    = 1;
+                return;
+            end
+            note($sformatf("%s: %s, J1 0x%02x there", stage, ndf_text(channel), value));
+            trace_next[channel] = (position + 1) % 16;
+            return;
+        end
+
+        if (value != trace_byte(channel, trace_next[channel])) begin
+            fail($sformatf("%s: frame %0d after the %s carries 0x%02x at that offset, J1 0x%02x expected", stage,
+                           window_frame[channel], ndf_text(channel), value, trace_byte(channel, trace_next[channel])));
+            window_missed[channel] = 1;
+            run_pointer[channel]   = -1;
+            run_failed[channel]    = 1;
+            return;
+        end
+        run_j1s[channel]++;
+        trace_next[channel] = (trace_next[channel] + 1) % 16;
+    endfunction
+
+    function automatic void tu3_take(int channel, int row, int tug3_column, byte value);
+        if (tug3_column > 0) begin
+            payload_byte(channel, (row >= 2) ? (row - 2) * 85 + tug3_column - 1 : 595 + row * 85 + tug3_column - 1,
+                         value);
+            return;
+        end
+        case (row)
+            0: begin
+                sent_h1[channel] = value;
+                h1_seen[channel] = 1;
+            end
+            1: begin
+                sent_h2[channel] = value;
+                h2_seen[channel] = h1_seen[channel];
+            end
+            2:       pointer_end(channel);
+            default: ;
+        endcase
+    endfunction
+
+    function automatic void move_add_frame(int column);
+        if (add_synced) begin
+            add_moves++;
+            note($sformatf("%s: add frame restarted at row %0d, column %0d", stage, add_row, add_column));
+            cut_windows();
+        end
+        add_row    = 0;
+        add_column = column;
+        add_synced = 1;
+    endfunction
+
+    // The frame is found from a J1 mark 12 cycles after the C1 copy. Once
+    // found, a mark off the marked positions is taken as a C1 copy at once,
+    // so that no byte of the restarted frame is placed by the old count.
+    // Outputs launched at a rising edge of add_clk are taken at the falling
+    // edge that follows.
+    always @(negedge add_clk) begin : add_bus
+        int channel;
+        int tug3_column;
+        if (add_synced) begin
+            add_column++;
+            if (add_column == FRAME_COLUMNS) begin
+                add_column = 0;
+                add_row    = (add_row + 1) % 9;
+            end
+        end
+        if (add_watch && add_c1j1 === 1'b1) begin
+            if (add_synced && !add_marked(add_row, add_column))
+                move_add_frame(24);
+            else if (since_mark == 11 && !(add_synced && add_row == 0 && add_column == 36))
+                move_add_frame(36);
+        end
+        since_mark = (add_c1j1 === 1'b1) ? 0 : since_mark + 1;
+        if (add_watch && add_synced && frame_role(add_column, channel, tug3_column) == ROLE_TU3)
+            tu3_take(channel, add_row, tug3_column, add_data);
+    end
+
+    // ========================================================================
+    // NDF run steps
+    // ========================================================================
+
+    // Sets the drop frame so that its C1 byte follows the rising edge of
+    // drop_clk nearest to moment, with first_edge the next rising edge
+    function automatic void place_c1(realtime first_edge, realtime moment);
+        int edges;
+        int index;
+        edges       = $rtoi((moment - first_edge) / drop_period + 0.5);
+        index       = ((24 - edges) % FRAME_BYTES + FRAME_BYTES) % FRAME_BYTES;
+        drop_row    = index / FRAME_COLUMNS;
+        drop_column = index % FRAME_COLUMNS;
+    endfunction
+
+    task automatic wait_until(realtime moment);
+        if (moment > $realtime)
+            #(moment - $realtime);
+    endtask
+
+    // The memory sweep after rst_n must be over before the traces are written
+    task automatic set_up_channels(bit [12:1] channels);
+        bit [31:0] value;
+        for (int channel = 1; channel <= 12; channel++)
+            if (channels[channel])
+                for (int word = 0; word < 4; word++)
+                    reg_write(trace_address(channel, word), trace_word(channel, word));
+
+        for (int channel = 1; channel <= 12; channel++)
+            if (channels[channel])
+                for (int word = 0; word < 4; word++) begin
+                    reg_read(trace_address(channel, word), value);
+                    checks++;
+                    if (value != trace_word(channel, word))
+                        fail($sformatf("%s: ch%0d transmit trace word %0d reads 0x%08x, 0x%08x written", stage,
+                                       channel, word, value, trace_word(channel, word)));
+                end
+
+        for (int channel = 1; channel <= 12; channel++)
+            if (channels[channel])
+                reg_write(chan_address(channel, CHAN_CTRL), LINE_HELD);
+    endtask
+
+    // Every channel given must have sent an NDF after since, with its J1
+    // judged, and the frames after it judged unless a check failed first.
+    task automatic judge_channels(bit [12:1] channels, realtime since);
+        for (int channel = 1; channel <= 12; channel++) begin
+            if (!channels[channel])
+                continue;
+            checks++;
+            if (ndf_time[channel] < since)
+                fail($sformatf("%s: ch%0d sent no NDF after the C1 mark at %.3f us, at least 1 expected", stage,
+                               channel, since / 1000.0));
+            else if (!run_failed[channel] && run_j1s[channel] < FOLLOW_FRAMES)
+                fail($sformatf("%s: %0d frames with their J1 judged after the %s, %0d expected", stage,
+                               run_j1s[channel], ndf_text(channel), FOLLOW_FRAMES));
+        end
+    endtask
+
+    function automatic int ndf_total();
+        int total;
+        total = 0;
+        for (int channel = 1; channel <= 12; channel++)
+            total += ndf_judged[channel];
+        return total;
+    endfunction
+
+    // ========================================================================
+    // Run: ndf_before_c1
+    // ========================================================================
+
+    // rst_n is released with drop_clk stopped, so the bus domain leaves
+    // reset only when the clock starts. The add frame then runs free until
+    // the first C1 mark, about 54 us after the transmit store of channel 4
+    // starts.
+    localparam real       RELEASE_US      = 9.0;
+    localparam real       DROP_START_US   = 332.0;
+    localparam real       FIRST_C1_US     = 448.5;
+    localparam int        BEFORE_FRAMES   = 6;
+    localparam bit [12:1] BEFORE_CHANNELS = 12'b0000_0001_1000;
+
+    task automatic run_ndf_before_c1();
+        realtime first_c1;
+        stage        = "ndf_before_c1";
+        drop_running = 0;
+        choose_pointers(0, 0);
+        wait_us(0.05);
+        place_c1(DROP_START_US * 1000.0 + drop_period / 2.0, FIRST_C1_US * 1000.0);
+        wait_until(RELEASE_US * 1000.0);
+        rst_n = 1;
+        clear_watch();
+        add_watch = 1;
+
+        wait_us(10.0);
+        set_up_channels(BEFORE_CHANNELS);
+
+        wait_until(DROP_START_US * 1000.0);
+        drop_running = 1;
+        @(c1_sent);
+        first_c1 = c1_time;
+        note($sformatf("%s: first C1 mark on the drop bus, %0d add frame restarts so far", stage, add_moves));
+        wait_until(first_c1 + BEFORE_FRAMES * FRAME_NS);
+
+        judge_channels(BEFORE_CHANNELS, first_c1);
+        note($sformatf("%s: %0d NDFs judged, %0d add frame restarts", stage, ndf_total(), add_moves));
+        if (ndf_total() == 0)
+            fail($sformatf("%s: no NDF judged", stage));
+    endtask
+
+    // ========================================================================
+    // Run: ndf_bus_release
+    // ========================================================================
+
+    // A transmit store restarts at a J1 with 64 bytes held, which is where
+    // its J1 is read in steady state. So each channel's first J1 after a
+    // release is read at the phase of the J1s seen before it. During
+    // BUS_RESET, while the chip ignores the drop bus, the drop frame is moved
+    // so that the first C1 mark comes GAP_US after the last of these J1s.
+    // BUS_RESET is released LEAD_US ahead of the first of them, so that the
+    // core side of each store has restarted before its J1 is written.
+    localparam bit [12:1] RELEASE_CHANNELS         = 12'b0001_0001_1001;
+    localparam int        RELEASE_ROUNDS           = 3;
+    localparam real       LEAD_US [RELEASE_ROUNDS] = '{22.0, 37.0, 55.0};
+    localparam real       GAP_US  [RELEASE_ROUNDS] = '{12.0, 30.0, 20.0};
+    localparam int        RELEASE_FRAMES           = 6;
+    localparam real       START_US                 = 950.0;
+    localparam real       SPI_EDGE_56              = 56.0 * 2.0 * SPI_HALF;
+
+    function automatic realtime wrap_frame(realtime value);
+        while (value >= FRAME_NS / 2.0)
+            value -= FRAME_NS;
+        while (value < -FRAME_NS / 2.0)
+            value += FRAME_NS;
+        return value;
+    endfunction
+
+    task automatic release_round(int round);
+        realtime base;
+        realtime earliest;
+        realtime latest;
+        realtime phase;
+        realtime first_j1;
+        realtime release_time;
+        realtime c1_planned;
+        realtime round_c1;
+        int      errors_before;
+        int      judged_before;
+        bit      first;
+
+        // J1 phases seen so far, against the first channel's
+        first    = 1;
+        base     = 0.0;
+        earliest = 0.0;
+        latest   = 0.0;
+        for (int channel = 1; channel <= 12; channel++) begin
+            if (!RELEASE_CHANNELS[channel])
+                continue;
+            if (first)
+                base = j1_time[channel];
+            first    = 0;
+            phase    = wrap_frame(j1_time[channel] - base);
+            earliest = (phase < earliest) ? phase : earliest;
+            latest   = (phase > latest) ? phase : latest;
+        end
+        // room for both writes ahead of the release
+        first_j1 = base + earliest;
+        while (first_j1 < $realtime + (LEAD_US[round] + 25.0) * 1000.0)
+            first_j1 += FRAME_NS;
+        release_time = first_j1 - LEAD_US[round] * 1000.0;
+        c1_planned   = first_j1 + (latest - earliest) + GAP_US[round] * 1000.0;
+
+        // BUS_RESET, with the drop frame moved
+        errors_before = error_count;
+        judged_before = ndf_total();
+        add_watch     = 0;
+        reg_write(ADDR_GLOBAL_CTRL, BUS_RESET);
+        wait_us(3.0);
+        stage = $sformatf("round %0d, BUS_RESET released %.1f us ahead of C1", round,
+                          (c1_planned - release_time) / 1000.0);
+        clear_watch();
+        add_watch = 1;
+        @(negedge drop_clk);
+        place_c1($realtime + drop_period / 2.0, c1_planned);
+
+        // release at the write's 56th rising edge
+        wait_until(release_time - SPI_EDGE_56);
+        reg_write(ADDR_GLOBAL_CTRL, 32'h0);
+        @(c1_sent);
+        round_c1 = c1_time;
+        note($sformatf("%s: J1s expected from %.1f to %.1f us, C1 mark at %.1f us", stage, first_j1 / 1000.0,
+                       (first_j1 + latest - earliest) / 1000.0, round_c1 / 1000.0));
+        wait_until(round_c1 + RELEASE_FRAMES * FRAME_NS);
+
+        judge_channels(RELEASE_CHANNELS, round_c1);
+        note($sformatf("%s: %0d NDFs judged, %0d add frame restarts, %0d errors in the round", stage,
+                       ndf_total() - judged_before, add_moves, error_count - errors_before));
+    endtask
+
+    task automatic run_ndf_bus_release();
+        stage = "start";
+        choose_pointers(1, 0);
+        #1.0;
+        rst_n = 1;
+        clear_watch();
+        add_watch = 1;
+
+        wait_us(10.0);
+        set_up_channels(RELEASE_CHANNELS);
+        wait_until(START_US * 1000.0);
+        judge_channels(RELEASE_CHANNELS, 0.0);
+
+        for (int round = 0; round < RELEASE_ROUNDS; round++)
+            release_round(round);
+        if (ndf_total() == 0)
+            fail("ndf_bus_release: no NDF judged");
+    endtask
+
+    // ========================================================================
     // Sequencer
     // ========================================================================
 
@@ -667,6 +1161,8 @@ module hingeback_frame_tb;
         case (test_name)
             "j1_before_c1":       run_j1_before_c1();
             "first_c1_after_rst": run_first_c1_after_rst();
+            "ndf_before_c1":      run_ndf_before_c1();
+            "ndf_bus_release":    run_ndf_bus_release();
             default:              fail($sformatf("unknown test %s", test_name));
         endcase
 
