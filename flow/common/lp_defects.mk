@@ -14,12 +14,13 @@ DEFECTS_MODELS    = $(SURVIVORS_MODELS)
 DEFECTS_VERILATOR = verilator --binary --timing -j $(DEFECTS_JOBS) -Wno-fatal -Wno-lint -Wno-style \
                     -Wno-ASSIGNIN -DFUNCTIONAL -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-DEFECTS_BENCHES   = trace frame add
+DEFECTS_BENCHES   = trace frame add late
 
 # Runs of each bench, and the line each prints on its defect
 DEFECTS_RUNS_trace    = trace_accept trace_increment trace_decrement trace_ndf trace_late rei_limit rei_sum
 DEFECTS_RUNS_frame    = j1_before_c1 first_c1_after_rst ndf_before_c1 ndf_bus_release
 DEFECTS_RUNS_add      = store_pause line_release_ds3 line_release_e3
+DEFECTS_RUNS_late     = late_lop_data late_ais_data
 
 DEFECTS_TRACE_CAUGHT  = receive trace word [0-9] reads 0x[0-9a-f]*, expected 0x[0-9a-f]*
 DEFECTS_CAUGHT_trace_accept       = $(DEFECTS_TRACE_CAUGHT)
@@ -36,6 +37,9 @@ DEFECTS_CAUGHT_ndf_bus_release    = NDF to offset [0-9]* (H1 0x[0-9a-f]*, H2 0x[
 DEFECTS_CAUGHT_store_pause        = transmit re-centre (bit 6) not set\|the byte there is 0x[0-9a-f]*, not a J1
 DEFECTS_CAUGHT_line_release_ds3   = first line bit mapped is [0-9]* line clocks after the release
 DEFECTS_CAUGHT_line_release_e3    = first line bit mapped is [0-9]* line clocks after the release\|no line bit mapped within
+DEFECTS_LATE_CAUGHT               = of the [0-9]* data bits sent after H2 of the last NORM window reached rx_data_[0-9]* in order
+DEFECTS_CAUGHT_late_lop_data      = $(DEFECTS_LATE_CAUGHT)
+DEFECTS_CAUGHT_late_ais_data      = $(DEFECTS_LATE_CAUGHT)
 
 # A listed miss, which stays in and is expected to fail. line_stop: after a
 # line clock stop with LINE_RESET at 0, the mapper stays started on an empty
@@ -44,6 +48,12 @@ DEFECTS_CAUGHT_line_release_e3    = first line bit mapped is [0-9]* line clocks 
 # to be absent only while LINE_RESET holds the channel, so the run lies
 # outside it and the design is not changed for it.
 DEFECTS_MISSES_add    = line_stop
+
+# late_lop_odd: after an odd number of NORM windows the last byte written
+# opens a 16-bit receive store word, whose partner never comes once the
+# channel is in LOP. The store reads words whole, so it drops that byte and
+# re-centres, and the last data bits before LOP never reach rx_data_N.
+DEFECTS_MISSES_late   = late_lop_odd
 
 # Own runs that must pass on the revision's RTL and that sign-off also runs
 # as an extra bench of the slice. line_stop_reset answers a surviving mutant
@@ -102,8 +112,8 @@ for run in $(DEFECTS_MISSES_$(1)); do \
 done
 endef
 
-.PHONY: lp-defects lp-defects-trace lp-defects-frame lp-defects-add lp-defects-fault
-lp-defects: lp-defects-trace lp-defects-frame lp-defects-add lp-defects-fault
+.PHONY: lp-defects lp-defects-trace lp-defects-frame lp-defects-add lp-defects-late lp-defects-fault
+lp-defects: lp-defects-trace lp-defects-frame lp-defects-add lp-defects-late lp-defects-fault
 
 # The add bench on a copy of the revision's design files with the fault
 lp-defects-fault:
@@ -120,5 +130,5 @@ lp-defects-fault:
 	    || { echo "$(DEFECTS_FAULT_RUN) did not fail on the faulty capture FIFO"; exit 1; }
 	grep -m 3 "$(DEFECTS_FAULT_CAUGHT)" $(DEFECTS_WORK)/fault/$(DEFECTS_FAULT_RUN).log
 
-lp-defects-trace lp-defects-frame lp-defects-add: eco-rtl
+lp-defects-trace lp-defects-frame lp-defects-add lp-defects-late: eco-rtl
 	$(call defects_bench,$(patsubst lp-defects-%,%,$@))
