@@ -1425,7 +1425,9 @@ Unit                Defect in release 1.0                                     Me
 ``hb_ptr_interp``,  The receive trace took one byte per NORM report, so the   A report carries the J1s captured since the last one
 ``hb_maint``        acceptance frame wrote a stale byte, a window without a   (0, 1 or 2), each is written once in order, and only
                     J1 repeated one, a window with two lost one, and every    the first J1 after an acceptance from AIS or LOP
-                    NDF restarted the count at byte 0.                        restarts at byte 0.
+                    NDF restarted the count at byte 0. The payload bytes      restarts at byte 0. The payload bytes up to the next
+                    after the H2 that left NORM were dropped, so a J1 at      H3 keep the state of the window that the last H3
+                    offsets 680 to 764 never reached the trace.               opened, and such a J1 arms no B3 check.
 ``hb_maint``        REI carried the report's B3 error sum up to 15.           REI is the sum limited to 8. The counter takes the
                                                                               whole sum, now 5 bits wide.
 ``hb_tx_store``     A write count jump that met a read was never judged, and  Every jump is judged, and the core side stops 128
@@ -1435,6 +1437,9 @@ Unit                Defect in release 1.0                                     Me
                     justification decision and dropped the bits before it.    fill's expected rise since the last decision point.
 ``hb_drop_frame``   J1 marks before the first C1 mark after a reset aligned   They are ignored until a C1 mark has set the phase.
                     the VC-4 that the unset column phase named.
+``hb_ptr_gen``      A J1 offset measured before a C1 mark that moved the add  A C1 mark that moves the add frame drops every
+                    frame was still sent as NDF in the moved frame, where no  pending NDF, and the next J1 is measured again.
+                    J1 lay at that offset.
 ``hb_regs``         ``TU_AIS`` and ``TU_LOP`` crossed on separate             The pair is held on the bus side with a toggle, and
                     synchronizers, so a read could see a mix of both states.  the core takes both bits when the toggle has passed
                                                                               its synchronizer.
@@ -1447,7 +1452,11 @@ The transmit store's core side drops the mapper's bytes while it is held
 straddle the end of a pause can still return a byte written over during
 the pause, because the bus side sees the jump only through its
 synchronizer. The pointer generator then finds the J1s in their places
-and sends no NDF. The gating proof of section 9.4 takes the ECO chip's
+and sends no NDF. The receive store reads its 16-bit words whole, so
+when a channel leaves NORM after an odd number of windows of 765 bytes,
+the last byte written stays alone in its word and is dropped at the
+store's next re-centre. Release 1.0 does the same, and it is not mended
+(own run ``late_lop_odd``, a listed miss). The gating proof of section 9.4 takes the ECO chip's
 RTL with the same mends in its ungated form as its reference
 (``rtl/lp/mends.patch``).
 
