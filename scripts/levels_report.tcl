@@ -220,6 +220,7 @@ set latency_log [utl::redirectStringEnd]
 # ============================================================================
 
 set clock ""
+set edge ""
 set clocks {}
 foreach line [split $latency_log "\n"] {
     set line [string trimright $line]
@@ -228,13 +229,22 @@ foreach line [split $latency_log "\n"] {
         set latest($clock) {}
         set earliest($clock) {}
         set skews($clock) {}
+        set edge_skew($clock,rise) {}
+        set edge_skew($clock,fall) {}
+        set edge ""
+    } elseif {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+        set edge $to
     } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late]} {
         lappend earliest($clock) $early
         lappend latest($clock) $late
     } elseif {[regexp {^\s*(-?[0-9.]+) skew$} $line -> skew]} {
         lappend skews($clock) $skew
+        if {$edge eq ""} {
+            fail "clock $clock: skew line before any edge pair in report_clock_latency"
+        } else {
+            lappend edge_skew($clock,$edge) $skew
+        }
     } elseif {$line eq ""
-            || [regexp {^(rise|fall) -> (rise|fall)$} $line]
             || [regexp {^\s*min\s+max$} $line]
             || [regexp {^-+$} $line]
             || [regexp {^\s*(-?[0-9.]+\s+)?(-?[0-9.]+\s+)?(source|network|internal clock) latency} $line]
@@ -257,23 +267,31 @@ foreach name $sdc_clocks {
     }
 }
 
+# Every register of both levels takes its clock's rising edge, so the skew
+# of the edges that rise at the sinks is the one that the budget counts.
+# The spread of the edges that fall there is printed beside it.
 puts ""
-puts "clock            insertion min   insertion max   skew     (ns)"
+puts "clock            insertion min   insertion max   skew rise   skew fall   (ns)"
 set measured 0
 foreach name [lsort -dictionary $clocks] {
     if {![llength $skews($name)]} {
-        puts [format "%-16s %13s   %13s   %6s     no register sinks" $name - - -]
+        puts [format "%-16s %13s   %13s   %9s   %9s     no register sinks" $name - - - -]
         continue
     }
     if {[llength $earliest($name)] != [llength $skews($name)]} {
         fail "clock $name: latency and skew lines do not pair up"
         continue
     }
+    if {![llength $edge_skew($name,rise)] || ![llength $edge_skew($name,fall)]} {
+        fail "clock $name: report_clock_latency gives no skew for edges that rise or fall at the sinks"
+        continue
+    }
     incr measured
-    puts [format "%-16s %13.3f   %13.3f   %6.3f" $name \
+    puts [format "%-16s %13.3f   %13.3f   %9.3f   %9.3f" $name \
         [tcl::mathfunc::min {*}$earliest($name)] \
         [tcl::mathfunc::max {*}$latest($name)] \
-        [tcl::mathfunc::max {*}$skews($name)]]
+        [tcl::mathfunc::max {*}$edge_skew($name,rise)] \
+        [tcl::mathfunc::max {*}$edge_skew($name,fall)]]
 }
 
 if {$measured == 0} {
