@@ -314,6 +314,17 @@ foreach inst $moved {
         }
     }
 }
+# Nets that sign-off's extraction of the input database found open
+if {[info exists ::env(FINAL_OPEN_NETS)]} {
+    foreach name [split [string trim [read [open $::env(FINAL_OPEN_NETS)]]] "\n"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "final timing: open net $name is not in [file tail $::env(FINAL_ODB)]"
+        }
+        dict set touched $name $net
+        puts "final timing: open net $name routed again"
+    }
+}
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -201,6 +201,12 @@ foreach master [concat $chain_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13
         # read as sg13g2_buf_8's, the next size down.
         continue
     }
+    if {$delay eq "" && $master eq "sg13g2_buf_4" && [dict exists $small sg13g2_buf_2]} {
+        # Without a sample it takes sg13g2_buf_2's delay, which read 0.125
+        # against its 0.129 ns on run 084's database.
+        set delay [dict get $small sg13g2_buf_2]
+        puts "clock balance: no instance of $master drives one pin, so sg13g2_buf_2's delay stands in"
+    }
     if {$delay eq "" && $master in $chain_cells} {
         # A chain cell whose delay cannot be read is left out of the chains
         puts "clock balance: no instance of $master drives one pin, so chains leave it out"
@@ -1006,6 +1012,17 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# Nets that sign-off's extraction of the input database found open
+if {[info exists ::env(FINAL_OPEN_NETS)]} {
+    foreach name [split [string trim [read [open $::env(FINAL_OPEN_NETS)]]] "\n"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "clock balance: open net $name is not in [file tail $::env(FINAL_ODB)]"
+        }
+        dict set touched $name $net
+        puts "clock balance: open net $name routed again"
+    }
+}
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -172,6 +172,12 @@ HINGEBACK_LP_BASE_RC    = build/signoff/hingeback_lp_base_rc
 # 800 um density window beside the keep-out held 23% of Activ against 25%.
 HINGEBACK_LP_FILL       = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
+# A net that sign-off's extraction of a stage's input finds open (run
+# 087's routed base left one) is routed again by the functional round and
+# by each clock balance pass, which read scripts/open_nets.py's list of
+# that extraction. The hold rounds after the balance stage need a whole
+# extraction.
+#
 # Functional setup, hold, slew and load and the add window come first,
 # then hold in shift mode, each in a session of its own on sign-off's
 # extraction of the base variant.
@@ -202,6 +208,7 @@ hingeback_lp-final: hingeback_lp-finish
 	    $(HINGEBACK_LP_BASE_RC)/timing/func/slow_1p08V_125C/sta.tsv \
 	    $(HINGEBACK_LP_BASE_RC)/timing/func/fast_1p32V_m40C/sta.tsv > $(HINGEBACK_LP_FINAL)/add_slack.txt
 	test $$(wc -l < $(HINGEBACK_LP_FINAL)/add_slack.txt) -eq 10
+	python3 scripts/open_nets.py $(HINGEBACK_LP_BASE_RC)/report.json > $(HINGEBACK_LP_FINAL)/open_nets_base.txt
 	awk '/VIOLATED/ && $$1 !~ /^u_pad_.*\/pad$$/ { print $$1 }' \
 	    $(HINGEBACK_LP_BASE_RC)/timing/func/slow_1p08V_125C/max_slew.rpt \
 	    $(HINGEBACK_LP_BASE_RC)/timing/func/slow_1p08V_125C/max_capacitance.rpt | sort -u \
@@ -210,7 +217,7 @@ hingeback_lp-final: hingeback_lp-finish
 	    FINAL_ODB=$(HINGEBACK_LP_BASE)/6_1_fill.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_0_func.odb \
 	    FINAL_ADD_SLACK=$(HINGEBACK_LP_FINAL)/add_slack.txt FINAL_ADD_SETUP=0.08 FINAL_ADD_HOLD=0.15 \
 	    FINAL_SETUP_MARGIN=0.10 \
-	    FINAL_ELECTRICAL=$(HINGEBACK_LP_FINAL)/electrical.txt \
+	    FINAL_ELECTRICAL=$(HINGEBACK_LP_FINAL)/electrical.txt FINAL_OPEN_NETS=$(HINGEBACK_LP_FINAL)/open_nets_base.txt \
 	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_func_drc.rpt \
 	    openroad -no_init -threads $(HINGEBACK_LP_CORES) -exit flow/hingeback/timing_final.tcl \
 	    > build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_func_final.log
@@ -300,8 +307,10 @@ ifeq ($(HINGEBACK_LP_BALANCE),1)
 	cp $(HINGEBACK_LP_FINAL)/6_0_slew.odb $(HINGEBACK_LP_SLEW_RC_DB)/6_final.odb
 	signoff run signoff/hingeback_lp.toml -D variant=slew_rc --only parasitics --out $(HINGEBACK_LP_SLEW_RC) || true
 	test -s $(HINGEBACK_LP_SLEW_RC)/parasitics/slow_1p08V_125C.spef
+	python3 scripts/open_nets.py $(HINGEBACK_LP_SLEW_RC)/report.json > $(HINGEBACK_LP_FINAL)/open_nets_slew.txt
 	$(HINGEBACK_LP_FINAL_RUN) CHECK_SDC=constraints/hingeback_lp.sdc \
 	    FINAL_SLOW_SPEF=$(HINGEBACK_LP_SLEW_RC)/parasitics/slow_1p08V_125C.spef \
+	    FINAL_OPEN_NETS=$(HINGEBACK_LP_FINAL)/open_nets_slew.txt \
 	    CLOCK_BALANCE_WINDOW=$(HINGEBACK_LP_BALANCE_WINDOW) CLOCK_BALANCE_MARGIN=0.10 \
 	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_0_slew.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_0_balance1.odb \
 	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_balance1_drc.rpt \
@@ -312,8 +321,10 @@ ifeq ($(HINGEBACK_LP_BALANCE),1)
 	cp $(HINGEBACK_LP_FINAL)/6_0_balance1.odb $(HINGEBACK_LP_BALANCE1_RC_DB)/6_final.odb
 	signoff run signoff/hingeback_lp.toml -D variant=balance1_rc --only parasitics --out $(HINGEBACK_LP_BALANCE1_RC) || true
 	test -s $(HINGEBACK_LP_BALANCE1_RC)/parasitics/slow_1p08V_125C.spef
+	python3 scripts/open_nets.py $(HINGEBACK_LP_BALANCE1_RC)/report.json > $(HINGEBACK_LP_FINAL)/open_nets_balance1.txt
 	$(HINGEBACK_LP_FINAL_RUN) CHECK_SDC=constraints/hingeback_lp.sdc \
 	    FINAL_SLOW_SPEF=$(HINGEBACK_LP_BALANCE1_RC)/parasitics/slow_1p08V_125C.spef \
+	    FINAL_OPEN_NETS=$(HINGEBACK_LP_FINAL)/open_nets_balance1.txt \
 	    CLOCK_BALANCE_WINDOW=$(HINGEBACK_LP_BALANCE_WINDOW) CLOCK_BALANCE_MARGIN=0.10 CLOCK_BALANCE_PREFIX=clock_balance2 \
 	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_0_balance1.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_0_balance2.odb \
 	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_balance2_drc.rpt \
@@ -324,8 +335,10 @@ ifeq ($(HINGEBACK_LP_BALANCE),1)
 	cp $(HINGEBACK_LP_FINAL)/6_0_balance2.odb $(HINGEBACK_LP_BALANCE2_RC_DB)/6_final.odb
 	signoff run signoff/hingeback_lp.toml -D variant=balance2_rc --only parasitics --out $(HINGEBACK_LP_BALANCE2_RC) || true
 	test -s $(HINGEBACK_LP_BALANCE2_RC)/parasitics/slow_1p08V_125C.spef
+	python3 scripts/open_nets.py $(HINGEBACK_LP_BALANCE2_RC)/report.json > $(HINGEBACK_LP_FINAL)/open_nets_balance2.txt
 	$(HINGEBACK_LP_FINAL_RUN) CHECK_SDC=constraints/hingeback_lp.sdc \
 	    FINAL_SLOW_SPEF=$(HINGEBACK_LP_BALANCE2_RC)/parasitics/slow_1p08V_125C.spef \
+	    FINAL_OPEN_NETS=$(HINGEBACK_LP_FINAL)/open_nets_balance2.txt \
 	    CLOCK_BALANCE_WINDOW=$(HINGEBACK_LP_BALANCE_WINDOW) CLOCK_BALANCE_MARGIN=0.10 CLOCK_BALANCE_PREFIX=clock_balance3 \
 	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_0_balance2.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_0_balance.odb \
 	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_balance_drc.rpt \
@@ -337,6 +350,8 @@ ifeq ($(HINGEBACK_LP_BALANCE),1)
 	signoff run signoff/hingeback_lp.toml -D variant=balance_rc --only parasitics --out $(HINGEBACK_LP_BALANCE_RC) || true
 	test -s $(HINGEBACK_LP_BALANCE_RC)/parasitics/slow_1p08V_125C.spef
 	test -s $(HINGEBACK_LP_BALANCE_RC)/parasitics/fast_1p32V_m40C.spef
+	python3 scripts/open_nets.py $(HINGEBACK_LP_BALANCE_RC)/report.json > $(HINGEBACK_LP_FINAL)/open_nets_balance.txt
+	test ! -s $(HINGEBACK_LP_FINAL)/open_nets_balance.txt
 endif
 	$(MAKE) hingeback_lp-final-skew
 
