@@ -62,3 +62,16 @@ an even number of windows.
 The runs do not check justifications after an NDF, E3, the output while
 the store runs out, or the settle time after LOP, which the documents do
 not give (the late runs allow three frames).
+
+Slice mutants at a release
+--------------------------
+
+At a release only the slice's own bench, the locked chip bench with its
+four runs, counts toward the mutants bar, and it catches 25 of 30 of the
+mended slice's draw. The locked bench's seven ``eco_*`` runs were tried
+against the survivors on the mutant build of run 083's slice draw
+(``+signoff_mutant=N``, 49 runs): with no mutant each run passes, and
+none of them fails on survivors 8, 12, 16, 19 and 29 or on control
+survivor 96. Adding them to the slice's bench would therefore not reach
+the bar, and they were not added. The slice keeps its extra bench, and
+has no ``--release`` run.

@@ -996,6 +996,41 @@ foreach entry $plan {
 }
 
 # ============================================================================
+# Nets found open
+# ============================================================================
+
+# A net that sign-off's extraction of the input database found open is
+# routed again. The router built run 087's open net the same way again from
+# the same pins, so a buffer or inverter that drives it also goes up one
+# size, which gives the router other access to its output.
+if {[info exists ::env(FINAL_OPEN_NETS)]} {
+    foreach name [split [string trim [read [open $::env(FINAL_OPEN_NETS)]]] "\n"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "clock balance: open net $name is not in [file tail $::env(FINAL_ODB)]"
+        }
+        dict set touched $name $net
+        set driver [tree_driver $net]
+        if {$driver ne "NULL"
+                && [regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> kind size]
+                && $size < 16} {
+            set inst [$driver getInst]
+            set bigger sg13g2_${kind}_[expr {$size * 2}]
+            $inst swapMaster [$db findMaster $bigger]
+            dict unset before [$inst getName]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+                    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+                }
+            }
+            puts "clock balance: open net $name routed again, [$inst getName] now $bigger"
+        } else {
+            puts "clock balance: open net $name routed again"
+        }
+    }
+}
+
+# ============================================================================
 # Placement of the new cells and wires of the touched nets
 # ============================================================================
 
@@ -1012,17 +1047,6 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Nets that sign-off's extraction of the input database found open
-if {[info exists ::env(FINAL_OPEN_NETS)]} {
-    foreach name [split [string trim [read [open $::env(FINAL_OPEN_NETS)]]] "\n"] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "clock balance: open net $name is not in [file tail $::env(FINAL_ODB)]"
-        }
-        dict set touched $name $net
-        puts "clock balance: open net $name routed again"
-    }
-}
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
