@@ -279,6 +279,34 @@ if {[info exists ::env(FINAL_ADD_SLACK)]} {
 }
 
 # ============================================================================
+# Nets found open
+# ============================================================================
+
+# A net that sign-off's extraction of the input database found open is
+# routed again, and a buffer or inverter that drives it goes up one size,
+# which gives the router other access to its output.
+set open_nets {}
+if {[info exists ::env(FINAL_OPEN_NETS)]} {
+    foreach name [split [string trim [read [open $::env(FINAL_OPEN_NETS)]]] "\n"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "final timing: open net $name is not in [file tail $::env(FINAL_ODB)]"
+        }
+        lappend open_nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] -> kind size] && $size < 16} {
+                $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_[expr {$size * 2}]]
+            }
+        }
+        puts "final timing: open net $name routed again"
+    }
+}
+
+# ============================================================================
 # Placement of new and resized cells
 # ============================================================================
 
@@ -314,16 +342,8 @@ foreach inst $moved {
         }
     }
 }
-# Nets that sign-off's extraction of the input database found open
-if {[info exists ::env(FINAL_OPEN_NETS)]} {
-    foreach name [split [string trim [read [open $::env(FINAL_OPEN_NETS)]]] "\n"] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "final timing: open net $name is not in [file tail $::env(FINAL_ODB)]"
-        }
-        dict set touched $name $net
-        puts "final timing: open net $name routed again"
-    }
+foreach net $open_nets {
+    dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
