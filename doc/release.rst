@@ -63,34 +63,32 @@ The top's ``--release`` run on that database ended SIGNOFF PASS with 31
 checks (run 080). ``make signoff`` was not run again in one piece. The
 slice is unchanged.
 
-Since then the revision's RTL mends seven defects of release 1.0
-(Specification, section 9.10, run 081), in the slice's mapper and six
-units of the top. The verdicts and figures above are of the RTL before
-the mends (commit c5e6f0e). The mended revision was built by ``make -k
-signoff`` from a clean clone (run 082), restarted twice in the top's final
-rounds after fixes of the clock slew and clock balance stages, so the
-build is not one piece. Its slice first missed sign-off's mutants bar
-(25 of 30 against 26), and the levels report's band for the top's start
-left out the core's snap to sites and rows. On the same layout, with an
-own run of line clock stops counted as an extra bench of the slice, the
-whole runs end as given in the following table (run 083).
+Since then the revision's RTL mends eight defects of release 1.0
+(Specification, section 9.10, runs 081 and 086), in the slice's mapper
+and seven units of the top. The verdicts and figures above are of the
+RTL before the mends (commit c5e6f0e). The mended slice was built in run
+082, and the top was laid out again with the last mends in run 087,
+whose final rounds were restarted once at the clock balance stage, so no
+build of the mended revision is one piece. The results are given in the
+following table.
 
 ================  ===========================  ====================================
-level             whole ``signoff run``        figures
+level             result                       figures
 ================  ===========================  ====================================
-``hb_chan_lp``    SIGNOFF PASS, 26 checks      setup +0.512 ns, hold +0.044 ns,
-                                               1.777 mW, mutants 26 of 30
-``hingeback_lp``  SIGNOFF PASS, 29 checks      setup +0.586 ns, hold +0.033 ns,
-                                               135.04 mW, skew 0.500 / 0.429 ns
+``hb_chan_lp``    whole run SIGNOFF PASS, 26   setup +0.512 ns, hold +0.044 ns,
+                  checks (run 084)             1.777 mW, mutants 26 of 30 with
+                                               the extra bench, 25 without
+``hingeback_lp``  final database (run 087)     setup +0.502 ns, hold +0.069 ns,
+                                               skew 0.442 / 0.439 ns at the
+                                               rising edge
 ================  ===========================  ====================================
 
-The project's checks passed on that layout, the levels report among them
-(top start 52.28% within 51.62% to 52.38%). Neither level was run with
-``--release``. At a release the extra bench does not count, and the
-slice's own bench catches 25 of 30 mutants. The receive trace still
-loses a J1 that follows the H2 which leaves NORM (own run ``trace_late``,
-a listed miss), so the first of the seven defects is mended only in
-part, and the mended revision is not released.
+The project's checks passed on run 087's layout, flat timing and the
+levels report among them (top start 52.26% within 51.62% to 52.38%).
+The top's ``--release`` run on it was not finished when this page was
+written. The slice has no ``--release`` run: at a release the extra bench
+does not count, and its own bench catches 25 of 30 mutants. The mended
+revision is not released.
 
 1.2 Figures
 -----------
@@ -147,15 +145,17 @@ came from runs 079 and 071.
   cumulative ratios of 204.2 to 214.0 against 200 (run 073).
 - The E3 C-3 byte layout still rests on one secondary transcription of
   ITU-T G.707, clause 10.1.2.2.
-- The mended revision (runs 082 and 083) has no ``--release`` run and no
-  one-piece ``make signoff``, and its slice meets the mutants bar only with
-  the extra bench.
-- The interpreter writes the payload bytes that follow the H2 which leaves
-  NORM with the new state, so a J1 at offsets 680 to 764 of the last NORM
-  window never reaches the receive trace (own run ``trace_late``).
+- The hand-off views in ``runs/handoff`` are still those of run 083's
+  layout, not rebuilt for run 087's top.
+- The mended revision has no one-piece ``make signoff``, and its slice
+  meets the mutants bar only with the extra bench, so it has no
+  ``--release`` run.
 - After a line clock stop without ``LINE_RESET`` the mapper sends starved
   zeros among the first 90 to 550 line bits once the clock runs again
-  (own run ``line_stop``, run 083).
+  (own run ``line_stop``, run 083). The Interface, section 5.1, allows a
+  line clock to be absent only while ``LINE_RESET`` holds the channel.
+- The receive store drops the last byte before LOP or AIS when it opens
+  a 16-bit word (own run ``late_lop_odd``, run 086).
 - The first frame after ``rst_n`` carries an extra ``add_c1j1`` pulse, and
   the one or two transmit store reads that straddle the end of a drop
   clock pause can return a byte written over during the pause.
@@ -261,11 +261,16 @@ the bond diagram are generated from the frozen chip's final database
   its 216 new flops join five of the eight chains next to frozen flops.
 - The defects given in the Specification, section 9.10, stay in release
   1.0, whose RTL is kept as released: the receive trace takes one byte per
-  NORM report and restarts at every NDF, REI can exceed 8, a transmit store
+  NORM report and restarts at every NDF, the payload bytes after the H2
+  that leaves NORM are dropped, so a J1 at offsets 680 to 764 of the last
+  NORM window never reaches the trace or the receive store, REI can exceed 8, a transmit store
   need not re-centre after a drop clock pause, line bits are dropped for
   up to a DS3 row or an E3 subframe after ``LINE_RESET`` ends, J1 marks
-  before the first C1 mark after a reset can align the wrong VC-4, a
+  before the first C1 mark after a reset can align the wrong VC-4, an NDF
+  can carry a J1 offset measured before a C1 mark that moved the add
+  frame, where no J1 lies in the moved frame, a
   ``CHAN_STATUS`` read or a G1 can mix the old and new AIS and LOP bits
   for a core cycle, and the SPI read data are loaded at bit 24 without
   waiting for the acknowledge. The own runs of ``make lp-defects`` fail on
-  the ECO chip's RTL with each of them (run 081). Revision 1.1 mends them.
+  the ECO chip's RTL with each of them (runs 081 and 086). Revision 1.1
+  mends them.

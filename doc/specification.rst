@@ -1460,10 +1460,15 @@ store's next re-centre. Release 1.0 does the same, and it is not mended
 RTL with the same mends in its ungated form as its reference
 (``rtl/lp/mends.patch``).
 
-The mended revision's layout (run 082) keeps the die at 2,610 µm, set by
-the core. Its top gives +0.586 ns of setup (``add_data`` at the slow
-corner), +0.033 ns of hold (``shift``, fast corner), 135.04 mW on
-the workload and a skew of 0.500 ns on ``core_clk`` and 0.429 ns on
-``drop_clk``. Its slice gives +0.512 ns and +0.044 ns at 1.777 mW. Both
-whole runs end SIGNOFF PASS on that layout (run 083), the slice's with an
-own run of line clock stops as an extra bench.
+The mended revision's top was laid out again with every mend (run 087)
+and keeps the die at 2,610 µm, set by the core. Its final rounds group
+the pins that the clock slew and clock balance stages move, so that one
+buffer drives pins within 150 µm of one another and a slice's pin has a
+buffer of its own, and the balance stage runs three times. A net that
+sign-off's extraction of a stage's input finds open is routed again, with
+its driver one size up. The top gives +0.502 ns of setup and +0.069 ns
+of hold on sign-off's extraction, and a skew of 0.442 ns on ``core_clk``
+and 0.439 ns on ``drop_clk`` at the rising edge, which clocks every
+register (0.558 and 0.432 ns between falling edges). The slice (run 082)
+gives +0.512 ns and +0.044 ns at 1.777 mW, and its whole run ends SIGNOFF
+PASS with an own run of line clock stops as an extra bench (run 084).

@@ -75,3 +75,11 @@ none of them fails on survivors 8, 12, 16, 19 and 29 or on control
 survivor 96. Adding them to the slice's bench would therefore not reach
 the bar, and they were not added. The slice keeps its extra bench, and
 has no ``--release`` run.
+
+Sign-off's CI checks of the top (``--only
+lock,design,bench,coverage,mutants``, 6 jobs, 53 minutes) pass on the
+revision's RTL: lines 99.89% and branches 99.17% covered, mutants 26 of
+30 and 20 of 20 control. The survivors are those of run 082's draw:
+``pointer_value`` not reset in ``hb_ptr_gen``, two in the mappers'
+``group`` and bit 4 of the interpreter's report sum, which ``rei_sum``
+catches.

@@ -88,6 +88,11 @@ run record                      level     stage WNS    TNS     hold   overflow D
 082 lp_mended_signoff          hingeback final +0.586 0.000   +0.033 --       0   729,735
 083 lp_line_stop_signoff        hb_chan   final +0.512 0.000   +0.044 --       0   46,360
 083 lp_line_stop_signoff        hingeback final +0.586 0.000   +0.033 --       0   729,735
+084 lp_trace_late_layout        hb_chan   final +0.512 0.000   +0.044 --       0   46,360
+084 lp_trace_late_layout        hingeback final --     --      --     --       --  --
+085 lp_clock_groups             hingeback final +0.170 0.000   +0.079 --       --  --
+086 lp_ndf_late_mends           both      rtl   --     --      --     --       --  --
+087 lp_mended_top_layout       hingeback final +0.502 0.000   +0.069 --       --  --
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their
@@ -142,4 +147,11 @@ Run 081 mends release 1.0's defects in the revision's RTL and judges the
 RTL, the own defect runs, the gating proof and the floorplan check. Run
 082 builds and signs off the mended revision; its rows give the slice and
 the top. Run 083 repeats both whole runs on run 082's databases, with the
-slice's extra bench of line clock stops.
+slice's extra bench of line clock stops. Run 084 lays the top out again
+for the late J1 mend; its slice row is the whole run on run 082's slice,
+and the top's whole run was stopped after its clock check failed. Run 085
+restarts run 084's final rounds with the clock stages mended; its slack is
+sign-off's extraction and slack alone. Run 086 mends the NDF after a moved
+add frame in RTL and judges the own runs of the last window's data. Run
+087 lays the top out again with every mend; its slack is sign-off's
+extraction and slack alone, before the whole run.

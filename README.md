@@ -12,35 +12,44 @@ the elastic stores, the registers and the trace and counter memory.
 <img src="doc/hingeback_lp_routed.png" width="300" alt="Revision 1.1, routed">
 
 The picture is the mended revision 1.1 after its last timing round (run
-082's final database, `make hingeback_lp-image`). The documents are in `doc/`: the
+087's final database, `make hingeback_lp-image`). The documents are in `doc/`: the
 specification, the interface (pins, registers, formats), the design
 review, the integration notes, the pad list with its bond diagram and the
 release page. `runs/README.rst` lists every run.
 
 ## Status
 
-Revision 1.1's RTL now mends seven defects that release 1.0 shows at the
+Revision 1.1's RTL now mends eight defects that release 1.0 shows at the
 pins (Specification, section 9.10): the receive trace, REI above 8,
 transmit store overflow after a drop clock pause, line bits dropped after
-`LINE_RESET`, J1 marks before the first C1 mark, the AIS and LOP crossing
-and the SPI read data load. The locked bench passes on the mended RTL, an
-own run for each defect passes there and fails on release 1.0's RTL
-(`make lp-defects`), and the gating proof holds against the ECO chip's
-RTL with the same mends (run 081). The mended revision was built by
-`make -k signoff` from a clean clone (run 082), which stopped twice in the
-top's final rounds on faults of its scripts and was restarted there after
-each fix, so it is not one piece. On that layout, with an own run of line
-clock stops counted as an extra bench of the slice, the slice's whole run
-ends SIGNOFF PASS with 26 checks (mutants 26 of 30) and the top's whole run
-SIGNOFF PASS with 29 checks (run 083): setup +0.586 ns, hold +0.033 ns, 135.04 mW on the
-workload against the goal of 150 mW, skew 0.500 ns on `core_clk` and
-0.429 ns on `drop_clk`, die 2,610 µm. The project's checks pass on it,
-the levels report among them (top start 52.28%). The receive trace still
-loses a J1 that follows the H2 which leaves NORM (own run `trace_late`, a
-listed miss), so the first defect is mended only in part, and the mended
-revision is not released. The figures in the rest
-of this page are those of the revision before the mends (commit c5e6f0e),
-unless a run of 082 or later is named.
+`LINE_RESET`, J1 marks before the first C1 mark, an NDF measured before a
+C1 mark that moves the add frame, the AIS and LOP crossing and the SPI
+read data load. The locked bench passes on the mended RTL, an own run for
+each defect passes there and fails on release 1.0's RTL (`make
+lp-defects`, 16 runs), and the gating proof holds against the ECO chip's
+RTL with the same mends (runs 081 and 086). Two own runs stay in as
+listed misses: `line_stop`, a line clock stop without `LINE_RESET`, which
+lies outside the Interface (section 5.1), and `late_lop_odd`, in which
+the receive store drops the last byte before LOP when it opens a 16-bit
+word.
+
+The top was laid out again from its synthesis with the mended RTL (run
+087). Its final database gives +0.502 ns of setup and +0.069 ns of hold on
+sign-off's extraction, a skew at the rising edge of 0.442 ns on
+`core_clk` and 0.439 ns on `drop_clk` (levels report, 0.558 and 0.432 ns
+between falling edges, which clock no register), and flat timing of
++0.502 / +0.120 ns at the slow corner and +4.503 / +0.051 ns at the fast
+one, and the project's checks pass on it (`make -k lp-checks`). The
+top's whole run at release level (`--release`) on that database was not
+finished when this page was written. The slice's RTL and layout are those of run 082, and its
+whole run ends SIGNOFF PASS with 26 checks (run 084), with the own run
+`line_stop_reset` counted as an extra bench. Its own bench alone catches
+25 of 30 mutants, one short of the bar that binds at a release, so the
+slice has no `--release` run. `make signoff` has not been run in one
+piece on the mended revision: run 087's final rounds were restarted once,
+at the clock balance stage, after the fixes given in its record. The
+figures in the rest of this page are those of the revision before the
+mends (commit c5e6f0e), unless a run of 082 or later is named.
 
 Release 1.1 is revision 1.1 (Specification, section 9): the ECO chip's
 function, pin for pin, with 2,883 of the top's 6,222 flops and 105 of each
@@ -182,29 +191,38 @@ Open:
 - The E3 C-3 byte layout still rests on one secondary transcription of
   ITU-T G.707, clause 10.1.2.2.
 - The mended slice meets sign-off's mutants bar, 26 of 30, only with the
-  extra bench `line_stop_reset` (run 083). Its own bench catches 25, so a
-  `--release` run of the slice would fail, and none was made. Three
-  survivors lie in the mapper's start level and move the start fill by
-  5.3 bits or less, within the capture FIFO's margin, so no rule at the
-  pins tells them apart (`tb/README.rst`).
+  extra bench `line_stop_reset` (runs 083 and 084). Its own bench, the
+  locked chip bench, catches 25, so a `--release` run of the slice would
+  fail, and none was made. None of the locked bench's seven `eco_*` runs
+  catches any of its five survivors either (run 086). Three survivors lie
+  in the mapper's start level and move the start fill by 5.3 bits or
+  less, within the capture FIFO's margin, so no rule at the pins tells
+  them apart (`tb/README.rst`). Next: a slice-level bench of the
+  project's own that meets both bars by itself.
+- The hand-off views (`make handoff`, excerpts in `runs/handoff`) are
+  those of run 083's layout, and were not rebuilt for run 087's top.
 - After a line clock stop without `LINE_RESET`, the mapper stays started
   on the empty capture FIFO and sends starved zeros among the first 90 to
   550 line bits once the clock runs again, 8 to 16 zeros each time (run
-  083). The Interface gives no rule for this case. The own run `line_stop`
-  shows it and stays in as a listed miss.
-- The interpreter writes the payload bytes of row 1 that follow the H2
-  which leaves NORM with the new state, while the Interface, section
-  2.4, hands them to the old window. A J1 there (offsets 680 to 764)
-  never reaches the receive trace. The own run `trace_late` shows it and
-  stays in as a listed miss (run 081).
+  083). The Interface, section 5.1, allows a line clock to be absent only
+  while `LINE_RESET` holds the channel, so this lies outside it and the
+  design is not changed. The own run `line_stop` shows it and stays in as
+  a listed miss.
+- The receive store reads its 16-bit words whole. When a channel leaves
+  NORM after an odd number of windows, the last byte written stays alone
+  in its word and is dropped at the store's re-centre, so its data bits
+  never reach `rx_data_N` (run 086, as in release 1.0). The own run
+  `late_lop_odd` shows it and stays in as a listed miss.
 - The first frame after `rst_n` carries an extra `add_c1j1` pulse 3 bus
   cycles after the drop C1 mark, 2 cycles ahead of the copy that the
   Interface, section 3.1, gives (seen in the own add runs, not mended).
 - After a drop clock pause, the one or two reads that straddle its end
   can return a byte written over during the pause, because the bus side
   sees the write count's jump only through its synchronizer.
-- Release 1.0 keeps the seven defects that revision 1.1 mends
-  (Specification, section 9.10), because its RTL stays as released. Its
+- Release 1.0 keeps the eight defects that revision 1.1 mends
+  (Specification, section 9.10), among them the late J1 before AIS or
+  LOP and the NDF measured before a C1 mark that moved the add frame,
+  because its RTL stays as released. Its
   sign-off configurations now state the real bound of the SPI read data
   and name the AIS and LOP levels that cross on separate synchronizers.
 
@@ -230,10 +248,9 @@ survivor runs (`make lp-survivors`) and the own runs against release
 FIFO that the stop run must fail (`make lp-defects`). The command's two runs and the defect
 runs go on in the background beside the flow, with 8 cores for the top,
 5 for the slice and 2 for each defect bench build. On a clean checkout with an empty HOME,
-`.ci/run` took 53 minutes for commit d931e3a, 90 minutes on a clone
-while the top's layout was being built beside it, and 38 minutes for
-commit 9cd7413 on a clean clone with an empty HOME, where it ended with
-exit status 0. `make ci-1.0` runs the same for
+`.ci/run` took 38 minutes for commit 9cd7413, and 54 minutes for commit
+3c8d031 while the top's final rounds ran beside it, each on a clean clone
+with an empty HOME and with exit status 0. `make ci-1.0` runs the same for
 release 1.0's levels.
 
 `make -k signoff` builds release 1.1 from a clean checkout: the revision's
