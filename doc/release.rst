@@ -78,15 +78,17 @@ level             result                       figures
 ``hb_chan_lp``    whole run SIGNOFF PASS, 26   setup +0.512 ns, hold +0.044 ns,
                   checks (run 084)             1.777 mW, mutants 26 of 30 with
                                                the extra bench, 25 without
-``hingeback_lp``  final database (run 087)     setup +0.502 ns, hold +0.069 ns,
-                                               skew 0.442 / 0.439 ns at the
-                                               rising edge
+``hingeback_lp``  ``--release`` SIGNOFF FAIL,  setup +0.502 ns, hold +0.069 ns,
+                  28 checks passed, levels     135.00 mW, skew 0.442 / 0.439 ns
+                  and record failed (087)      at the rising edge
 ================  ===========================  ====================================
 
 The project's checks passed on run 087's layout, flat timing and the
 levels report among them (top start 52.26% within 51.62% to 52.38%).
-The top's ``--release`` run on it was not finished when this page was
-written. The slice has no ``--release`` run: at a release the extra bench
+The top's ``--release`` run failed ``levels``, because the slice's run
+of run 084 predates the ``hb_ptr_gen`` mend in the RTL of the slice's
+bench (the chip testbench), and ``record``, because the last
+``--record`` run is run 083's on the previous layout. The slice has no ``--release`` run: at a release the extra bench
 does not count, and its own bench catches 25 of 30 mutants. The mended
 revision is not released.
 

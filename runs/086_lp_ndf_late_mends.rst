@@ -43,7 +43,7 @@ with the same lines (2 and 12 errors). The results on the revision's RTL
 =============================================  ==================================================
 check                                          result
 =============================================  ==================================================
-locked bench, top, ``--only lock,design,bench``  PASS, 28 of 28 (764 s)
+locked bench, top                              PASS, 28 of 28 (764 s, ``--only lock,design,bench``)
 own defect runs, ``make lp-defects``           16 of 16 pass on the revision, all 16 fail on
                                                release 1.0's RTL with their lines
 own run ``line_stop_reset`` and its fault      passes, and fails on the faulty capture FIFO

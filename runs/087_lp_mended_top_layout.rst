@@ -30,7 +30,12 @@ size up a buffer or inverter that drives it, and the hold rounds after
 the balance stage stop on an extraction that is not whole. The rounds were
 restarted at the balance stage (``make hingeback_lp-final-balance``, 99
 minutes). The third pass took ``fanout2589`` from ``sg13g2_buf_1`` to
-``sg13g2_buf_2``, and the extraction after it was whole.
+``sg13g2_buf_2``, and the extraction after it was whole. The functional
+round, which the restart did not repeat, was then run alone on the
+routed base with the same open net list, to a database of its own: it
+took ``fanout2589`` up and routed ``net2588`` again with its 92 other
+cells, and sign-off's extraction of that database was whole
+(``--only parasitics``, 3 of 3).
 
 The balance passes read the following late arrival windows on
 ``core_clk`` (sign-off's slow extraction of each pass's input):
@@ -70,7 +75,7 @@ project's checks, ``make -k lp-checks``        exit 0: gating proof and its fail
 =============================================  ==================================================
 
 The project's checks read a sign-off extraction of their own
-(``--only parasitics``), since the whole run was not yet done. Every
+(``--only parasitics``), taken before the whole run. Every
 register takes the rising edge, at which the skew is within the budget
 of 0.5 ns on both clocks. Between falling edges it is 0.558 ns on
 ``core_clk``, set by the slice view's falling insertion against a top
@@ -80,3 +85,40 @@ The first floorplan check was started from the wrong folder and failed
 on a missing database (``no placed database``). Run again in the clone it
 passed. The top's ``--release`` run first started beside the project's
 checks and was stopped with them, then was started again on its own.
+
+Whole run at release level
+--------------------------
+
+The top's ``signoff run --release`` (15 jobs, 62 minutes) ends SIGNOFF
+FAIL with 28 checks passed, DRC, LVS, crossings, clocks, coverage and
+mutants among them, and two failed:
+
+::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail hb_chan: build/signoff/hb_chan_lp/report.json says PASS, but changed since: rtl/lp/hb_ptr_gen.v
+    FAIL  record       16 of 17 items passed, 0 s
+            fail excepted_endpoints: 14582, recorded as 14620 (within 0.02)
+
+The slice's configuration names the whole chip's RTL for its bench, the
+locked chip testbench, so its whole run of run 084 no longer holds after
+the ``hb_ptr_gen`` mend, although the slice's own RTL and layout are
+unchanged. A release run also compares its figures with the last
+``--record`` run, which is run 083's on the previous layout, and the
+count of endpoints under timing exceptions moved by 38. Both need a
+slice whole run and a top ``--record`` run on this layout first, and
+neither was made. The figures of the run are given in the following
+table.
+
+=====================================  ======================
+figure                                 value
+=====================================  ======================
+setup / hold slack                     +0.502 / +0.069 ns
+power on the workload                  135.00 mW
+cell area                              727,121 µm²
+static IR drop, VDD                    0.61%
+clock pin slew, typical                140.8 ps
+lines / branches covered               99.89% / 99.17%
+mutants caught, all / control          26 of 30 / 20 of 20
+DRC, router violations                 0, 0
+=====================================  ======================

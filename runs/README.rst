@@ -81,18 +81,18 @@ run record                      level     stage WNS    TNS     hold   overflow D
 076 lp_default_final_rounds     hingeback final --     --      --     --       --  --
 077 lp_clock_balance_third      hingeback final +0.103 0.000   +0.076 --       --  --
 078 lp_clock_balance_two_pass   hingeback final +0.079 0.000   +0.078 --       --  --
-079 lp_top_signoff_balance     hingeback final +0.079 0.000   +0.078 --       0   711,853
-080 lp_top_release_balance     hingeback final +0.079 0.000   +0.078 --       0   711,853
-081 lp_defect_mends            both      rtl   --     --      --     --       --  --
-082 lp_mended_signoff          hb_chan   final +0.512 0.000   +0.044 --       0   46,360
-082 lp_mended_signoff          hingeback final +0.586 0.000   +0.033 --       0   729,735
+079 lp_top_signoff_balance      hingeback final +0.079 0.000   +0.078 --       0   711,853
+080 lp_top_release_balance      hingeback final +0.079 0.000   +0.078 --       0   711,853
+081 lp_defect_mends             both      rtl   --     --      --     --       --  --
+082 lp_mended_signoff           hb_chan   final +0.512 0.000   +0.044 --       0   46,360
+082 lp_mended_signoff           hingeback final +0.586 0.000   +0.033 --       0   729,735
 083 lp_line_stop_signoff        hb_chan   final +0.512 0.000   +0.044 --       0   46,360
 083 lp_line_stop_signoff        hingeback final +0.586 0.000   +0.033 --       0   729,735
 084 lp_trace_late_layout        hb_chan   final +0.512 0.000   +0.044 --       0   46,360
 084 lp_trace_late_layout        hingeback final --     --      --     --       --  --
 085 lp_clock_groups             hingeback final +0.170 0.000   +0.079 --       --  --
 086 lp_ndf_late_mends           both      rtl   --     --      --     --       --  --
-087 lp_mended_top_layout       hingeback final +0.502 0.000   +0.069 --       --  --
+087 lp_mended_top_layout        hingeback final +0.502 0.000   +0.069 --       0   727,121
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their
@@ -153,5 +153,6 @@ and the top's whole run was stopped after its clock check failed. Run 085
 restarts run 084's final rounds with the clock stages mended; its slack is
 sign-off's extraction and slack alone. Run 086 mends the NDF after a moved
 add frame in RTL and judges the own runs of the last window's data. Run
-087 lays the top out again with every mend; its slack is sign-off's
-extraction and slack alone, before the whole run.
+087 lays the top out again with every mend; its row gives the top's
+release-level whole run, which failed on the slice's stale run and on
+the record alone.

@@ -40,8 +40,14 @@ sign-off's extraction, a skew at the rising edge of 0.442 ns on
 between falling edges, which clock no register), and flat timing of
 +0.502 / +0.120 ns at the slow corner and +4.503 / +0.051 ns at the fast
 one, and the project's checks pass on it (`make -k lp-checks`). The
-top's whole run at release level (`--release`) on that database was not
-finished when this page was written. The slice's RTL and layout are those of run 082, and its
+top's whole run at release level (`--release`) on that database ends
+SIGNOFF FAIL with 28 checks passed, DRC, LVS and mutants among them, at
+135.00 mW. Two checks fail. `levels` finds the slice's run stale,
+because the slice's bench is the chip testbench, which takes the top's
+RTL and so the `hb_ptr_gen` mend. `record` finds the figures moved from
+the last `--record` run (run 083, the previous layout). Neither the
+slice's whole run nor a top `--record` run was made again on this
+layout. The slice's RTL and layout are those of run 082, and its
 whole run ends SIGNOFF PASS with 26 checks (run 084), with the own run
 `line_stop_reset` counted as an extra bench. Its own bench alone catches
 25 of 30 mutants, one short of the bar that binds at a release, so the
@@ -199,6 +205,11 @@ Open:
   less, within the capture FIFO's margin, so no rule at the pins tells
   them apart (`tb/README.rst`). Next: a slice-level bench of the
   project's own that meets both bars by itself.
+- The top of run 087 is not signed off: its `--release` run fails
+  `levels` on the slice's run, which predates the `hb_ptr_gen` mend in
+  its bench's RTL, and `record` on figures recorded for run 083's
+  layout. Next: the slice's whole run, then the top's `--record` and
+  `--release` runs, or `make signoff` in one piece.
 - The hand-off views (`make handoff`, excerpts in `runs/handoff`) are
   those of run 083's layout, and were not rebuilt for run 087's top.
 - After a line clock stop without `LINE_RESET`, the mapper stays started
