@@ -36,37 +36,27 @@
   }
  ],
  "bench": {
-  "top": "hingeback_tb",
+  "top": "hb_chan_tb",
   "files": [
-   "rtl/hb_sram_2p.v",
-   "rtl/hb_sram_1p.v",
-   "rtl/hb_clock_reset.v",
-   "rtl/lp/hb_spi.v",
-   "rtl/lp/hb_regs.v",
-   "rtl/lp/hb_maint.v",
-   "rtl/lp/hb_drop_frame.v",
-   "rtl/lp/hb_ptr_interp.v",
-   "rtl/lp/hb_rx_store.v",
-   "rtl/lp/hb_tx_store.v",
-   "rtl/lp/hb_ptr_gen.v",
-   "rtl/hb_add_frame.v",
-   "rtl/hb_frame_8k.v",
-   "rtl/lp/hingeback.v",
-   "tb/hb_tb_formats_pkg.sv",
-   "tb/hb_tb_models_pkg.sv",
-   "tb/hingeback_tb.sv"
+   "tests/slice/hb_chan_tb.sv"
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/cases/c3_ds3_reference.hex",
+   "tests/cases/c3_e3_reference.hex"
   ],
   "seconds": 40,
-  "instance": "dut.u_chan_1",
   "plusargs": [
    "+test=workload",
-   "+test=tu3_ptr",
-   "+test=drop_loss",
-   "+test=resets"
+   "+test=e3",
+   "+test=ppm",
+   "+test=desync",
+   "+test=demap",
+   "+test=core_reset",
+   "+test=line_reset",
+   "+test=capture",
+   "+test=test_mode",
+   "+test=start"
   ]
  },
  "spec": "doc/specification.rst",
@@ -80,7 +70,7 @@
   ]
  },
  "goal": {
-  "figure": "bench_bus_bytes_per_cycle",
+  "figure": "bench_vc3_bytes_per_frame",
   "claimed": null
  },
  "lineage": {

@@ -14,8 +14,7 @@ hb_chan,setup_slack_ns,0.918959
 hb_chan,synth_cells,2369
 hb_chan,timed_endpoints,2784
 hb_chan,wire_length_um,84593.5
-hb_chan_lp,bench_add_latency_cycles,5
-hb_chan_lp,bench_bus_bytes_per_cycle,1
+hb_chan_lp,bench_vc3_bytes_per_frame,765
 hb_chan_lp,cell_area_um2,46359.7
 hb_chan_lp,core_area_um2,70921.3
 hb_chan_lp,die_area_um2,75558.9
@@ -24,7 +23,7 @@ hb_chan_lp,exceptions,12
 hb_chan_lp,hold_slack_ns,0.043908
 hb_chan_lp,max_delays_ns,32.8595
 hb_chan_lp,period_ns,8.573
-hb_chan_lp,power_mw,1.77725
+hb_chan_lp,power_mw,1.83261
 hb_chan_lp,setup_slack_ns,0.512062
 hb_chan_lp,synth_cells,2365
 hb_chan_lp,timed_endpoints,2901

@@ -105,41 +105,3 @@ scheme = "qualified"
 from   = ["u_capture.storage"]
 to     = ["u_mapper.held_byte"]
 reason = "a FIFO word is written before the Gray write pointer that announces it, and is read only once that pointer has passed its synchronizer"
-
-# ----------------------------------------------------------------------------
-# Own bench beside the locked one
-# ----------------------------------------------------------------------------
-
-# Stops of a line clock: every whole byte sampled before a stop is sent, in
-# order and with no other bit, before the zeros of the starved mapper
-[[extra_bench]]
-top      = "hingeback_add_tb"
-files    = ["rtl/hb_sram_2p.v", "rtl/hb_sram_1p.v", "rtl/hb_clock_reset.v", "rtl/lp/hb_spi.v",
-            "rtl/lp/hb_regs.v", "rtl/lp/hb_maint.v", "rtl/lp/hb_drop_frame.v", "rtl/lp/hb_ptr_interp.v",
-            "rtl/lp/hb_rx_store.v", "rtl/lp/hb_tx_store.v", "rtl/lp/hb_ptr_gen.v", "rtl/hb_add_frame.v",
-            "rtl/hb_frame_8k.v", "rtl/lp/hingeback.v", "tb/hb_tb_formats_pkg.sv", "tb/hb_tb_models_pkg.sv",
-            "tests/defects/hingeback_add_tb.sv"]
-plusargs = ["+test=line_stop_reset"]
-
-# ----------------------------------------------------------------------------
-# Testbench of the top: its SRAMs and pads
-# ----------------------------------------------------------------------------
-
-# The slice is tested where it stands, so the top's memories need models
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[corner]]
-name      = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name      = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name      = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]

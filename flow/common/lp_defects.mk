@@ -55,10 +55,10 @@ DEFECTS_MISSES_add    = line_stop
 # re-centres, and the last data bits before LOP never reach rx_data_N.
 DEFECTS_MISSES_late   = late_lop_odd
 
-# Own runs that must pass on the revision's RTL and that sign-off also runs
-# as an extra bench of the slice. line_stop_reset answers a surviving mutant
-# of the capture FIFO (bit 0 of the core side's write pointer stuck at 1 in
-# its Gray decode), and must fail on a copy of the design with that fault.
+# Own runs that must pass on the revision's RTL. line_stop_reset catches a
+# fault of the capture FIFO at the pins (bit 0 of the core side's write
+# pointer stuck at 1 in its Gray decode), and must fail on a copy of the
+# design with that fault.
 DEFECTS_OWN_add       = line_stop_reset
 DEFECTS_FAULT_FILE    = rtl/hb_capture.v
 DEFECTS_FAULT         = s/write_pointer_core <= from_gray(write_gray_core);/write_pointer_core <= from_gray(write_gray_core) | 1'b1;/
