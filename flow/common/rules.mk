@@ -159,6 +159,13 @@ signoff:
 	$(MAKE) -k lp-checks || status=1; \
 	exit $$status
 
+# The release bars at both levels, on what make signoff built and recorded.
+# The slice's run comes first, since the top's levels check reads it.
+.PHONY: signoff-release
+signoff-release:
+	$(MAKE) hb_chan_lp-release-run SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS)
+	$(MAKE) hingeback_lp-release-run SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS)
+
 # Release 1.0: every level from a clean checkout to GDS, the command at each
 # level with --record, then the project's own checks and the shift through
 # every chain, and last the ECO chip from the frozen top's final database

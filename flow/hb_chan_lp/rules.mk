@@ -104,6 +104,12 @@ hb_chan_lp-signoff: hb_chan_lp-finish
 hb_chan_lp-signoff-run:
 	signoff run signoff/hb_chan_lp.toml --record -j $(SIGNOFF_JOBS)
 
+# The release bars compare the figures with the record, so this run follows
+# a --record run on the same build.
+.PHONY: hb_chan_lp-release-run
+hb_chan_lp-release-run:
+	signoff run signoff/hb_chan_lp.toml --release -j $(SIGNOFF_JOBS)
+
 # Sign-off does not trace the chain, so a pattern is shifted through the
 # routed netlist. The cell models come from the kit's Liberty.
 SLICE_LP_FLUSH      = $(SLICE_LP_WORK)/flush

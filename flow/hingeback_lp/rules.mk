@@ -453,3 +453,7 @@ hingeback_lp-signoff: hingeback_lp-final
 
 hingeback_lp-signoff-run:
 	signoff run signoff/hingeback_lp.toml --record -j $(SIGNOFF_JOBS) --out $(HINGEBACK_LP_SIGNOFF_RUN)
+
+.PHONY: hingeback_lp-release-run
+hingeback_lp-release-run:
+	signoff run signoff/hingeback_lp.toml --release -j $(SIGNOFF_JOBS) --out $(HINGEBACK_LP_SIGNOFF_RUN)
