@@ -67,30 +67,27 @@ Since then the revision's RTL mends eight defects of release 1.0
 (Specification, section 9.10, runs 081 and 086), in the slice's mapper
 and seven units of the top. The verdicts and figures above are of the
 RTL before the mends (commit c5e6f0e). The mended slice was built in run
-082, and the top was laid out again with the last mends in run 087,
-whose final rounds were restarted once at the clock balance stage, so no
-build of the mended revision is one piece. The results are given in the
-following table.
+082, and the top was laid out again with the last mends in run 087. Both
+levels were judged on those builds with a ``--record`` run and then a
+``--release`` run (run 088). The slice is judged on a testbench of its
+own, which alone meets the coverage and mutants bars that bind at a
+release. The results are given in the following table.
 
-================  ===========================  ====================================
-level             result                       figures
-================  ===========================  ====================================
-``hb_chan_lp``    whole run SIGNOFF PASS, 26   setup +0.512 ns, hold +0.044 ns,
-                  checks (run 084)             1.777 mW, mutants 26 of 30 with
-                                               the extra bench, 25 without
-``hingeback_lp``  ``--release`` SIGNOFF FAIL,  setup +0.502 ns, hold +0.069 ns,
-                  28 checks passed, levels     135.00 mW, skew 0.442 / 0.439 ns
-                  and record failed (087)      at the rising edge
-================  ===========================  ====================================
+================  ===========================  ===============================  ====================================
+level             whole ``signoff run``        ``signoff run --release``        figures
+================  ===========================  ===============================  ====================================
+``hb_chan_lp``    SIGNOFF PASS, 27 checks      SIGNOFF PASS, 28 checks          setup +0.512 ns, hold +0.044 ns,
+                  (088)                        (088)                            1.833 mW, mutants 27 of 30
+``hingeback_lp``  SIGNOFF PASS, 30 checks      SIGNOFF PASS, 31 checks          setup +0.502 ns, hold +0.069 ns,
+                  (088)                        (088)                            135.66 mW, skew 0.442 / 0.439 ns
+                                                                                at the rising edge (087)
+================  ===========================  ===============================  ====================================
 
-The project's checks passed on run 087's layout, flat timing and the
-levels report among them (top start 52.26% within 51.62% to 52.38%).
-The top's ``--release`` run failed ``levels``, because the slice's run
-of run 084 predates the ``hb_ptr_gen`` mend in the RTL of the slice's
-bench (the chip testbench), and ``record``, because the last
-``--record`` run is run 083's on the previous layout. The slice has no ``--release`` run: at a release the extra bench
-does not count, and its own bench catches 25 of 30 mutants. The mended
-revision is not released.
+The project's checks passed on run 087's layout with the slice's run of
+run 088, flat timing and the levels report among them. The final rounds
+of run 087 were restarted once at the clock balance stage, so no build
+of the mended revision is one piece, and ``make signoff`` has not been
+run on it. Until it has, the mended revision is not released.
 
 1.2 Figures
 -----------
@@ -99,31 +96,31 @@ The main figures are given in the following table. Timing is sign-off's,
 at the slow corner for setup and the worst corner for hold, over both
 modes.
 
-=====================================  ======================  ======================
-figure                                 ECO chip (release 1.0)  revision 1.1
-=====================================  ======================  ======================
-setup slack, top (ns)                  +0.111 (050)            +0.111 (071), +0.079 (079)
-hold slack, top (ns)                   +0.048 (050)            +0.041 (071), +0.078 (079)
-setup / hold slack, slice (ns)         +0.919 / +0.022 (045)   +0.766 / +0.036 (071)
-power on the workload (mW)             187.84 (050)            133.33 (071), 134.08 (079)
-slice power (mW)                       3.315 (045)             1.745 (071)
-static IR drop, VDD, top / slice       1.26% / 0.088%          0.60% / 0.048% (071),
+=====================================  ======================  ==========================  ===================
+figure                                 ECO chip (release 1.0)  revision 1.1                mended (088)
+=====================================  ======================  ==========================  ===================
+setup slack, top (ns)                  +0.111 (050)            +0.111 (071), +0.079 (079)  +0.502
+hold slack, top (ns)                   +0.048 (050)            +0.041 (071), +0.078 (079)  +0.069
+setup / hold slack, slice (ns)         +0.919 / +0.022 (045)   +0.766 / +0.036 (071)       +0.512 / +0.044
+power on the workload (mW)             187.84 (050)            133.33 (071), 134.08 (079)  135.66
+slice power (mW)                       3.315 (045)             1.745 (071)                 1.833, own bench
+static IR drop, VDD, top / slice       1.26% / 0.088%          0.60% / 0.048% (071),       0.62% / 0.057%
                                                                0.61% top (079)
-clock pin slew, typical (ps)           --                      126 (071)
-DRC, LVS, antennas                     clean (050)             clean (071, 079)
-skew over registers, core / drop (ns)  0.398 / 0.375 (053)     1.028 / 0.892 (071),
+clock pin slew, typical (ps)           --                      126 (071)                   140.8
+DRC, LVS, antennas                     clean (050)             clean (071, 079)            clean
+skew over registers, core / drop (ns)  0.398 / 0.375 (053)     1.028 / 0.892 (071),        0.442 / 0.439 (087)
                                                                0.449 / 0.429 (078)
-flat timing, fast hold (ns)            --                      +0.045 (071), +0.080 (079)
-die                                    2,610 µm                2,590 µm
-lines / branches covered, top          99.89 / 99.33% (058)    99.89 / 99.39% (071)
-mutants caught, all / control, top     28 of 30 / 20 of 20     26 of 30 / 20 of 20
+flat timing, fast hold (ns)            --                      +0.045 (071), +0.080 (079)  +0.051 (087)
+die                                    2,610 µm                2,590 µm                    2,610 µm
+lines / branches covered, top          99.89 / 99.33% (058)    99.89 / 99.39% (071)        99.89 / 99.17%
+mutants caught, all / control, top     28 of 30 / 20 of 20     26 of 30 / 20 of 20         26 of 30 / 20 of 20
                                        (058)                   (071)
-=====================================  ======================  ======================
+=====================================  ======================  ==========================  ===================
 
 The hand-off views of the revision's top and slice were built last
-from run 083's whole runs on the mended layout (``make handoff``,
-excerpts in ``runs/handoff``). Those of the revision before the mends
-came from runs 079 and 071.
+from run 088's ``--release`` runs (``make handoff``, excerpts in
+``runs/handoff``). Those of the revision before the mends came from runs
+079 and 071.
 
 1.3 Open items
 --------------
@@ -147,11 +144,13 @@ came from runs 079 and 071.
   cumulative ratios of 204.2 to 214.0 against 200 (run 073).
 - The E3 C-3 byte layout still rests on one secondary transcription of
   ITU-T G.707, clause 10.1.2.2.
-- The hand-off views in ``runs/handoff`` are still those of run 083's
-  layout, not rebuilt for run 087's top.
-- The mended revision has no one-piece ``make signoff``, and its slice
-  meets the mutants bar only with the extra bench, so it has no
-  ``--release`` run.
+- The mended revision has no one-piece ``make signoff``. Its levels
+  pass their ``--release`` runs on the builds of runs 082 and 087 (run
+  088).
+- The slice's testbench does not judge the E3 start position after a
+  line reset, and accepts 43 to 45 long slots a frame, since the
+  Specification, section 2.2, gives one long slot in 17 (45) and a frame
+  of 14,579 cycles (44).
 - After a line clock stop without ``LINE_RESET`` the mapper sends starved
   zeros among the first 90 to 550 line bits once the clock runs again
   (own run ``line_stop``, run 083). The Interface, section 5.1, allows a

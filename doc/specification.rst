@@ -1469,8 +1469,8 @@ sign-off's extraction of a stage's input finds open is routed again, with
 its driver one size up. The top gives +0.502 ns of setup and +0.069 ns
 of hold on sign-off's extraction, and a skew of 0.442 ns on ``core_clk``
 and 0.439 ns on ``drop_clk`` at the rising edge, which clocks every
-register (0.558 and 0.432 ns between falling edges), at 135.00 mW on the
-workload. Its release-level whole run passes 28 checks and fails on the
-slice's stale run and on the record (run 087). The slice (run 082)
-gives +0.512 ns and +0.044 ns at 1.777 mW, and its whole run ends SIGNOFF
-PASS with an own run of line clock stops as an extra bench (run 084).
+register (0.558 and 0.432 ns between falling edges), and 135.66 mW on
+the workload (run 088). The slice (run 082) gives +0.512 ns and
++0.044 ns, and 1.833 mW on its own testbench, which drives one slice at
+its ports. Both levels pass their whole runs and their release-level
+runs on these layouts (run 088).

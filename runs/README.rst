@@ -93,6 +93,8 @@ run record                      level     stage WNS    TNS     hold   overflow D
 085 lp_clock_groups             hingeback final +0.170 0.000   +0.079 --       --  --
 086 lp_ndf_late_mends           both      rtl   --     --      --     --       --  --
 087 lp_mended_top_layout        hingeback final +0.502 0.000   +0.069 --       0   727,121
+088 lp_release_runs             hb_chan   final +0.512 0.000   +0.044 --       0   46,360
+088 lp_release_runs             hingeback final +0.502 0.000   +0.069 --       0   727,121
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their
@@ -155,4 +157,6 @@ sign-off's extraction and slack alone. Run 086 mends the NDF after a moved
 add frame in RTL and judges the own runs of the last window's data. Run
 087 lays the top out again with every mend; its row gives the top's
 release-level whole run, which failed on the slice's stale run and on
-the record alone.
+the record alone. Run 088 judges runs 082 and 087's builds with
+``--record`` and then ``--release`` at both levels, the slice on its own
+testbench.

@@ -345,7 +345,7 @@ handoff-excerpt:
 	  done; } > runs/handoff/$(EXCERPT_LEVEL)_excerpt.txt.tmp
 	mv runs/handoff/$(EXCERPT_LEVEL)_excerpt.txt.tmp runs/handoff/$(EXCERPT_LEVEL)_excerpt.txt
 
-# The revision's die is 2,590 um, so its pads sit apart from release 1.0's.
+# Pad list and bond diagram of the revision's final database
 .PHONY: pad-list-lp
 pad-list-lp:
 	$(MAKE) pad-list PAD_LIST_ODB=build/hingeback_lp/results/ihp-sg13g2/hingeback/final/6_final.odb \

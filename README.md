@@ -33,50 +33,43 @@ lies outside the Interface (section 5.1), and `late_lop_odd`, in which
 the receive store drops the last byte before LOP when it opens a 16-bit
 word.
 
-The top was laid out again from its synthesis with the mended RTL (run
-087). Its final database gives +0.502 ns of setup and +0.069 ns of hold on
-sign-off's extraction, a skew at the rising edge of 0.442 ns on
-`core_clk` and 0.439 ns on `drop_clk` (levels report, 0.558 and 0.432 ns
-between falling edges, which clock no register), and flat timing of
-+0.502 / +0.120 ns at the slow corner and +4.503 / +0.051 ns at the fast
-one, and the project's checks pass on it (`make -k lp-checks`). The
-top's whole run at release level (`--release`) on that database ends
-SIGNOFF FAIL with 28 checks passed, DRC, LVS and mutants among them, at
-135.00 mW. Two checks fail. `levels` finds the slice's run stale,
-because the slice's bench is the chip testbench, which takes the top's
-RTL and so the `hb_ptr_gen` mend. `record` finds the figures moved from
-the last `--record` run (run 083, the previous layout). Neither the
-slice's whole run nor a top `--record` run was made again on this
-layout. The slice's RTL and layout are those of run 082, and its
-whole run ends SIGNOFF PASS with 26 checks (run 084), with the own run
-`line_stop_reset` counted as an extra bench. Its own bench alone catches
-25 of 30 mutants, one short of the bar that binds at a release, so the
-slice has no `--release` run. `make signoff` has not been run in one
-piece on the mended revision: run 087's final rounds were restarted once,
-at the clock balance stage, after the fixes given in its record. The
-figures in the rest of this page are those of the revision before the
-mends (commit c5e6f0e), unless a run of 082 or later is named.
+The mended revision was laid out again at the top (run 087) on the
+slice of run 082, and both levels pass sign-off at release level on
+those builds (run 088). The slice's whole run ends SIGNOFF PASS with 27
+checks and its `--release` run SIGNOFF PASS with 28. The top's whole run
+ends SIGNOFF PASS with 30 checks and its `--release` run SIGNOFF PASS
+with 31.
+The slice is judged on a testbench of its own
+(`tests/slice/hb_chan_tb.sv`), which by itself covers all of the slice's
+lines and branches and catches 27 of 30 mutants and 19 of 20 control
+mutants. The top's final database gives +0.502 ns of setup and
++0.069 ns of hold, a skew at the rising edge of 0.442 ns on `core_clk`
+and 0.439 ns on `drop_clk` (levels report, 0.558 and 0.432 ns between
+falling edges, which clock no register), flat timing of +0.502 /
++0.120 ns at the slow corner and +4.503 / +0.051 ns at the fast one
+(run 087), and 135.66 mW on the workload (run 088). The project's checks
+pass on it (`make -k lp-checks`, run 088). The mends were taken by the
+new layout, so no ECO script or metal patch belongs to them.
+`make signoff` has not been run in one piece on the mended revision:
+run 087's final rounds were restarted once at the clock balance stage,
+and run 088 judged the builds of runs 082 and 087. Until such a run
+passes, the mended revision is not released.
 
-Release 1.1 is revision 1.1 (Specification, section 9): the ECO chip's
-function, pin for pin, with 2,883 of the top's 6,222 flops and 105 of each
-slice's 393 behind 220 clock gates, and clock trees built from buffers
-sized to their loads at both levels. `make signoff` built and signed off
-both of its levels from a clean clone in one piece, in 241 minutes with
-exit status 0 (run 071, commit 51085dd): the slice `hb_chan_lp` ends
-SIGNOFF PASS with 27 checks and the top `hingeback_lp` SIGNOFF PASS with
-30 checks, at 133.33 mW on the workload against the goal of at most
-150 mW and the ECO chip's 187.84 mW, and every part of the project's
-checks passes, flat timing included. The top's `signoff run --release`
-ends SIGNOFF PASS with 31 checks (run 072), as the slice's did (run 061).
-The clock skew over the top's sinks was 1.028 ns there, against the
-specification's budget of 0.5 ns. The final rounds have since gained a
-clock balance stage. From a clock slew database equal, by SHA-256, to
-run 071's, it brought
-the skew to 0.449 ns on `core_clk` and 0.429 ns on `drop_clk` (run 078).
-The top's whole run on that database ends SIGNOFF PASS with 30 checks
-at 134.08 mW (run 079), and the project's checks pass on it, flat
-timing included. Its `--release` run ends SIGNOFF PASS with 31 checks
-(run 080). A one-piece `make signoff` with the stage was not run.
+Release 1.1 as released (commit 51085dd) is the revision before the
+mends: the ECO chip's function, pin for pin, with 2,883 of the top's
+6,222 flops and 105 of each slice's 393 behind 220 clock gates, and
+clock trees built from buffers sized to their loads at both levels.
+`make signoff` built and signed off both of its levels from a clean
+clone in one piece, in 241 minutes with exit status 0 (run 071): the
+slice SIGNOFF PASS with 27 checks and the top SIGNOFF PASS with 30, at
+133.33 mW on the workload against the goal of at most 150 mW and the ECO
+chip's 187.84 mW. The top's `--release` run ended SIGNOFF PASS with 31
+checks (run 072), as the slice's did (run 061). The clock skew over the
+top's sinks was 1.028 ns there, against the specification's budget of
+0.5 ns. The clock balance stage, added to the final rounds after the
+release, brought it to 0.449 ns on `core_clk` and 0.429 ns on
+`drop_clk` on a database equal by SHA-256 to run 071's clock slew stage
+(runs 078 to 080).
 
 Release 1.0 (release commit c72b889) holds the frozen chip, its slice and
 the ECO chip, each signed off (runs 045, 050 and 051); its figures are in
@@ -112,26 +105,26 @@ with its own run's power, as sign-off counts it.
 The targets of the requirements against the measured results are given in
 the following table.
 
-| target | required | ECO chip, release 1.0 | run | revision 1.1 | run |
+| target | required | ECO chip, release 1.0 | run | mended revision 1.1 | run |
 |---|---|---|---|---|---|
-| core clock, slice (slow corner, 5% OCV) | 8.573 ns | +0.919 ns setup slack (frozen slice) | 045 | +0.766 ns | 061, 071 |
-| core and bus clocks, top (slow corner, 5% OCV) | 8.573 / 12.860 ns | +0.111 ns setup slack at worst, both modes | 050 | +0.079 ns setup slack at worst, both modes (+0.111 ns in run 071, before the clock balance stage) | 079 |
-| hold, slice / top (every corner, both modes) | >= 0 | +0.022 ns / +0.048 ns | 045 / 050 | +0.036 ns / +0.078 ns (fast corner, `shift`); flat timing +0.095 ns slow, +0.080 ns fast | 071 / 079 |
-| add outputs, 5 ns before to 1.5 ns after `add_clk`, 10 pF | window | met at every corner | 050 | met at every corner: +0.111 ns slow setup (`add_data[2]`), +0.090 ns fast hold | 071 |
-| receive data, drop, line and SPI budgets | specification | met in both modes at every corner | 050 | met in both modes at every corner | 071 |
-| add latency, drop pad to add pad | <= 6 bus cycles | 5 | 050 | 5 | 060, 071 |
-| bus bytes per cycle | >= 1.0 | 1.0 | 050 | 1.0 | 060, 071 |
-| starting utilization, slice / top | 52% | 52.03% / 52.07% | 045 | 52.03% / 51.91% (65.0% / 55.6% after routing) | 071 |
-| die | larger of the 52% core with its ring and the pad ring; at most a 2,640 µm square | 2,610 µm square, set by the core | 034 | 2,590 µm square, 6.708 mm², set by the core (2,587.6 µm) over the pad ring (2,585 µm) | 063, 067 |
-| clock skew budget, `core_clk` / `drop_clk` (slow) | 0.5 ns | 0.398 / 0.375 ns | 053 | 0.449 / 0.429 ns (1.028 / 0.892 ns before the clock balance stage, run 071) | 078 |
-| signal routing | Metal1 to Metal5 | no router violation, 0 DRC | 050 | 0 router violations, kit DRC deck clean, LVS clean | 071 |
-| static IR drop, slice / top | 1.0% / 2.0% | 0.088% / 1.26% | 045 / 050 | 0.048% / 0.60% | 061 / 071 |
-| power on the workload, chip | at most 150 mW (revision's goal) | 187.84 mW | 050 | 134.08 mW, goal met (133.33 mW before the clock balance stage, run 071) | 079 |
-| metal density | 35% of the die, 25% of each 800 µm window | kit deck with density passed | 050 | kit deck with density passed | 071 |
-| scan | 8 chains, balanced | 1,339 to 1,393 flops a chain, shift simulated | 053 | 1,363 to 1,366 flops a chain, shift simulated through every chain | 067, 071 |
-| cells | about 32,000 (57,000 at freeze) | 30,055 at the top | 050 | 26,199 (28,483 synthesized) at the top, 2,115 in each slice | 071, 061 |
-| coverage, slice / top | 90% of lines and branches | 100% and 100% / 99.89% and 99.33% | 059 / 058 | 100% and 100% / 99.89% and 99.39% | 061 / 071 |
-| mutants caught, slice / top | 85% | 28 / 28 of 30; control 19 / 20 of 20 | 059 / 058 | 28 / 26 of 30; control 19 / 20 of 20; the top's two survivors in gated banks caught by own runs | 061 / 071 |
+| core clock, slice (slow corner, 5% OCV) | 8.573 ns | +0.919 ns setup slack (frozen slice) | 045 | +0.512 ns | 082, 088 |
+| core and bus clocks, top (slow corner, 5% OCV) | 8.573 / 12.860 ns | +0.111 ns setup slack at worst, both modes | 050 | +0.502 ns setup slack at worst, both modes (`add_par`) | 087, 088 |
+| hold, slice / top (every corner, both modes) | >= 0 | +0.022 ns / +0.048 ns | 045 / 050 | +0.044 ns / +0.069 ns (fast corner, `shift`); flat timing +0.120 ns slow, +0.051 ns fast | 088 / 087 |
+| add outputs, 5 ns before to 1.5 ns after `add_clk`, 10 pF | window | met at every corner | 050 | met at every corner: +0.502 ns slow setup (`add_par`), +0.141 ns fast hold | 088 |
+| receive data, drop, line and SPI budgets | specification | met in both modes at every corner | 050 | met in both modes at every corner | 088 |
+| add latency, drop pad to add pad | <= 6 bus cycles | 5 | 050 | 5 | 088 |
+| bus bytes per cycle | >= 1.0 | 1.0 | 050 | 1.0 | 088 |
+| starting utilization, slice / top | 52% | 52.03% / 52.07% | 045 | 52.03% / 52.26% (65.4% / 58.4% after routing) | 082 / 087, 088 |
+| die | larger of the 52% core with its ring and the pad ring; at most a 2,640 µm square | 2,610 µm square, set by the core | 034 | 2,610 µm square, 6.812 mm², set by the core | 087 |
+| clock skew budget, `core_clk` / `drop_clk` (slow) | 0.5 ns | 0.398 / 0.375 ns | 053 | 0.442 / 0.439 ns at the rising edge, which clocks every register | 087 |
+| signal routing | Metal1 to Metal5 | no router violation, 0 DRC | 050 | 0 router violations, kit DRC deck clean, LVS clean | 088 |
+| static IR drop, slice / top | 1.0% / 2.0% | 0.088% / 1.26% | 045 / 050 | 0.057% / 0.62% | 088 |
+| power on the workload, chip | at most 150 mW (revision's goal) | 187.84 mW | 050 | 135.66 mW, goal met | 088 |
+| metal density | 35% of the die, 25% of each 800 µm window | kit deck with density passed | 050 | kit deck with density passed | 088 |
+| scan | 8 chains, balanced | 1,339 to 1,393 flops a chain, shift simulated | 053 | 1,398 to 1,402 flops a chain, shift simulated through every chain | 088 |
+| cells | about 32,000 (57,000 at freeze) | 30,055 at the top | 050 | 27,022 (29,417 synthesized) at the top, 2,228 in each slice | 088 |
+| coverage, slice / top | 90% of lines and branches | 100% and 100% / 99.89% and 99.33% | 059 / 058 | 100% and 100% on the slice bench / 99.89% and 99.17% | 088 |
+| mutants caught, slice / top | 85% | 28 / 28 of 30; control 19 / 20 of 20 | 059 / 058 | 27 / 26 of 30; control 19 / 20 of 20, the slice on its own bench | 088 |
 
 ## Closed and open
 
@@ -151,16 +144,23 @@ in one piece from a clean clone (run 071); own runs that catch the top's
 two mutant survivors in gated banks (`make lp-survivors`); the pad list
 and bond diagram of the revision's die (`doc/pad_list_lp.rst`,
 `doc/bond_diagram_lp.png`); the hand-off views of the revision's top
-and slice (`make handoff`, from run 083's whole runs on the mended
-layout).
+and slice (`make handoff`).
+
+Closed for the mended revision: the eight mends, each with an own run
+that fails on release 1.0's RTL (`make lp-defects`); the top laid out
+again with every mend (run 087); a testbench of the slice's own that
+meets the coverage and mutants bars by itself; the whole runs of both
+levels with `--record` and then `--release` (run 088); the project's
+checks on that layout (run 088); the hand-off views of run 088's
+runs (`make handoff`).
 
 Open:
 
 - Sign-off records a figure `clock_skew_ns` for the top, with no limit
-  on it, over the top's own registers. It reads 0.928 ns in run 079 and
-  1.212 ns in run 071. The specification's budget is measured by the
-  levels report, as in release 1.0 (0.398 ns there), which gives 0.449 and
-  0.429 ns. The two measures have not been reconciled, and it is not
+  on it, over the top's own registers. It reads 1.212 ns in run 088,
+  0.928 ns in run 079 and 1.212 ns in run 071. The specification's budget is measured by the
+  levels report, as in release 1.0 (0.398 ns there), which gives 0.442 and
+  0.439 ns at the rising edge (run 087). The two measures have not been reconciled, and it is not
   known which sinks set sign-off's figure.
 - The project's metal fill (`flow/hingeback/fill_metal.py`) does not
   repeat exactly: restarted on run 071's own database, the final rounds
@@ -173,11 +173,14 @@ Open:
   cells against 451 in release 1.0's same step. The clock balance stage's
   delays then cost 611 more in the `shift` hold round after it (run 078),
   1,263 in all. Next: place the drop multiplexer near the core clock pad.
-- `make signoff` was not run again in one piece since the clock balance
-  stage became part of the final rounds. Its parts were run separately:
-  the final rounds were restarted from a clock slew database whose SHA-256
-  equals that of run 071's one-piece build (run 078). The top's whole run
-  (run 079) and the project's checks followed.
+- `make signoff` was not run in one piece on the mended revision, nor
+  since the clock balance stage became part of the final rounds. Run
+  087's final rounds were restarted once at the balance stage, and run
+  088 judged its database and run 082's slice. A one-piece run takes
+  about five hours (slice 40 minutes, the top's flow about three hours,
+  the top's whole run 70 minutes and the project's checks), and `make
+  signoff-release` about 75 minutes more, so it needs a working session
+  of its own. Until it passes, the mended revision is not released.
 - The own run `rx_edge` catches the receive store survivor on 10 of the
   12 channels (`tb/README.rst`); sign-off's mutants check does not count
   the own runs, and the top meets its bar of 26 of 30 with nothing to
@@ -187,7 +190,8 @@ Open:
   chip; an enable computed a cycle ahead would gate them.
 - Three slice `core_clk` pins that the clock slew stage now leaves on
   their nets read 146 to 149 ps in its estimate, against sign-off's limit
-  of 150 ps; sign-off's own worst clock pin is 126 ps (run 071).
+  of 150 ps; sign-off's own worst clock pin is 140.8 ps in run 088 and
+  was 126 ps in run 071.
 - `make signoff-1.0` was not run again in this release (362 minutes in
   run 051), because it does not fit beside the revision's runs in one
   working session.
@@ -196,22 +200,12 @@ Open:
   guidance for this kit lets up to 220 stand there.
 - The E3 C-3 byte layout still rests on one secondary transcription of
   ITU-T G.707, clause 10.1.2.2.
-- The mended slice meets sign-off's mutants bar, 26 of 30, only with the
-  extra bench `line_stop_reset` (runs 083 and 084). Its own bench, the
-  locked chip bench, catches 25, so a `--release` run of the slice would
-  fail, and none was made. None of the locked bench's seven `eco_*` runs
-  catches any of its five survivors either (run 086). Three survivors lie
-  in the mapper's start level and move the start fill by 5.3 bits or
-  less, within the capture FIFO's margin, so no rule at the pins tells
-  them apart (`tb/README.rst`). Next: a slice-level bench of the
-  project's own that meets both bars by itself.
-- The top of run 087 is not signed off: its `--release` run fails
-  `levels` on the slice's run, which predates the `hb_ptr_gen` mend in
-  its bench's RTL, and `record` on figures recorded for run 083's
-  layout. Next: the slice's whole run, then the top's `--record` and
-  `--release` runs, or `make signoff` in one piece.
-- The hand-off views (`make handoff`, excerpts in `runs/handoff`) are
-  those of run 083's layout, and were not rebuilt for run 087's top.
+- The slice's testbench does not judge the E3 start position after a
+  line reset, because the Specification, section 5, gives E3 two
+  thresholds and no single start level, and so one E3 survivor of the
+  mapper's start level remains. It accepts 43 to 45 long slots a frame,
+  since the Specification, section 2.2, gives one long slot in 17 (45 of
+  765) and a frame of 14,579 cycles (44).
 - After a line clock stop without `LINE_RESET`, the mapper stays started
   on the empty capture FIFO and sends starved zeros among the first 90 to
   550 line bits once the clock runs again, 8 to 16 zeros each time (run
@@ -246,8 +240,8 @@ the IHP SG13G2 kit, and Debian's `xvfb` for the layout pictures. CI runs `.ci/ru
     make ci
 
 That target runs `signoff run signoff/hb_chan_lp.toml --only
-lock,design,bench,coverage,mutants` and the same for
-`signoff/hingeback_lp.toml`, the revision's slice flow through placement
+lock,design,bench,coverage,mutants` (on the slice's own testbench) and
+the same for `signoff/hingeback_lp.toml` (on the locked chip bench), the revision's slice flow through placement
 with its placed-database checks, `signoff run --early` at both levels (the
 slice on its placed database, the top on its synthesized netlist), the
 floorplan check (the placed slice and the top's floorplan) with its
@@ -273,7 +267,8 @@ gating proof, the own survivor and defect runs, four-state runs, levels
 report, flat timing and the shift through every chain of both levels). It runs outside
 CI. From a clean clone with an empty `build/` it took 241 minutes in one
 piece with exit status 0 (run 071, with `NUM_CORES=8`): the slice's views
-6 minutes, the slice's whole run 73 minutes beside the top's flow, the top
+6 minutes, the slice's whole run 73 minutes beside the top's flow (9
+minutes on the slice's own testbench in run 088), the top
 to its routed base 59 minutes and its final rounds 71, the top's whole
 run 78 minutes and the project's checks 30. That run predates the
 clock balance stage. The stage's two passes and the hold rounds after it
@@ -286,7 +281,9 @@ hingeback_lp-final-balance` restarts them at the balance stage, and `make
 hingeback_lp-final-skew` at the hold rounds after it. `make
 HINGEBACK_LP_BALANCE=0` takes the steps of runs 071 and 072's final
 rounds. That path has not been run again since the skew stage's
-changes of runs 077 and 078. `make -k signoff-1.0` builds release 1.0 as
+changes of runs 077 and 078. After `make signoff`, `make signoff-release`
+judges both levels with `--release`, the slice first, against the figures that the whole runs recorded (4 and
+about 70 minutes in run 088). `make -k signoff-1.0` builds release 1.0 as
 released (362 minutes in run 051). The thread count is fixed by
 `NUM_CORES` (the top's stages by `HINGEBACK_LP_CORES`, release 1.0's by
 `HINGEBACK_CORES`). Other targets: `make handoff` (hand-off views of the
