@@ -84,19 +84,20 @@ unchanged but for scripts that keep their release 1.0 behaviour by default
 The power on the workload, by share, is given in the following table:
 the ECO chip of release 1.0 (run 050, slices by run 045) against the
 revision (top and slices by run 071, whose slice figures equal run
-061's) and the revision with the clock balance stage (top by run 079,
-slices by run 071).
+061's), the revision with the clock balance stage (top by run 079,
+slices by run 071) and the mended revision (top and slices by run 088's
+release runs, each slice on its own testbench's workload).
 
-| share | ECO chip | revision 1.1 (071) | with clock balance (079) |
-|---|---|---|---|
-| output and input pads | 83.59 mW (44.5%) | 83.56 mW (62.7%) | 83.56 mW (62.3%) |
-| top clock tree and gates | 37.52 mW (20.0%) | 12.36 mW (9.3%) | 13.10 mW (9.8%) |
-| top registers | 23.54 mW (12.5%) | 13.42 mW (10.1%) | 13.42 mW (10.0%) |
-| top logic and hold cells | 2.46 mW (1.3%) | 2.10 mW (1.6%) | 2.11 mW (1.6%) |
-| SRAMs | 0.95 mW (0.5%) | 0.95 mW (0.7%) | 0.95 mW (0.7%) |
-| slice clock tree and gates, 12 slices | 20.66 mW (11.0%) | 6.65 mW (5.0%) | 6.65 mW (5.0%) |
-| slice registers, 12 slices | 17.33 mW (9.2%) | 12.59 mW (9.4%) | 12.59 mW (9.4%) |
-| slice logic and hold cells, 12 slices | 1.80 mW (1.0%) | 1.72 mW (1.3%) | 1.72 mW (1.3%) |
+| share | ECO chip | revision 1.1 (071) | with clock balance (079) | mended (088) |
+|---|---|---|---|---|
+| output and input pads | 83.59 mW (44.5%) | 83.56 mW (62.7%) | 83.56 mW (62.3%) | 83.60 mW (61.6%) |
+| top clock tree and gates | 37.52 mW (20.0%) | 12.36 mW (9.3%) | 13.10 mW (9.8%) | 13.25 mW (9.8%) |
+| top registers | 23.54 mW (12.5%) | 13.42 mW (10.1%) | 13.42 mW (10.0%) | 13.68 mW (10.1%) |
+| top logic and hold cells | 2.46 mW (1.3%) | 2.10 mW (1.6%) | 2.11 mW (1.6%) | 2.20 mW (1.6%) |
+| SRAMs | 0.95 mW (0.5%) | 0.95 mW (0.7%) | 0.95 mW (0.7%) | 0.95 mW (0.7%) |
+| slice clock tree and gates, 12 slices | 20.66 mW (11.0%) | 6.65 mW (5.0%) | 6.65 mW (5.0%) | 7.08 mW (5.2%) |
+| slice registers, 12 slices | 17.33 mW (9.2%) | 12.59 mW (9.4%) | 12.59 mW (9.4%) | 13.03 mW (9.6%) |
+| slice logic and hold cells, 12 slices | 1.80 mW (1.0%) | 1.72 mW (1.3%) | 1.72 mW (1.3%) | 1.88 mW (1.4%) |
 
 The breakdown is `make power-breakdown` (scripts `power_breakdown.py` and
 `clock_cells.tcl`) on the whole runs' instance tables; each slice counts
@@ -253,9 +254,11 @@ survivor runs (`make lp-survivors`) and the own runs against release
 FIFO that the stop run must fail (`make lp-defects`). The command's two runs and the defect
 runs go on in the background beside the flow, with 8 cores for the top,
 5 for the slice and 2 for each defect bench build. On a clean checkout with an empty HOME,
-`.ci/run` took 38 minutes for commit 9cd7413, and 54 minutes for commit
-3c8d031 while the top's final rounds ran beside it, each on a clean clone
-with an empty HOME and with exit status 0. `make ci-1.0` runs the same for
+`.ci/run` took 38 minutes for commit 9cd7413, 54 minutes for commit
+3c8d031 while the top's final rounds ran beside it, and 42 minutes for
+commit 19b49a0, the first on the slice's own testbench, beside the top's
+release run, each on a clean clone with an empty HOME and with exit
+status 0. `make ci-1.0` runs the same for
 release 1.0's levels.
 
 `make -k signoff` builds release 1.1 from a clean checkout: the revision's
