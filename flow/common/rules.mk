@@ -137,9 +137,9 @@ ci-early-1.0: hb_chan-early
 
 # Release 1.1, the current one: the revision's slice and top from a clean
 # checkout to GDS, the command at each level with --record, then the
-# project's checks on the revision. The slice's whole run goes on beside
-# the top's flow, which needs only the slice's views; its log is
-# build/signoff_hb_chan_lp.log. Each later step runs even when one before
+# project's checks on the revision. The slice's whole run and then its
+# release run go on beside the top's flow, which needs only the slice's
+# views; their log is build/signoff_hb_chan_lp.log. Each later step runs even when one before
 # it failed, and the target fails if any did.
 SIGNOFF_SLICE_JOBS ?= 6
 SIGNOFF_TOP_JOBS   ?= 12
@@ -150,7 +150,8 @@ signoff:
 	mkdir -p build
 	$(MAKE) hb_chan_lp-views
 	status=0; \
-	$(MAKE) hb_chan_lp-signoff-run SIGNOFF_JOBS=$(SIGNOFF_SLICE_JOBS) > build/signoff_hb_chan_lp.log 2>&1 & slice=$$!; \
+	{ $(MAKE) hb_chan_lp-signoff-run SIGNOFF_JOBS=$(SIGNOFF_SLICE_JOBS) && \
+	  $(MAKE) hb_chan_lp-release-run SIGNOFF_JOBS=$(SIGNOFF_SLICE_JOBS); } > build/signoff_hb_chan_lp.log 2>&1 & slice=$$!; \
 	$(MAKE) hingeback_lp-final || status=1; \
 	$(MAKE) floorplan-check-top || status=1; \
 	wait $$slice || { echo "hb_chan_lp sign-off failed, see build/signoff_hb_chan_lp.log"; status=1; }; \

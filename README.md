@@ -262,7 +262,8 @@ status 0. `make ci-1.0` runs the same for
 release 1.0's levels.
 
 `make -k signoff` builds release 1.1 from a clean checkout: the revision's
-slice to GDS and its views, its whole `signoff run` beside the top's flow,
+slice to GDS and its views, its whole `signoff run` and then its
+`--release` run beside the top's flow,
 the top to GDS with its final repair, skew round, seal ring and fill, the
 top's floorplan check on its placed database, the top's whole `signoff
 run`, and then the project's checks on the revision (`make lp-checks`: the
