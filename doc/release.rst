@@ -146,7 +146,8 @@ from run 088's ``--release`` runs (``make handoff``, excerpts in
   ITU-T G.707, clause 10.1.2.2.
 - The mended revision has no one-piece ``make signoff``. Its levels
   pass their ``--release`` runs on the builds of runs 082 and 087 (run
-  088).
+  088). A start of it on a clean clone gave the slice and the top's
+  routed base equal by SHA-256 to those builds before it was stopped.
 - The slice's testbench does not judge the E3 start position after a
   line reset, and accepts 43 to 45 long slots a frame, since the
   Specification, section 2.2, gives one long slot in 17 (45) and a frame

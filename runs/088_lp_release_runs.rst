@@ -141,11 +141,36 @@ and its databases up to global routing came out equal by SHA-256 to
 those of run 082, and the final databases were not touched. The dates
 of the cache were then set in stage order.
 
+Start of a one-piece build
+--------------------------
+
+``make -k signoff`` was started on a clean clone of commit 1e993b3 with
+an empty ``build/`` and an empty HOME, and stopped 60 minutes later, in the top's first final round, since
+the whole build takes longer than the time that was left. The results
+it reached are given in the following table, compared by SHA-256 with
+the builds that this record judged.
+
+=====================================  ==================================================
+result                                 against runs 082 and 087
+=====================================  ==================================================
+slice netlist, final database, views   equal (``1_2_yosys.v``, ``6_final.odb``, LEF and
+                                       the three Liberty views)
+slice GDS and SPEF                     equal but for the GDS's BGNLIB and BGNSTR dates and
+                                       the SPEF's ``*DATE`` line
+slice whole run, ``--record``          SIGNOFF PASS, 26 checks (``lock`` has no locked
+                                       folder beside a clone)
+slice ``--release`` run                SIGNOFF PASS, 27 checks
+top, synthesis to global route         equal (``1_2_yosys.v``, ``2_floorplan.odb``,
+                                       ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb``)
+top, detailed route and routed base    equal (``5_2_route.odb``, base ``6_final.odb``,
+                                       ``6_final.v`` and ``6_final.def``), with the same
+                                       count of violations at every router iteration
+=====================================  ==================================================
+
 Not run
 -------
 
-``make signoff`` was not run in one piece: from a clean checkout it
-takes longer than the time left beside these runs. The top's
+``make signoff`` was not run in one piece to its end. The top's
 ``--record`` run on the chip-bench slice run was stopped after 42
 minutes, once the slice's bench had changed, since the top counts each
 slice with its own run's power.

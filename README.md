@@ -181,7 +181,10 @@ Open:
   about five hours (slice 40 minutes, the top's flow about three hours,
   the top's whole run 70 minutes and the project's checks), and `make
   signoff-release` about 75 minutes more, so it needs a working session
-  of its own. Until it passes, the mended revision is not released.
+  of its own. A start of it on a clean clone gave the slice and the
+  top's routed base equal by SHA-256 to those of runs 082 and 087 before
+  it was stopped in the top's final rounds (run 088). Until a whole run
+  passes, the mended revision is not released.
 - The own run `rx_edge` catches the receive store survivor on 10 of the
   12 channels (`tb/README.rst`); sign-off's mutants check does not count
   the own runs, and the top meets its bar of 26 of 30 with nothing to
