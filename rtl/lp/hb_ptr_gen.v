@@ -209,6 +209,7 @@ module hb_ptr_gen (
     reg  [23:0]  quiet_frames;
     reg  [11:0]  ndf_pending;
     reg  [119:0] ndf_value;
+    reg  [11:0]  store_stopped;
 
     assign tx_pointer = pointer_value;
 
@@ -221,6 +222,7 @@ module hb_ptr_gen (
     wire [9:0] cur_ndf     = ndf_value[slot_chan*10 +: 10];
     wire [6:0] cur_fill    = tx_fill[slot_chan*7 +: 7];
     wire       cur_active  = tx_active[slot_chan];
+    wire       cur_stopped = store_stopped[slot_chan];
 
     // ------------------------------------------------------------------------
     // Pointer decision at H1
@@ -228,7 +230,7 @@ module hb_ptr_gen (
 
     wire [9:0] cur_adjusted = offset_step(cur_pointer, cur_inc, cur_dec);
     wire [9:0] next_pointer = cur_pending ? cur_ndf : cur_adjusted;
-    wire       next_valid   = cur_active && (cur_valid || cur_pending);
+    wire       next_valid   = cur_active && ((cur_valid && !cur_stopped) || cur_pending);
     wire       send_ndf     = cur_active && cur_pending;
     wire       may_justify  = next_valid && !send_ndf && (cur_quiet == 2'd3);
     wire       send_dec     = may_justify && (cur_fill > FILL_HIGH);
@@ -257,7 +259,7 @@ module hb_ptr_gen (
     wire [9:0] measured  = slot_h3 ? OFFSET_LAST : slot_offset;
     wire [9:0] expected  = slot_late ? cur_pointer : cur_adjusted;
     wire [9:0] candidate = slot_late ? offset_step(slot_offset, cur_inc, cur_dec) : measured;
-    wire       in_place  = cur_valid && (measured == expected);
+    wire       in_place  = cur_valid && !cur_stopped && (measured == expected);
 
     reg  [7:0] const_now;
 
@@ -424,16 +426,33 @@ module hb_ptr_gen (
             end
 
             // A J1 mismatch wins over the clear at H1; a frame move clears
-            // the flag too (no mismatch is judged at a frame mark)
+            // the flag too (no mismatch is judged at a frame mark). An
+            // inactive store drops it, since its J1 is measured again.
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     ndf_pending[n] <= 1'b0;
                 end else begin
-                    if (ndf_enable) begin
+                    if (!tx_active[n]) begin
+                        ndf_pending[n] <= 1'b0;
+                    end else if (ndf_enable) begin
                         ndf_pending[n] <= 1'b1;
                     end else if (pointer_enable || frame_moved) begin
                         ndf_pending[n] <= 1'b0;
                     end
+                end
+            end
+
+            // A store that stopped between two H1s restarts near its old
+            // centre, so its J1 would read as in place. The pointer in force
+            // stops counting until the next H1 decision, which then sends
+            // TU-AIS or an NDF.
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    store_stopped[n] <= 1'b0;
+                end else if (!tx_active[n]) begin
+                    store_stopped[n] <= 1'b1;
+                end else if (pointer_enable) begin
+                    store_stopped[n] <= 1'b0;
                 end
             end
         end

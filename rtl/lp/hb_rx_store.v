@@ -35,6 +35,7 @@ module hb_rx_store #(
 
     localparam [6:0] CENTRE    = 7'd64;
     localparam [6:0] OVERFLOW  = 7'd120;
+    localparam [7:0] QUIET     = 8'd255;
     localparam [3:0] ROW_LAST    = 4'd8;
     localparam [6:0] COLUMN_LAST = 7'd84;
 
@@ -325,6 +326,10 @@ module hb_rx_store #(
             reg [6:0]  fill_q;
             reg        recentre_q;
             reg        underflow_q;
+            reg [7:0]  quiet_count;
+            reg        replaying;
+            reg        resuming;
+            reg [6:0]  resume_address;
 
             wire       hold         = read_hold[g];
             wire       new_j1       = j1_toggle_core[g] != toggle_seen;
@@ -335,29 +340,41 @@ module hb_rx_store #(
             wire [6:0] centre_point = write_pointer - CENTRE;
             wire       local_ready  = landed_pointer != next_pointer;
             wire       stage_free   = !stage_valid || rx_pop[g];
-            wire       start        = !started && j1_armed && j1_distance[6];
+            wire [6:0] resume_distance = write_pointer - resume_address;
+            wire       start        = !started && (resuming ? resume_distance[6] : (j1_armed && j1_distance[6]));
+            wire [6:0] start_pointer = resuming ? resume_address : j1_address_core;
+            wire       resume_now   = !hold && replaying && write_pointer != resume_address;
             wire       overflow     = started && held > OVERFLOW;
-            wire       starved      = held == 7'd0 || (held == 7'd1 && !next_pointer[0]);
-            wire       empty        = started && !stage_valid && !local_ready && !in_flight && starved;
-            wire       recentre_now = !hold && (overflow || empty);
-            wire       stage_load   = stage_free && local_ready && !hold && !recentre_now;
+            wire       empty        = started && !stage_valid && !local_ready && !in_flight && held == 7'd0;
+            wire       recentre_now = !hold && !resume_now && (overflow || empty);
+            wire       stage_load   = stage_free && local_ready && !hold && !recentre_now && !resume_now;
             wire       landing      = land_valid && land_chan == g && in_flight;
             wire [7:0] next_byte    = local_bytes[8*next_pointer[1:0] +: 8];
             wire       next_is_j1   = j1_armed && next_pointer == j1_address_core;
             wire [6:0] known_j1     = new_j1 ? j1_address[g*7 +: 7] : j1_address_core;
             wire [6:0] j1_offset    = known_j1 - centre_point;
+            wire [6:0] resume_j1_offset = known_j1 - resume_address;
 
-            // A word is fetched only when every byte needed from it is
-            // already written and four local bytes have room for it
-            assign fetch_want[g] = started && !hold && !in_flight && !recentre_now &&
-                                   ahead <= 7'd2 &&
-                                   unfetched >= (fetch_q[0] ? 7'd1 : 7'd2);
+            // A word whose second byte is not yet written is fetched for its
+            // first byte only after the writes have stopped for 256 cycles,
+            // longer than any gap between two bytes of a TU-3 in NORM, so
+            // that no read meets a write to the same word. The word is read
+            // again for its second byte.
+            wire [6:0] write_next   = from_gray(wr_gray_core[g*7 +: 7]);
+            wire       write_moved  = write_next != write_pointer;
+            wire       write_quiet  = quiet_count == QUIET;
+            wire       fetch_half   = !fetch_q[0] && unfetched == 7'd1;
+
+            assign fetch_want[g] = started && !hold && !in_flight && !recentre_now && !resume_now &&
+                                   ahead <= 7'd2 && unfetched != 7'd0 &&
+                                   (!fetch_half || write_quiet);
 
             assign fetch_pointer[g*7 +: 7] = fetch_q;
 
             // Read pointer gates
-            wire       fetch_pointer_enable  = hold || recentre_now || start || (fetch_want[g] && rotation == g);
-            wire       landed_pointer_enable = hold || recentre_now || start || landing;
+            wire       fetch_pointer_enable  = hold || recentre_now || start || resume_now ||
+                                             (fetch_want[g] && rotation == g);
+            wire       landed_pointer_enable = hold || recentre_now || start || resume_now || landing;
             wire       fetch_pointer_clk;
             wire       landed_pointer_clk;
 
@@ -383,7 +400,11 @@ module hb_rx_store #(
                 end else if (recentre_now) begin
                     fetch_q <= centre_point;
                 end else if (start) begin
-                    fetch_q <= j1_address_core;
+                    fetch_q <= start_pointer;
+                end else if (resume_now) begin
+                    fetch_q <= resume_address;
+                end else if (fetch_half) begin
+                    fetch_q <= {fetch_q[6:1], 1'b1};
                 end else begin
                     fetch_q <= {fetch_q[6:1] + 6'd1, 1'b0};
                 end
@@ -397,9 +418,49 @@ module hb_rx_store #(
                 end else if (recentre_now) begin
                     landed_pointer <= centre_point;
                 end else if (start) begin
-                    landed_pointer <= j1_address_core;
+                    landed_pointer <= start_pointer;
+                end else if (resume_now) begin
+                    landed_pointer <= resume_address;
                 end else begin
                     landed_pointer <= fetch_q;
+                end
+            end
+
+            // Resume point and write idle count
+            wire       underflow_now  = recentre_now && empty;
+            wire       quiet_enable   = write_moved || !write_quiet;
+            wire       resume_clk;
+            wire       quiet_clk;
+
+            hb_clock_gate u_resume_gate (
+                .clk         (core_clk),
+                .enable      (underflow_now),
+                .test_enable (scan_en),
+                .gclk        (resume_clk)
+            );
+
+            hb_clock_gate u_quiet_gate (
+                .clk         (core_clk),
+                .enable      (quiet_enable),
+                .test_enable (scan_en),
+                .gclk        (quiet_clk)
+            );
+
+            always @(posedge resume_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    resume_address <= 7'd0;
+                end else begin
+                    resume_address <= write_pointer;
+                end
+            end
+
+            always @(posedge quiet_clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    quiet_count <= 8'd0;
+                end else if (write_moved) begin
+                    quiet_count <= 8'd0;
+                end else begin
+                    quiet_count <= quiet_count + 8'd1;
                 end
             end
 
@@ -412,6 +473,8 @@ module hb_rx_store #(
                     j1_armed        <= 1'b0;
                     j1_address_core <= 7'd0;
                     started         <= 1'b0;
+                    replaying       <= 1'b0;
+                    resuming        <= 1'b0;
                     next_pointer    <= 7'd0;
                     in_flight       <= 1'b0;
                     local_bytes     <= 32'd0;
@@ -419,25 +482,42 @@ module hb_rx_store #(
                     recentre_q      <= 1'b0;
                     underflow_q     <= 1'b0;
                 end else begin
-                    write_pointer <= from_gray(wr_gray_core[g*7 +: 7]);
+                    write_pointer <= write_next;
                     toggle_seen   <= j1_toggle_core[g];
                     fill_q        <= held;
                     recentre_q    <= recentre_now;
-                    underflow_q   <= recentre_now && empty;
+                    underflow_q   <= underflow_now;
 
                     if (hold) begin
                         j1_armed       <= 1'b0;
                         started        <= 1'b0;
+                        replaying      <= 1'b0;
+                        resuming       <= 1'b0;
                         next_pointer   <= 7'd0;
                         in_flight      <= 1'b0;
                     end else if (recentre_now) begin
                         // Keep a known J1 only if it lies in the new window
                         j1_armed       <= (j1_armed || new_j1) && !j1_offset[6];
+                        replaying      <= empty;
                         next_pointer   <= centre_point;
                         in_flight      <= 1'b0;
                     end else if (start) begin
+                        if (new_j1) begin
+                            j1_armed   <= 1'b1;
+                        end
                         started        <= 1'b1;
-                        next_pointer   <= j1_address_core;
+                        resuming       <= 1'b0;
+                        next_pointer   <= start_pointer;
+                    end else if (resume_now) begin
+                        // Writes are back after an underflow, so the replay
+                        // stops and the read side starts again at the first
+                        // new byte once it is centred. Stale J1s are dropped.
+                        j1_armed       <= (j1_armed || new_j1) && !resume_j1_offset[6];
+                        started        <= 1'b0;
+                        replaying      <= 1'b0;
+                        resuming       <= 1'b1;
+                        next_pointer   <= resume_address;
+                        in_flight      <= 1'b0;
                     end else begin
                         if (new_j1) begin
                             j1_armed <= 1'b1;
