@@ -28,7 +28,7 @@ SURVIVORS_FILE_1   = hb_ptr_gen.v
 SURVIVORS_RUN_1    = tx_pointer
 SURVIVORS_CAUGHT_1 = TX_POINTER of channel [0-9]* reads [0-9]* before its first pointer went out
 
-SURVIVORS_FAULT_2  = s/landed_pointer_enable = hold || recentre_now || start || landing;/landed_pointer_enable = hold || recentre_now || start || 1'b1;/
+SURVIVORS_FAULT_2  = s/landed_pointer_enable = hold || recentre_now || start || resume_now || landing;/landed_pointer_enable = hold || recentre_now || start || resume_now || 1'b1;/
 SURVIVORS_FILE_2   = hb_rx_store.v
 SURVIVORS_RUN_2    = rx_edge
 SURVIVORS_CAUGHT_2 = rx_data_[0-9]*: [0-9]* bits changed within 16 bits at .* with no slip
