@@ -21,3 +21,22 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "tree rules: $cleared nets back to the default rule"
+
+# ============================================================================
+# Kept add flops
+# ============================================================================
+
+# A scan link into a kept add flop can miss hold at the flop's scan input,
+# and the stage's hold repair then stops with RSZ-3006, since it cannot
+# buffer a pin of a dont_touch cell. As in the shift hold step, the flops'
+# flags are lifted for this stage and set again after it
+# (route_antennas.tcl), where a kept flop that was resized goes back to
+# its own size.
+set ::kept_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 0
+        lappend ::kept_flops [list $inst [[$inst getMaster] getName]]
+    }
+}
+puts "kept flops: [llength $::kept_flops] open to the stage's repair"
