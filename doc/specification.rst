@@ -1414,7 +1414,7 @@ at 134.08 mW. The top's clock trees then take 8.34 mW on ``core_clk`` and
 9.10 Defect mends
 -----------------
 
-Release 1.0 left the defects given in the following table at the chip's
+Release 1.0 left the ten defects given in the following table at the chip's
 pins, and revision 1.1 mends them. Each has an own pin-level run (``make
 lp-defects``) that passes on the revision's RTL and fails on the ECO
 chip's RTL of release 1.0, which keeps them.
@@ -1445,6 +1445,17 @@ Unit                Defect in release 1.0                                     Me
                                                                               its synchronizer.
 ``hb_spi``          The read data were loaded at bit 24 whether or not the    They are loaded only once the synchronized
                     core had answered.                                        acknowledge shows the read answered.
+``hb_rx_store``     The read side fetched only whole 16-bit words and took    A word is fetched for its first byte alone once the
+                    one held byte at an even address for empty. When the      writes have been idle for 256 core cycles, and only
+                    writes stopped after an odd count (LOP or AIS after an    a store with no byte held is empty. When the writes
+                    odd number of windows), the last byte was dropped at      come back after an underflow, the replay stops and
+                    the re-centre and 5 to 8 data bits never reached          the read side starts at the first new byte once 64
+                    ``rx_data_N``.                                            bytes are written after it.
+``hb_ptr_gen``      The transmit store's active flag was read only at H1, so  The pointer in force stops counting from the first
+                    a ``CORE_RESET`` between two H1s left the pointer valid   inactive cycle to the next H1 decision, and a
+                    and the J1 read after the restart in place. The TU-3      pending NDF is dropped while the store is inactive,
+                    went on with neither TU-AIS nor NDF.                      so TU-AIS is sent until an NDF at the measured
+                                                                              offset.
 ==================  ========================================================  ====================================================
 
 The transmit store's core side drops the mapper's bytes while it is held
@@ -1452,11 +1463,19 @@ The transmit store's core side drops the mapper's bytes while it is held
 straddle the end of a pause can still return a byte written over during
 the pause, because the bus side sees the jump only through its
 synchronizer. The pointer generator then finds the J1s in their places
-and sends no NDF. The receive store reads its 16-bit words whole, so
-when a channel leaves NORM after an odd number of windows of 765 bytes,
-the last byte written stays alone in its word and is dropped at the
-store's next re-centre. Release 1.0 does the same, and it is not mended
-(own run ``late_lop_odd``, a listed miss). The gating proof of section 9.4 takes the ECO chip's
+and sends no NDF.
+
+The 256-cycle idle time of the receive store is longer than any gap
+between two bytes of one TU-3 in NORM (about 84 bus cycles, or 130 core
+cycles, at the section overhead with a positive justification), so a
+word is never read while its second byte is being written. After an
+underflow in NORM the store now gives the slice no byte until 64 new
+bytes are written, so the desynchronizer underflows for that time, and
+the data then go on in order, where release 1.0 replayed the last 64
+bytes. With
+``RX_AIS_ENABLE`` at 1, stale J1s are dropped when the writes come back,
+so the substitute of section 8 runs on until the first J1 of new bytes.
+The gating proof of section 9.4 takes the ECO chip's
 RTL with the same mends in its ungated form as its reference
 (``rtl/lp/mends.patch``).
 

@@ -16,11 +16,14 @@ DEFECTS_VERILATOR = verilator --binary --timing -j $(DEFECTS_JOBS) -Wno-fatal -W
 
 DEFECTS_BENCHES   = trace frame add late
 
+# late_resume_order simulates 84 alarm cycles, about 300 s on an idle core
+DEFECTS_TIMEOUT   = 1200
+
 # Runs of each bench, and the line each prints on its defect
 DEFECTS_RUNS_trace    = trace_accept trace_increment trace_decrement trace_ndf trace_late rei_limit rei_sum
 DEFECTS_RUNS_frame    = j1_before_c1 first_c1_after_rst ndf_before_c1 ndf_bus_release
-DEFECTS_RUNS_add      = store_pause line_release_ds3 line_release_e3
-DEFECTS_RUNS_late     = late_lop_data late_ais_data
+DEFECTS_RUNS_add      = store_pause line_release_ds3 line_release_e3 core_reset_short
+DEFECTS_RUNS_late     = late_lop_data late_ais_data late_lop_odd
 
 DEFECTS_TRACE_CAUGHT  = receive trace word [0-9] reads 0x[0-9a-f]*, expected 0x[0-9a-f]*
 DEFECTS_CAUGHT_trace_accept       = $(DEFECTS_TRACE_CAUGHT)
@@ -37,9 +40,11 @@ DEFECTS_CAUGHT_ndf_bus_release    = NDF to offset [0-9]* (H1 0x[0-9a-f]*, H2 0x[
 DEFECTS_CAUGHT_store_pause        = transmit re-centre (bit 6) not set\|the byte there is 0x[0-9a-f]*, not a J1
 DEFECTS_CAUGHT_line_release_ds3   = first line bit mapped is [0-9]* line clocks after the release
 DEFECTS_CAUGHT_line_release_e3    = first line bit mapped is [0-9]* line clocks after the release\|no line bit mapped within
+DEFECTS_CAUGHT_core_reset_short   = in frame [0-9]* after it carry no TU-AIS and no NDF
 DEFECTS_LATE_CAUGHT               = of the [0-9]* data bits sent after H2 of the last NORM window reached rx_data_[0-9]* in order
 DEFECTS_CAUGHT_late_lop_data      = $(DEFECTS_LATE_CAUGHT)
 DEFECTS_CAUGHT_late_ais_data      = $(DEFECTS_LATE_CAUGHT)
+DEFECTS_CAUGHT_late_lop_odd       = $(DEFECTS_LATE_CAUGHT)
 
 # A listed miss, which stays in and is expected to fail. line_stop: after a
 # line clock stop with LINE_RESET at 0, the mapper stays started on an empty
@@ -49,17 +54,14 @@ DEFECTS_CAUGHT_late_ais_data      = $(DEFECTS_LATE_CAUGHT)
 # outside it and the design is not changed for it.
 DEFECTS_MISSES_add    = line_stop
 
-# late_lop_odd: after an odd number of NORM windows the last byte written
-# opens a 16-bit receive store word, whose partner never comes once the
-# channel is in LOP. The store reads words whole, so it drops that byte and
-# re-centres, and the last data bits before LOP never reach rx_data_N.
-DEFECTS_MISSES_late   = late_lop_odd
-
 # Own runs that must pass on the revision's RTL. line_stop_reset catches a
 # fault of the capture FIFO at the pins (bit 0 of the core side's write
 # pointer stuck at 1 in its Gray decode), and must fail on a copy of the
-# design with that fault.
+# design with that fault. late_resume_order fails on a receive store that
+# resumes after an alarm only a few bytes behind its writes, because the
+# increments of each checked stretch then run it empty in NORM.
 DEFECTS_OWN_add       = line_stop_reset
+DEFECTS_OWN_late      = late_resume_order
 DEFECTS_FAULT_FILE    = rtl/hb_capture.v
 DEFECTS_FAULT         = s/write_pointer_core <= from_gray(write_gray_core);/write_pointer_core <= from_gray(write_gray_core) | 1'b1;/
 DEFECTS_FAULT_RUN     = line_stop_reset
@@ -76,7 +78,7 @@ endef
 
 # Run $(2) of bench $(1) on release 1.0's RTL fails with its line
 define defects_before
-timeout 600 $(DEFECTS_WORK)/$(1)/before/obj/bench +test=$(2) > $(DEFECTS_WORK)/$(1)/before/$(2).log 2>&1; \
+timeout $(DEFECTS_TIMEOUT) $(DEFECTS_WORK)/$(1)/before/obj/bench +test=$(2) > $(DEFECTS_WORK)/$(1)/before/$(2).log 2>&1; \
     grep -q "^BENCH FAIL" $(DEFECTS_WORK)/$(1)/before/$(2).log \
     || { echo "$(2) did not fail on release 1.0's RTL"; exit 1; }
 grep -m 3 "$(DEFECTS_CAUGHT_$(2))" $(DEFECTS_WORK)/$(1)/before/$(2).log
@@ -89,7 +91,7 @@ define defects_bench
 $(call defects_build,$(1),$(DEFECTS_WORK)/$(1)/after,$(DEFECTS_AFTER))
 $(call defects_build,$(1),$(DEFECTS_WORK)/$(1)/before,$(DEFECTS_BEFORE))
 for run in $(DEFECTS_RUNS_$(1)); do \
-    timeout 600 $(DEFECTS_WORK)/$(1)/after/obj/bench +test=$$run > $(DEFECTS_WORK)/$(1)/after/$$run.log 2>&1; \
+    timeout $(DEFECTS_TIMEOUT) $(DEFECTS_WORK)/$(1)/after/obj/bench +test=$$run > $(DEFECTS_WORK)/$(1)/after/$$run.log 2>&1; \
     grep -qx "BENCH PASS" $(DEFECTS_WORK)/$(1)/after/$$run.log \
         && ! grep -q "BENCH FAIL" $(DEFECTS_WORK)/$(1)/after/$$run.log \
         && echo "$$run passed on the revision's RTL" \
@@ -97,7 +99,7 @@ for run in $(DEFECTS_RUNS_$(1)); do \
              echo "$$run failed on the revision's RTL"; exit 1; }; \
 done
 for run in $(DEFECTS_OWN_$(1)); do \
-    timeout 600 $(DEFECTS_WORK)/$(1)/after/obj/bench +test=$$run > $(DEFECTS_WORK)/$(1)/after/$$run.log 2>&1; \
+    timeout $(DEFECTS_TIMEOUT) $(DEFECTS_WORK)/$(1)/after/obj/bench +test=$$run > $(DEFECTS_WORK)/$(1)/after/$$run.log 2>&1; \
     grep -qx "BENCH PASS" $(DEFECTS_WORK)/$(1)/after/$$run.log \
         && ! grep -q "BENCH FAIL" $(DEFECTS_WORK)/$(1)/after/$$run.log \
         && echo "$$run passed on the revision's RTL" \
@@ -106,7 +108,7 @@ for run in $(DEFECTS_OWN_$(1)); do \
 done
 $(foreach run,$(DEFECTS_RUNS_$(1)),$(call defects_before,$(1),$(run)))
 for run in $(DEFECTS_MISSES_$(1)); do \
-    timeout 600 $(DEFECTS_WORK)/$(1)/after/obj/bench +test=$$run > $(DEFECTS_WORK)/$(1)/after/$$run.log 2>&1; \
+    timeout $(DEFECTS_TIMEOUT) $(DEFECTS_WORK)/$(1)/after/obj/bench +test=$$run > $(DEFECTS_WORK)/$(1)/after/$$run.log 2>&1; \
     echo "listed miss $$run on the revision's RTL: $$(grep -h "^BENCH" $(DEFECTS_WORK)/$(1)/after/$$run.log)"; \
     grep -m 3 "^ERROR" $(DEFECTS_WORK)/$(1)/after/$$run.log || true; \
 done
@@ -125,7 +127,7 @@ lp-defects-fault:
 	    echo "fault not found in $(DEFECTS_FAULT_FILE), so no faulty copy was made"; exit 1; \
 	fi
 	$(call defects_build,add,$(DEFECTS_WORK)/fault/build,$(addprefix $(DEFECTS_WORK)/fault/rtl/,$(notdir $(DEFECTS_AFTER))))
-	timeout 600 $(DEFECTS_WORK)/fault/build/obj/bench +test=$(DEFECTS_FAULT_RUN) > $(DEFECTS_WORK)/fault/$(DEFECTS_FAULT_RUN).log 2>&1; \
+	timeout $(DEFECTS_TIMEOUT) $(DEFECTS_WORK)/fault/build/obj/bench +test=$(DEFECTS_FAULT_RUN) > $(DEFECTS_WORK)/fault/$(DEFECTS_FAULT_RUN).log 2>&1; \
 	    grep -q "^BENCH FAIL" $(DEFECTS_WORK)/fault/$(DEFECTS_FAULT_RUN).log \
 	    || { echo "$(DEFECTS_FAULT_RUN) did not fail on the faulty capture FIFO"; exit 1; }
 	grep -m 3 "$(DEFECTS_FAULT_CAUGHT)" $(DEFECTS_WORK)/fault/$(DEFECTS_FAULT_RUN).log

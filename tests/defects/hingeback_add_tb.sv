@@ -384,6 +384,7 @@ module hingeback_add_tb;
         bit      trace_on      = 0;
         bit      demap_on      = 0;
         bit      collect       = 0;
+        bit      quiet         = 0;
 
         // pointer
         byte     h1            = 0;
@@ -410,6 +411,12 @@ module hingeback_add_tb;
         int      ones_a        = 0;
         int      ones_b        = 0;
         bit      bits [$];
+
+        // H1 and H2 of every frame, with the time of H1
+        realtime h1_time       = 0.0;
+        byte     h1_log [$];
+        byte     h2_log [$];
+        realtime time_log [$];
 
         // counts
         int      ndf_sent      = 0;
@@ -445,6 +452,9 @@ module hingeback_add_tb;
             value      = {h1[1:0], h2};
             action     = ACT_NONE;
             ndf_window = 0;
+            h1_log.push_back(h1);
+            h2_log.push_back(h2);
+            time_log.push_back(h1_time);
 
             if (h1 == 8'hff && h2 == 8'hff) begin
                 pointer = -1;
@@ -506,7 +516,10 @@ module hingeback_add_tb;
             int offset;
             if (column == 0) begin
                 case (row)
-                    0: h1 = value;
+                    0: begin
+                        h1      = value;
+                        h1_time = $realtime;
+                    end
                     1: h2 = value;
                     2: begin
                         evaluate(judging);
@@ -680,7 +693,7 @@ module hingeback_add_tb;
         if (add_synced && add_row == 0 && add_column == 24)
             -> add_frame_start;
         if (add_synced && rst_n && frame_role(add_column, channel, tug3_column) == ROLE_TU3)
-            follower[channel].take(add_row, tug3_column, add_data, judging);
+            follower[channel].take(add_row, tug3_column, add_data, judging && !follower[channel].quiet);
     end
 
     // ========================================================================
@@ -1273,6 +1286,141 @@ module hingeback_add_tb;
     endtask
 
     // ========================================================================
+    // Run: core_reset_short
+    // ========================================================================
+
+    // CORE_RESET is set after a channel's H1 and cleared before its next H1.
+    // From that next H1 the TU-3 must be TU-AIS until a pointer goes out
+    // with NDF, and that pointer must point at a J1, which the follower
+    // checks together with the B3 of the VC-3 after it. Start times are
+    // given from the C1 copy, which the channel's H1 follows by at most 35
+    // bus cycles, and a hold of 0 clears the bit in the transfer right after
+    // the one that set it.
+    //
+    // The drop source starts SOURCE_DELAY_US after rst_n, so the add frame
+    // lags the 8 kHz frame and every transmit store starts at a J1 in rows
+    // 2 to 8 (offsets near 300). Each reset ends before the next 8 kHz
+    // frame, so the store starts again at its J1 ahead of the next H1 and
+    // the pointer generator finds it active at every H1.
+    localparam real SOURCE_DELAY_US               = 58.5;
+    localparam int  SHORT_RESETS                  = 4;
+    localparam int  SHORT_CHANNEL  [SHORT_RESETS] = '{11, 4, 7, 9};
+    localparam real SHORT_START_US [SHORT_RESETS] = '{3.0, 1.0, 12.0, 20.0};
+    localparam real SHORT_HOLD_US  [SHORT_RESETS] = '{19.6, 0.0, 30.0, 8.0};
+    localparam int  SHORT_FRAMES                  = 4;
+    localparam real H1_MARGIN_US                  = 2.0;
+
+    task automatic run_core_reset_short();
+        bit [12:1] channels;
+        bit [31:0] ignored;
+        realtime   start;
+        realtime   traced;
+        realtime   frame_start;
+        realtime   set_at;
+        realtime   release_at;
+        realtime   edge16;
+        int        channel;
+        int        first;
+        int        found;
+        bit        rejected;
+        int        ais_frames;
+        int        checked_before;
+        int        confirmed_before;
+        byte       h1;
+        byte       h2;
+        bit [9:0]  value;
+        string     what;
+
+        channels = 0;
+        for (int round = 0; round < SHORT_RESETS; round++)
+            channels[SHORT_CHANNEL[round]] = 1;
+
+        // Traces first, so that every J1 sent carries a trace byte
+        for (int candidate = 1; candidate <= 12; candidate++)
+            if (channels[candidate])
+                write_traces(candidate);
+        traced = $realtime;
+        start  = $realtime;
+        for (int candidate = 1; candidate <= 12; candidate++)
+            if (channels[candidate])
+                reg_write(chan_address(candidate, CHAN_CTRL), LINE_HELD);
+        wait_pointers(channels, start, 1000.0, "start");
+        wait_until(traced + 2.0 * FRAME_US * 1000.0);
+        for (int candidate = 1; candidate <= 12; candidate++)
+            follower[candidate].trace_on = channels[candidate];
+        judging = 1;
+
+        for (int round = 0; round < SHORT_RESETS; round++) begin
+            channel = SHORT_CHANNEL[round];
+
+            // Reset between two H1s. The bytes up to the next H1 are free.
+            @(add_frame_start);
+            frame_start = $realtime;
+            wait_us(SHORT_START_US[round]);
+            follower[channel].quiet = 1;
+            follower[channel].disturb();
+            what = $sformatf("ch%0d (pointer %0d)", channel, follower[channel].pointer);
+            spi_transfer(0, chan_address(channel, CHAN_CTRL), CORE_HELD | LINE_HELD, ignored, edge16, set_at);
+            wait_us(SHORT_HOLD_US[round]);
+            spi_transfer(0, chan_address(channel, CHAN_CTRL), LINE_HELD, ignored, edge16, release_at);
+            what = $sformatf("%s CORE_RESET from %.1f to %.1f us", what, set_at / 1000.0, release_at / 1000.0);
+            note($sformatf("%s, %.1f us after the C1 copy and %.1f us long", what, (set_at - frame_start) / 1000.0,
+                           (release_at - set_at) / 1000.0));
+            if (release_at > frame_start + (FRAME_US - H1_MARGIN_US) * 1000.0) begin
+                fail($sformatf("%s: released less than %.0f us ahead of the next H1", what, H1_MARGIN_US));
+                continue;
+            end
+
+            // Frames from the next H1 on. Its rows 0 and 1 are TU-AIS or
+            // belong to the window before the reset, so judging starts at H3.
+            @(add_frame_start);
+            wait (add_row == 2);
+            follower[channel].quiet = 0;
+            checked_before   = follower[channel].ndf_checked;
+            confirmed_before = follower[channel].ndf_confirmed;
+            wait_us((SHORT_FRAMES + 2) * FRAME_US);
+
+            first = follower[channel].time_log.size();
+            while (first > 0 && follower[channel].time_log[first - 1] > set_at)
+                first--;
+            found      = -1;
+            rejected   = 0;
+            ais_frames = 0;
+            for (int frame = first; frame < follower[channel].time_log.size() && frame < first + SHORT_FRAMES;
+                 frame++) begin
+                h1    = follower[channel].h1_log[frame];
+                h2    = follower[channel].h2_log[frame];
+                value = {h1[1:0], h2};
+                if (h1 == 8'hff && h2 == 8'hff) begin
+                    ais_frames++;
+                    continue;
+                end
+                if (h1[7:2] == 6'b100110 && value <= 764) begin
+                    found = frame;
+                    break;
+                end
+                fail($sformatf("%s: H1 0x%02x, H2 0x%02x in frame %0d after it carry no TU-AIS and no NDF (pointer %0d, NDF %04b)",
+                               what, h1, h2, frame - first + 1, value, h1[7:4]));
+                rejected = 1;
+                break;
+            end
+
+            if (found < 0) begin
+                if (!rejected)
+                    fail($sformatf("%s: no pointer with NDF in the %0d frames after it (%0d TU-AIS)", what,
+                                   SHORT_FRAMES, ais_frames));
+            end else begin
+                value = {follower[channel].h1_log[found][1:0], follower[channel].h2_log[found]};
+                note($sformatf("%s: %0d TU-AIS frames, then NDF to offset %0d", what, ais_frames, value));
+                if (follower[channel].ndf_checked == checked_before)
+                    fail($sformatf("%s: NDF to offset %0d not checked against a J1", what, value));
+                else if (follower[channel].ndf_confirmed == confirmed_before)
+                    fail($sformatf("%s: NDF to offset %0d not confirmed by the B3 of the VC-3 after it", what, value));
+            end
+        end
+    endtask
+
+    // ========================================================================
     // Sequencer
     // ========================================================================
 
@@ -1295,6 +1443,8 @@ module hingeback_add_tb;
 
         #1.0;
         reset_chip();
+        if (test_name == "core_reset_short")
+            wait_us(SOURCE_DELAY_US);
         source_on = 1;
         case (test_name)
             "store_pause":      run_store_pause();
@@ -1302,6 +1452,7 @@ module hingeback_add_tb;
             "line_release_e3":  run_line_release(1);
             "line_stop":        run_line_stop(0);
             "line_stop_reset":  run_line_stop(1);
+            "core_reset_short": run_core_reset_short();
             default:            fail($sformatf("unknown test %s", test_name));
         endcase
 

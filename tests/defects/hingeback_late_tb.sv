@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // hingeback_late_tb.sv
-// Receive data of the last NORM window at the chip pins
+// Receive data before and after alarms at the chip pins
 // ----------------------------------------------------------------------------
 
 `timescale 1ns / 1ps
@@ -17,6 +17,8 @@ module hingeback_late_tb;
     localparam int        CHAN_STATUS    = 1;
     localparam int        CHAN_EVENT     = 2;
 
+    localparam bit [31:0] CTRL_E3        = 32'h1;
+    localparam bit [31:0] CORE_HELD      = 32'h2;
     localparam bit [31:0] LINE_HELD      = 32'h4;
     localparam bit [31:0] ALL_EVENTS     = 32'h3ff;
 
@@ -168,14 +170,16 @@ module hingeback_late_tb;
     // ========================================================================
 
     // H1 and H2 sent by each channel. AIS, invalid and normal words are
-    // held until the next plan entry, an NDF is sent in one frame and
-    // followed by normal words.
-    localparam int SEND_INVALID = 0;
-    localparam int SEND_AIS     = 1;
-    localparam int SEND_NORMAL  = 2;
-    localparam int SEND_NDF     = 3;
+    // held until the next plan entry, and an NDF, increment or decrement is
+    // sent in one frame and followed by normal words.
+    localparam int SEND_INVALID   = 0;
+    localparam int SEND_AIS       = 1;
+    localparam int SEND_NORMAL    = 2;
+    localparam int SEND_NDF       = 3;
+    localparam int SEND_INCREMENT = 4;
+    localparam int SEND_DECREMENT = 5;
 
-    localparam int PLAN_FRAMES  = 32;
+    localparam int PLAN_FRAMES  = 256;
 
     // An entry can also set the state expected in the window that starts at
     // the frame's H3 (norm) and mark an acceptance from AIS or LOP (restart).
@@ -234,13 +238,18 @@ module hingeback_late_tb;
     bit        next_ais       [1:12] = '{default: 0};
     bit        next_norm      [1:12] = '{default: 0};
     bit        next_restart   [1:12] = '{default: 0};
+    int        next_justify   [1:12] = '{default: 0};
 
-    // window under way
+    // window under way, and the pointer before the last change
     int        window_pointer [1:12] = '{default: 0};
     bit        window_ais     [1:12] = '{default: 0};
     bit        window_norm    [1:12] = '{default: 0};
+    int        window_justify [1:12] = '{default: 0};
+    int        pointer_before [1:12] = '{default: -1};
+    realtime   pointer_moved  [1:12] = '{default: 0.0};
 
     // VC-3 stream
+    bit        e3_channel     [1:12] = '{default: 0};
     int        vc3_index      [1:12] = '{default: -1};
     byte       vc3_parity     [1:12] = '{default: 0};
     byte       vc3_b3         [1:12] = '{default: 0};
@@ -272,6 +281,7 @@ module hingeback_late_tb;
 
         kind = (drop_frames < PLAN_FRAMES) ? plan_kind[channel][drop_frames] : -1;
         next_restart[channel] = 0;
+        next_justify[channel] = 0;
         if (kind >= 0) begin
             if (plan_norm[channel][drop_frames] >= 0)
                 expect_norm[channel] = plan_norm[channel][drop_frames][0];
@@ -289,6 +299,18 @@ module hingeback_late_tb;
                 word                 = far_pointer[channel];
                 if (kind == SEND_NDF)
                     flag = 4'b1001;
+            end
+            SEND_INCREMENT: begin
+                send_mode[channel]    = SEND_NORMAL;
+                word                  = word ^ I_BITS;
+                far_pointer[channel]  = (far_pointer[channel] + 1) % VC3_BYTES;
+                next_justify[channel] = 1;
+            end
+            SEND_DECREMENT: begin
+                send_mode[channel]    = SEND_NORMAL;
+                word                  = word ^ D_BITS;
+                far_pointer[channel]  = (far_pointer[channel] + VC3_BYTES - 1) % VC3_BYTES;
+                next_justify[channel] = -1;
             end
             default: ;
         endcase
@@ -318,6 +340,12 @@ module hingeback_late_tb;
         return row % 3 != 2;
     endfunction
 
+    // E3 C-3 with S1 stuff and S2 data in every subframe, which is 4296 data
+    // bits a VC-3
+    function automatic int vc3_data_bits(int channel);
+        return e3_channel[channel] ? 4296 : 5592;
+    endfunction
+
     function automatic bit take_bit(int channel);
         bit value;
         value = line_bit(channel, data_next[channel]);
@@ -331,6 +359,7 @@ module hingeback_late_tb;
         int  index;
         int  row;
         int  column;
+        bit  e3;
         byte value;
 
         index = vc3_index[channel];
@@ -338,6 +367,7 @@ module hingeback_late_tb;
             return 8'h00;
         row    = index / 85;
         column = index % 85;
+        e3     = e3_channel[channel];
 
         if (column == 0)
             case (row)
@@ -347,10 +377,11 @@ module hingeback_late_tb;
             endcase
 
         for (int position = 7; position >= 0; position--)
-            case (c3_kind[0][row][column - 1][position])
+            case (c3_kind[e3][row][column - 1][position])
                 BIT_DATA: value[position] = take_bit(channel);
-                BIT_C_A:  value[position] = stuff_row(row);
-                BIT_S_A:  value[position] = stuff_row(row) ? 1'b0 : take_bit(channel);
+                BIT_C_A:  value[position] = e3 || stuff_row(row);
+                BIT_S_A:  value[position] = (e3 || stuff_row(row)) ? 1'b0 : take_bit(channel);
+                BIT_S_B:  value[position] = take_bit(channel);
                 default:  value[position] = 1'b0;
             endcase
         return value;
@@ -401,7 +432,8 @@ module hingeback_late_tb;
         return value;
     endfunction
 
-    // H3 opens the next window
+    // H3 opens the next window. In a decrement window it carries the VC-3
+    // byte before offset 0, which is the J1 when the pointer moves to 764.
     function automatic byte window_start(int channel);
         if (window_norm[channel] && !next_norm[channel]) begin
             alarm_known[channel]      = 1;
@@ -411,19 +443,31 @@ module hingeback_late_tb;
             alarm_late_bits[channel]  = late_bits[channel];
         end
 
+        if (next_pointer[channel] != window_pointer[channel]) begin
+            pointer_before[channel] = window_pointer[channel];
+            pointer_moved[channel]  = $realtime;
+        end
         window_pointer[channel] = next_pointer[channel];
         window_ais[channel]     = next_ais[channel];
         window_norm[channel]    = next_norm[channel];
+        window_justify[channel] = next_justify[channel];
         late_bits[channel]      = 0;
         if (next_restart[channel])
             first_due[channel] = 1;
-        return window_ais[channel] ? 8'hff : 8'h00;
+        if (window_ais[channel])
+            return 8'hff;
+        if (window_justify[channel] < 0)
+            return vc3_data(channel, window_pointer[channel] == VC3_BYTES - 1, -1);
+        return 8'h00;
     endfunction
 
     // Under AIS only H1, H2 and H3 carry all ones, and the payload keeps
     // its VC-3s at the old pointer. The bytes of the last NORM window then
-    // differ from every byte the store held before them.
+    // differ from every byte the store held before them. Offset 0 of an
+    // increment window is stuff.
     function automatic byte window_byte(int channel, int offset);
+        if (offset == 0 && window_justify[channel] > 0)
+            return 8'h00;
         return vc3_data(channel, offset == window_pointer[channel], offset);
     endfunction
 
@@ -516,6 +560,7 @@ module hingeback_late_tb;
     localparam int RX_SKIP   = 64;
     localparam int RX_SEARCH = 4000;
 
+    string     rx_what     [1:12] = '{default: "after recovery"};
     int        rx_part     [1:12] = '{default: 0};
     int        rx_edges    [1:12];
     int        rx_skip     [1:12];
@@ -565,13 +610,13 @@ module hingeback_late_tb;
 
         if (rx_part[channel] == 2) begin
             if (found >= 0)
-                fail({$sformatf("after recovery: channel %0d rx_data_%0d carries line bit %0d at the end of the ",
-                                channel, channel, found),
+                fail({$sformatf("%s: channel %0d rx_data_%0d carries line bit %0d at the end of the ",
+                                rx_what[channel], channel, channel, found),
                       $sformatf("settle time, but the first J1 after the new pointer comes before line bit %0d",
                                 rx_lower[channel])});
             else
-                fail($sformatf("after recovery: channel %0d rx_data_%0d carries no sent bits after the settle time",
-                               channel, channel));
+                fail($sformatf("%s: channel %0d rx_data_%0d carries no sent bits after the settle time",
+                               rx_what[channel], channel, channel));
             rx_stopped[channel] = 1;
         end else if (rx_edges[channel] > rx_skip[channel] + RX_SEARCH) begin
             fail($sformatf("channel %0d: rx_data_%0d did not follow the sent bits within %0d rising edges",
@@ -605,8 +650,8 @@ module hingeback_late_tb;
             rx_seen[channel]    = value;
             rx_stopped[channel] = 1;
             if (rx_part[channel] == 2)
-                fail({$sformatf("after recovery: channel %0d rx_data_%0d line bit %0d reads %0d, expected %0d, ",
-                                channel, channel, rx_next[channel], value, expected),
+                fail({$sformatf("%s: channel %0d rx_data_%0d line bit %0d reads %0d, expected %0d, ",
+                                rx_what[channel], channel, channel, rx_next[channel], value, expected),
                       $sformatf("after %0d bits in order", rx_next[channel] - rx_start[channel])});
             return;
         end
@@ -697,20 +742,24 @@ module hingeback_late_tb;
 
     // No alarm entered, no receive re-centre and no desynchronizer
     // underflow since the events were cleared
+    function automatic void judge_quiet(string what, int channel, bit [31:0] value);
+        checks++;
+        if (value[EVENT_AIS] || value[EVENT_LOP])
+            fail($sformatf("%s: channel %0d CHAN_EVENT reads 0x%03x, no AIS or LOP entered (bits 0, 1) expected",
+                           what, channel, value[9:0]));
+        if (value[EVENT_RECENTRE])
+            fail($sformatf("%s: channel %0d CHAN_EVENT reads 0x%03x, receive re-centre (bit 5) set", what,
+                           channel, value[9:0]));
+        if (value[EVENT_DESYNC])
+            fail($sformatf("%s: channel %0d CHAN_EVENT reads 0x%03x, desync underflow (bit 9) set", what,
+                           channel, value[9:0]));
+    endfunction
+
     task automatic check_quiet(string what);
         bit [31:0] value;
         for (int channel = 1; channel <= 12; channel++) begin
             reg_read(chan_address(channel, CHAN_EVENT), value);
-            checks++;
-            if (value[EVENT_AIS] || value[EVENT_LOP])
-                fail($sformatf("%s: channel %0d CHAN_EVENT reads 0x%03x, no AIS or LOP entered (bits 0, 1) expected",
-                               what, channel, value[9:0]));
-            if (value[EVENT_RECENTRE])
-                fail($sformatf("%s: channel %0d CHAN_EVENT reads 0x%03x, receive re-centre (bit 5) set",
-                               what, channel, value[9:0]));
-            if (value[EVENT_DESYNC])
-                fail($sformatf("%s: channel %0d CHAN_EVENT reads 0x%03x, desync underflow (bit 9) set",
-                               what, channel, value[9:0]));
+            judge_quiet(what, channel, value);
         end
     endtask
 
@@ -911,11 +960,275 @@ module hingeback_late_tb;
     endtask
 
     // ========================================================================
+    // Run: late_resume_order
+    // ========================================================================
+
+    // While the alarm lasts the read side of the store replays its last 64
+    // bytes, so the place it has reached when writes restart is set by the
+    // alarm's length and the channel. Alarm kind, length, pointer and the
+    // way of recovery therefore change from channel to channel and from
+    // cycle to cycle. Channels 5 and 9 carry E3.
+    //
+    // Each stretch carries three justifications, four frames apart from the
+    // fourth frame after the acceptance. After a recovery all three are
+    // increments, each of which writes one byte less, so that a store
+    // resumed only a few bytes behind its writes runs empty within the
+    // stretch instead of some frames after it.
+    localparam int RESUME_CYCLES  = 6;
+    localparam int RESUME_CHECK   = 12;
+    localparam int STRETCHES      = RESUME_CYCLES + 1;
+    localparam int JUSTIFY_FIRST  = 4;
+    localparam int JUSTIFY_SPACE  = 4;
+    localparam int JUSTIFICATIONS = 3;
+
+    int    stretch_start   [1:12][STRETCHES];
+    int    stretch_stop    [1:12][STRETCHES];
+    string stretch_name    [1:12][STRETCHES];
+
+    // Plan of one channel, which returns the frame its last stretch ends
+    function automatic int resume_plan(int channel);
+        int    pointer;
+        int    accept;
+        int    start;
+        int    entry;
+        int    length;
+        bit    lop;
+        bit    by_ndf;
+        bit    same;
+        string how;
+        string kind;
+        string age;
+
+        pointer = (97 * channel + 40) % VC3_BYTES;
+        accept  = ACCEPT_FRAME;
+        plan(channel, 0, SEND_INVALID);
+        plan_accept(channel, accept, pointer);
+        stretch_name[channel][0] = "after the release";
+
+        for (int cycle = 0; cycle <= RESUME_CYCLES; cycle++) begin
+            stretch_start[channel][cycle] = accept + SETTLE_FRAMES;
+            stretch_stop[channel][cycle]  = accept + SETTLE_FRAMES + RESUME_CHECK;
+
+            // Justifications, with two decrements after the release
+            for (int step = 0; step < JUSTIFICATIONS; step++) begin
+                if (cycle == 0 && step != 1) begin
+                    plan(channel, accept + JUSTIFY_FIRST + step * JUSTIFY_SPACE, SEND_DECREMENT);
+                    pointer = (pointer + VC3_BYTES - 1) % VC3_BYTES;
+                end else begin
+                    plan(channel, accept + JUSTIFY_FIRST + step * JUSTIFY_SPACE, SEND_INCREMENT);
+                    pointer = (pointer + 1) % VC3_BYTES;
+                end
+            end
+            if (cycle == RESUME_CYCLES)
+                break;
+
+            lop    = (channel + cycle) % 2 == 0;
+            by_ndf = (channel + cycle) % 3 != 2;
+            same   = (2 * channel + cycle) % 3 == 0;
+            length = 1 + (5 * channel + 11 * cycle) % 16;
+            if (!by_ndf)
+                length = int'(larger(length, 3));
+            start  = stretch_stop[channel][cycle];
+            entry  = lop ? start + 7 : start + 2;
+            accept = entry + length;
+            if (accept >= PLAN_FRAMES - RESUME_CHECK - SETTLE_FRAMES)
+                return PLAN_FRAMES;
+            if (!same)
+                pointer = (pointer + 151 + 53 * cycle + 29 * channel) % VC3_BYTES;
+
+            if (lop)
+                plan_lop(channel, start);
+            else
+                plan_ais(channel, start);
+            if (by_ndf) begin
+                plan_accept(channel, accept, pointer);
+                how = "NDF";
+            end else begin
+                plan(channel, accept - 2, SEND_NORMAL, pointer);
+                plan(channel, accept, SEND_NORMAL, pointer, 1, 1);
+                how = "three new pointers";
+            end
+            kind = lop ? "LOP" : "AIS";
+            age  = same ? "the old" : "new";
+            stretch_name[channel][cycle + 1] = $sformatf("cycle %0d, %0d frames of %s, %s to %s pointer %0d",
+                                                         cycle + 1, length, kind, how, age, pointer);
+        end
+        return stretch_stop[channel][RESUME_CYCLES];
+    endfunction
+
+    // Register traffic of the run. Event clears and reads at the ends of
+    // the stretches go first, and the rest of the time CHAN_STATUS of each
+    // watched channel is read in turn. A sweep of twelve reads takes about
+    // 75 us, and an underflow holds TU_LOP for at least one 8 kHz frame, so
+    // no underflow in a stretch escapes the status reads.
+    bit    registers_on  = 0;
+    bit    clear_due     [1:12] = '{default: 0};
+    bit    judge_due     [1:12] = '{default: 0};
+    bit    watched       [1:12] = '{default: 0};
+    string watch_what    [1:12];
+    int    status_reads  [1:12] = '{default: 0};
+    int    reads_total   = 0;
+
+    // The receive pointer follows a justification within 20 us of its H2,
+    // and H3 comes one row (13.9 us) after H2, so a read up to 20 us after
+    // H3 may still return the pointer before it.
+    localparam real POINTER_LAG_US = 20.0;
+
+    function automatic void judge_status(int channel, bit [31:0] value);
+        int  pointer;
+        bit  lagging;
+
+        checks++;
+        status_reads[channel]++;
+        reads_total++;
+        pointer = value[25:16];
+        lagging = pointer == pointer_before[channel] && $realtime - pointer_moved[channel] < POINTER_LAG_US * 1000.0;
+        if (value[1])
+            fail($sformatf("%s: channel %0d CHAN_STATUS reads 0x%08x, TU_LOP (bit 1) set in NORM",
+                           watch_what[channel], channel, value));
+        else if (value[0] || (pointer != window_pointer[channel] && pointer != next_pointer[channel] && !lagging))
+            fail($sformatf("%s: channel %0d CHAN_STATUS reads 0x%08x, NORM with pointer %0d expected",
+                           watch_what[channel], channel, value, window_pointer[channel]));
+    endfunction
+
+    task automatic serve_registers();
+        bit [31:0] value;
+        int        channel;
+        int        turn;
+
+        turn = 0;
+        while (registers_on) begin
+            channel = 0;
+            for (int candidate = 1; candidate <= 12; candidate++)
+                if (channel == 0 && (clear_due[candidate] || judge_due[candidate]))
+                    channel = candidate;
+
+            if (channel != 0 && clear_due[channel]) begin
+                clear_due[channel] = 0;
+                reg_write(chan_address(channel, CHAN_EVENT), ALL_EVENTS);
+                watched[channel] = 1;
+            end else if (channel != 0) begin
+                judge_due[channel] = 0;
+                reg_read(chan_address(channel, CHAN_EVENT), value);
+                judge_quiet(watch_what[channel], channel, value);
+            end else begin
+                for (int step = 0; step < 12 && channel == 0; step++) begin
+                    turn = turn % 12 + 1;
+                    if (watched[turn])
+                        channel = turn;
+                end
+                if (channel == 0)
+                    wait_us(1.0);
+                else begin
+                    reg_read(chan_address(channel, CHAN_STATUS), value);
+                    judge_status(channel, value);
+                end
+            end
+        end
+    endtask
+
+    // Every data bit of the stretch in order, at least all but one frame
+    // of them
+    function automatic void finish_stretch(int channel);
+        longint matched;
+
+        rx_part[channel] = 0;
+        if (!rx_locked[channel]) begin
+            if (!rx_stopped[channel])
+                fail($sformatf("%s: channel %0d rx_data_%0d gave %0d rising edges in %0d frames", rx_what[channel],
+                               channel, channel, rx_edges[channel], RESUME_CHECK));
+            return;
+        end
+        matched = rx_next[channel] - rx_start[channel];
+        checks += int'(matched);
+        if (!rx_missed[channel] && matched < (RESUME_CHECK - 1) * vc3_data_bits(channel))
+            fail($sformatf("%s: channel %0d rx_data_%0d gave %0d bits in %0d frames, under %0d", rx_what[channel],
+                           channel, channel, matched, RESUME_CHECK, (RESUME_CHECK - 1) * vc3_data_bits(channel)));
+        if (verbose)
+            note($sformatf("%s: channel %0d: %0d bits in order from line bit %0d, %0d status reads",
+                           rx_what[channel], channel, matched, rx_start[channel], status_reads[channel]));
+    endfunction
+
+    task automatic run_resume_order();
+        int last_frame;
+        int stretch [1:12];
+        int judged;
+
+        // Plan
+        last_frame = 0;
+        for (int channel = 1; channel <= 12; channel++) begin
+            e3_channel[channel] = (channel == 5 || channel == 9);
+            stretch[channel]    = 0;
+            last_frame          = int'(larger(last_frame, resume_plan(channel)));
+        end
+        if (last_frame >= PLAN_FRAMES) begin
+            fail($sformatf("the plan of late_resume_order needs more than %0d frames", PLAN_FRAMES));
+            return;
+        end
+
+        // Channels out of core reset, lines held, E3 chosen in reset
+        for (int channel = 1; channel <= 12; channel++) begin
+            if (e3_channel[channel])
+                reg_write(chan_address(channel, CHAN_CTRL), CTRL_E3 | CORE_HELD | LINE_HELD);
+            reg_write(chan_address(channel, CHAN_CTRL), (e3_channel[channel] ? CTRL_E3 : 0) | LINE_HELD);
+        end
+        source_on    = 1;
+        registers_on = 1;
+        fork
+            serve_registers();
+        join_none
+
+        // Stretches, each from SETTLE_FRAMES after its acceptance
+        judged = 0;
+        for (int frame = 1; frame <= last_frame; frame++) begin
+            wait_frame(frame);
+            for (int channel = 1; channel <= 12; channel++) begin
+                int index;
+                index = stretch[channel];
+                if (index >= STRETCHES)
+                    continue;
+
+                if (frame == stretch_start[channel][index]) begin
+                    rx_what[channel]      = stretch_name[channel][index];
+                    watch_what[channel]   = stretch_name[channel][index];
+                    status_reads[channel] = 0;
+                    clear_due[channel]    = 1;
+                    checks++;
+                    if (first_bit[channel] < 0 || (alarm_known[channel] && first_bit[channel] <= alarm_last_bit[channel]))
+                        fail($sformatf("%s: channel %0d had no J1 written in NORM by frame %0d", rx_what[channel],
+                                       channel, frame));
+                    else
+                        rx_arm(channel, 2, first_bit[channel], 0);
+                end
+
+                if (frame == stretch_stop[channel][index]) begin
+                    watched[channel]   = 0;
+                    judge_due[channel] = 1;
+                    finish_stretch(channel);
+                    stretch[channel]++;
+                    judged++;
+                end
+            end
+        end
+
+        while (judge_due.or())
+            wait_us(1.0);
+        registers_on = 0;
+        wait_us(20.0);
+
+        note($sformatf("late_resume_order: %0d stretches of %0d frames judged, %0d status reads", judged,
+                       RESUME_CHECK, reads_total));
+        if (judged != 12 * STRETCHES)
+            fail($sformatf("only %0d of %0d stretches judged", judged, 12 * STRETCHES));
+        if (reads_total < judged * RESUME_CHECK)
+            fail($sformatf("only %0d status reads in %0d stretches", reads_total, judged));
+    endtask
+
+    // ========================================================================
     // Sequencer
     // ========================================================================
 
-    localparam real WATCHDOG_US = 3500.0;
-
+    real   watchdog_us = 3500.0;
     string test_name;
 
     task automatic finish_run();
@@ -933,11 +1246,14 @@ module hingeback_late_tb;
     initial begin : sequencer
         if (!$value$plusargs("test=%s", test_name))
             test_name = "late_lop_data";
+        verbose = $test$plusargs("verbose");
+        if (test_name == "late_resume_order")
+            watchdog_us = 32000.0;
 
         fork
             begin
-                wait_us(WATCHDOG_US);
-                fail($sformatf("watchdog: run %s not finished after %.0f us", test_name, WATCHDOG_US));
+                wait_us(watchdog_us);
+                fail($sformatf("watchdog: run %s not finished after %.0f us", test_name, watchdog_us));
                 finish_run();
             end
         join_none
@@ -945,10 +1261,11 @@ module hingeback_late_tb;
         #1.0;
         reset_chip();
         case (test_name)
-            "late_lop_data": run_late_data(1, LOP_START);
-            "late_ais_data": run_late_data(0, AIS_START);
-            "late_lop_odd":  run_late_data(1, ODD_LOP_START);
-            default:         fail($sformatf("unknown test %s", test_name));
+            "late_lop_data":     run_late_data(1, LOP_START);
+            "late_ais_data":     run_late_data(0, AIS_START);
+            "late_lop_odd":      run_late_data(1, ODD_LOP_START);
+            "late_resume_order": run_resume_order();
+            default:             fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
     end
