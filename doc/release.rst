@@ -156,8 +156,10 @@ from run 088's ``--release`` runs (``make handoff``, excerpts in
   zeros among the first 90 to 550 line bits once the clock runs again
   (own run ``line_stop``, run 083). The Interface, section 5.1, allows a
   line clock to be absent only while ``LINE_RESET`` holds the channel.
-- The receive store drops the last byte before LOP or AIS when it opens
-  a 16-bit word (own run ``late_lop_odd``, run 086).
+- Release 1.0 drops the receive store's last byte before LOP or AIS when
+  it opens a 16-bit word, and a ``CORE_RESET`` between two H1s restarts
+  its TU-3 with neither TU-AIS nor NDF (own runs ``late_lop_odd`` and
+  ``core_reset_short``). Revision 1.1 mends both (run 089).
 - The first frame after ``rst_n`` carries an extra ``add_c1j1`` pulse, and
   the one or two transmit store reads that straddle the end of a drop
   clock pause can return a byte written over during the pause.
@@ -272,7 +274,9 @@ the bond diagram are generated from the frozen chip's final database
   can carry a J1 offset measured before a C1 mark that moved the add
   frame, where no J1 lies in the moved frame, a
   ``CHAN_STATUS`` read or a G1 can mix the old and new AIS and LOP bits
-  for a core cycle, and the SPI read data are loaded at bit 24 without
-  waiting for the acknowledge. The own runs of ``make lp-defects`` fail on
-  the ECO chip's RTL with each of them (runs 081 and 086). Revision 1.1
-  mends them.
+  for a core cycle, the SPI read data are loaded at bit 24 without
+  waiting for the acknowledge, the receive store drops the last byte
+  written before LOP or AIS when it opens a 16-bit word, and a
+  ``CORE_RESET`` between two H1s restarts the TU-3 with neither TU-AIS
+  nor NDF. The own runs of ``make lp-defects`` fail on the ECO chip's RTL
+  with each of them (runs 081, 086 and 089). Revision 1.1 mends them.

@@ -1466,7 +1466,7 @@ synchronizer. The pointer generator then finds the J1s in their places
 and sends no NDF.
 
 The 256-cycle idle time of the receive store is longer than any gap
-between two bytes of one TU-3 in NORM (about 84 bus cycles, or 130 core
+between two bytes of one TU-3 in NORM (about 84 bus cycles, or 126 core
 cycles, at the section overhead with a positive justification), so a
 word is never read while its second byte is being written. After an
 underflow in NORM the store now gives the slice no byte until 64 new

@@ -217,20 +217,21 @@ Open:
   while `LINE_RESET` holds the channel, so this lies outside it and the
   design is not changed. The own run `line_stop` shows it and stays in as
   a listed miss.
-- The receive store reads its 16-bit words whole. When a channel leaves
-  NORM after an odd number of windows, the last byte written stays alone
-  in its word and is dropped at the store's re-centre, so its data bits
-  never reach `rx_data_N` (run 086, as in release 1.0). The own run
-  `late_lop_odd` shows it and stays in as a listed miss.
+- The own run `late_resume_order` catches a receive store that resumes
+  within about three bytes of its writes after an alarm, but not one that
+  resumes 4 to 11 bytes behind, since with the testbench's locked clocks
+  such a store does not run empty within the checked frames.
 - The first frame after `rst_n` carries an extra `add_c1j1` pulse 3 bus
   cycles after the drop C1 mark, 2 cycles ahead of the copy that the
   Interface, section 3.1, gives (seen in the own add runs, not mended).
 - After a drop clock pause, the one or two reads that straddle its end
   can return a byte written over during the pause, because the bus side
   sees the write count's jump only through its synchronizer.
-- Release 1.0 keeps the eight defects that revision 1.1 mends
+- Release 1.0 keeps the ten defects that revision 1.1 mends
   (Specification, section 9.10), among them the late J1 before AIS or
-  LOP and the NDF measured before a C1 mark that moved the add frame,
+  LOP, the NDF measured before a C1 mark that moved the add frame, the
+  receive store's last byte before LOP or AIS and the short `CORE_RESET`
+  that restarts the TU-3 without TU-AIS or NDF,
   because its RTL stays as released. Its
   sign-off configurations now state the real bound of the SPI read data
   and name the AIS and LOP levels that cross on separate synchronizers.
