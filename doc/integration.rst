@@ -23,10 +23,10 @@ chip's function with gated clocks and sized trees, built anew at both
 levels: the slice ``hb_chan_lp`` (330.24 by 219.24 µm) and the top
 ``hingeback_lp``. Before the defect mends of the Specification, section
 9.10, its die was 2,590 by 2,590 µm with a core of 1,910 µm (runs 061
-and 063). The mended top, laid out again, has a die of 2,610 by
-2,610 µm and a core of 1,929.60 by 1,927.80 µm (runs 087 and 088). Its pads, their order and sides, its pins, clocks,
-modes, port budgets and supplies are those below. Its chains hold 1,398 to
-1,402 flops each in the mended layout (run 088, 1,363 to 1,366 before), the top's flops taking the bus domain first, then the
+and 063). The mended top, laid out again, has a die of 2,630 by
+2,630 µm and a core of 1,949.28 by 1,946.70 µm (run 089). Its pads, their order and sides, its pins, clocks,
+modes, port budgets and supplies are those below. Its chains hold 1,425 to 1,429
+flops each in the mended layout (run 089, 1,363 to 1,366 before the mends), the top's flops taking the bus domain first, then the
 core, then SPI. ``make handoff`` builds its two folders (``lp`` and
 ``slice_lp``), with the same contents as release 1.0's, and ``make
 handoff-1.0`` builds release 1.0's three.

@@ -63,31 +63,39 @@ The top's ``--release`` run on that database ended SIGNOFF PASS with 31
 checks (run 080). ``make signoff`` was not run again in one piece. The
 slice is unchanged.
 
-Since then the revision's RTL mends eight defects of release 1.0
-(Specification, section 9.10, runs 081 and 086), in the slice's mapper
-and seven units of the top. The verdicts and figures above are of the
-RTL before the mends (commit c5e6f0e). The mended slice was built in run
-082, and the top was laid out again with the last mends in run 087. Both
-levels were judged on those builds with a ``--record`` run and then a
-``--release`` run (run 088). The slice is judged on a testbench of its
-own, which alone meets the coverage and mutants bars that bind at a
-release. The results are given in the following table.
+Since then the revision's RTL mends ten defects of release 1.0
+(Specification, section 9.10, runs 081, 086 and 089), in the slice's
+mapper and eight units of the top. The verdicts and figures above are of
+the RTL before the mends (commit c5e6f0e). The mended slice was built in
+run 082, and the top was laid out again with the last two mends in run
+089. ``make signoff`` then built and judged the mended revision in one
+piece from a clean clone of commit 59ff887 with an empty ``build/`` and
+an empty ``HOME`` (run 089), and the top's ``--release`` run followed on
+a build of the same commit whose final database is equal to the one-piece
+build's by SHA-256. The slice is judged on a testbench of its own, which
+alone meets the coverage and mutants bars that bind at a release. The
+results are given in the following table.
 
 ================  ===========================  ===============================  ====================================
 level             whole ``signoff run``        ``signoff run --release``        figures
 ================  ===========================  ===============================  ====================================
-``hb_chan_lp``    SIGNOFF PASS, 27 checks      SIGNOFF PASS, 28 checks          setup +0.512 ns, hold +0.044 ns,
-                  (088)                        (088)                            1.833 mW, mutants 27 of 30
-``hingeback_lp``  SIGNOFF PASS, 30 checks      SIGNOFF PASS, 31 checks          setup +0.502 ns, hold +0.069 ns,
-                  (088)                        (088)                            135.66 mW, skew 0.442 / 0.439 ns
-                                                                                at the rising edge (087)
+``hb_chan_lp``    SIGNOFF PASS, 26 checks      SIGNOFF PASS, 27 checks          setup +0.512 ns, hold +0.044 ns,
+                  (089)                        (089)                            1.833 mW, mutants 27 of 30
+``hingeback_lp``  SIGNOFF PASS, 29 checks      SIGNOFF PASS, 30 checks          setup +0.254 ns, hold +0.080 ns,
+                  (089)                        (089)                            138.47 mW, skew 0.467 / 0.417 ns
+                                                                                at the rising edge (089)
 ================  ===========================  ===============================  ====================================
 
-The project's checks passed on run 087's layout with the slice's run of
-run 088, flat timing and the levels report among them. The final rounds
-of run 087 were restarted once at the clock balance stage, so no build
-of the mended revision is one piece, and ``make signoff`` has not been
-run on it. Until it has, the mended revision is not released.
+In a clone there is no locked copy beside the repository, so ``lock`` is
+not applicable and each level counts one check fewer than in runs 088
+and earlier, whose ``lock`` passed. ``make -k signoff`` ended with exit
+status 0 in 257 minutes, and the project's checks passed in it (``make
+lp-checks``: the gating proof and its failing case, the own survivor and
+defect runs, four-state runs, the levels report, flat timing at both
+corners and the shift through every chain of both levels). The top's
+``--release`` run compared 17 of 17 recorded figures within their
+bounds. With those runs the mended revision is released, from commit
+59ff887's RTL, scripts and configurations.
 
 1.2 Figures
 -----------
@@ -97,36 +105,37 @@ at the slow corner for setup and the worst corner for hold, over both
 modes.
 
 =====================================  ======================  ==========================  ===================
-figure                                 ECO chip (release 1.0)  revision 1.1                mended (088)
+figure                                 ECO chip (release 1.0)  revision 1.1                mended (089)
 =====================================  ======================  ==========================  ===================
-setup slack, top (ns)                  +0.111 (050)            +0.111 (071), +0.079 (079)  +0.502
-hold slack, top (ns)                   +0.048 (050)            +0.041 (071), +0.078 (079)  +0.069
+setup slack, top (ns)                  +0.111 (050)            +0.111 (071), +0.079 (079)  +0.254
+hold slack, top (ns)                   +0.048 (050)            +0.041 (071), +0.078 (079)  +0.080
 setup / hold slack, slice (ns)         +0.919 / +0.022 (045)   +0.766 / +0.036 (071)       +0.512 / +0.044
-power on the workload (mW)             187.84 (050)            133.33 (071), 134.08 (079)  135.66
+power on the workload (mW)             187.84 (050)            133.33 (071), 134.08 (079)  138.47
 slice power (mW)                       3.315 (045)             1.745 (071)                 1.833, own bench
-static IR drop, VDD, top / slice       1.26% / 0.088%          0.60% / 0.048% (071),       0.62% / 0.057%
+static IR drop, VDD, top / slice       1.26% / 0.088%          0.60% / 0.048% (071),       0.68% / 0.057%
                                                                0.61% top (079)
-clock pin slew, typical (ps)           --                      126 (071)                   140.8
+clock pin slew, typical (ps)           --                      126 (071)                   122.3
 DRC, LVS, antennas                     clean (050)             clean (071, 079)            clean
-skew over registers, core / drop (ns)  0.398 / 0.375 (053)     1.028 / 0.892 (071),        0.442 / 0.439 (087)
+skew over registers, core / drop (ns)  0.398 / 0.375 (053)     1.028 / 0.892 (071),        0.467 / 0.417
                                                                0.449 / 0.429 (078)
-flat timing, fast hold (ns)            --                      +0.045 (071), +0.080 (079)  +0.051 (087)
-die                                    2,610 µm                2,590 µm                    2,610 µm
-lines / branches covered, top          99.89 / 99.33% (058)    99.89 / 99.39% (071)        99.89 / 99.17%
-mutants caught, all / control, top     28 of 30 / 20 of 20     26 of 30 / 20 of 20         26 of 30 / 20 of 20
+flat timing, fast hold (ns)            --                      +0.045 (071), +0.080 (079)  +0.054
+die                                    2,610 µm                2,590 µm                    2,630 µm
+lines / branches covered, top          99.89 / 99.33% (058)    99.89 / 99.39% (071)        99.79 / 99.07%
+mutants caught, all / control, top     28 of 30 / 20 of 20     26 of 30 / 20 of 20         26 of 30 / 19 of 20
                                        (058)                   (071)
 =====================================  ======================  ==========================  ===================
 
 The hand-off views of the revision's top and slice were built last
-from run 088's ``--release`` runs (``make handoff``, excerpts in
+from run 089's ``--release`` runs (``make handoff``, excerpts in
 ``runs/handoff``). Those of the revision before the mends came from runs
 079 and 071.
 
 1.3 Open items
 --------------
 
-- ``make signoff`` was not run again in one piece with the clock balance
-  stage (its parts: runs 078, 079 and 080).
+- Release 1.1 before the mends was not built again in one piece with the
+  clock balance stage (its parts: runs 078, 079 and 080). The mended
+  revision was (run 089).
 - In ``shift`` the drop multiplexer's test input cannot be fed from the
   core clock pad in time (need 0.486 ns, best feed 1.352 ns), so it stays
   on the core tree, and the shift-mode hold repair took 652 cells against
@@ -137,17 +146,18 @@ from run 088's ``--release`` runs (``make handoff``, excerpts in
 - The receive stores' ``local_bytes`` and ``next_pointer`` (768 flops)
   stay ungated, because their paths have 0.63 to 0.66 ns of slack in the
   ECO chip.
-- Three slices' ``core_clk`` pins read 146 to 149 ps in the clock slew
-  stage's estimate, close to sign-off's limit of 150 ps (sign-off's worst
-  clock pin is 126 ps, run 071).
+- Nine slices' ``core_clk`` pins read 0.159 to 0.348 ns at the typical
+  corner in the clock slew stage's estimate (run 089). Sign-off's clock
+  check counts registers' clock pins alone (worst 122.3 ps).
+- The top's control mutant 97, the receive store's landed pointer gate
+  held open in channel 7, survives the locked bench (run 089). The own
+  run ``rx_edge`` catches it on that channel.
+- The own run ``late_resume_order`` does not catch a receive store that
+  resumes 4 to 11 bytes behind its writes after an alarm.
 - The stricter antenna deck marks three gates inside SRAM macros at
   cumulative ratios of 204.2 to 214.0 against 200 (run 073).
 - The E3 C-3 byte layout still rests on one secondary transcription of
   ITU-T G.707, clause 10.1.2.2.
-- The mended revision has no one-piece ``make signoff``. Its levels
-  pass their ``--release`` runs on the builds of runs 082 and 087 (run
-  088). A start of it on a clean clone gave the slice and the top's
-  routed base equal by SHA-256 to those builds before it was stopped.
 - The slice's testbench does not judge the E3 start position after a
   line reset, and accepts 43 to 45 long slots a frame, since the
   Specification, section 2.2, gives one long slot in 17 (45) and a frame

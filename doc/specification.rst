@@ -1242,35 +1242,38 @@ Both outlines follow the rule of section 6.1 on the revision's netlists.
 The removed enable multiplexers made both netlists smaller, and the
 defect mends of section 9.10 add to them again, as given in the following
 table (release 1.1 before the mends: run 061 for the slice, run 063 for
-the top; with the mends: run 082).
+the top; with the first eight mends: run 082; with all ten: run 089, on
+the same slice).
 
-==========================================  ==============  ==============  ==============
-Item                                        Release 1.0     1.1, unmended   1.1, mended
-==========================================  ==============  ==============  ==============
-slice synthesized cells, A_cells,slice      36,743 µm²      35,317 µm²      36,894 µm²
-slice core (56 rows)                        333.60 x        320.64 x        335.04 x
-                                            211.68 µm       211.68 µm       211.68 µm
-slice outline                               343.20 x        330.24 x        344.64 x
-                                            219.24 µm       219.24 µm       219.24 µm
-top cells, synthesized, no buffers          0.494 mm²       0.483 mm²       0.498 mm²
-12 slice outlines                           0.903 mm²       0.869 mm²       0.907 mm²
-synthesized netlist with SRAMs              1.937 mm²       1.892 mm²       1.945 mm²
-S_core at 52%                               1,930 µm        1,907.6 µm      1,933.9 µm
-die from the core, S_core + 2 x 340 µm      2,610 µm        2,587.6 µm      2,613.9 µm
-die from the pad ring                       2,585 µm        2,585 µm        2,585 µm
-die, rounded to the nearest 10 µm           2,610 µm        2,590 µm        2,610 µm
-core, keep-out side                         1,930 µm,       1,910 µm,       1,930 µm,
-                                            386 µm          382 µm          386 µm
-starting utilization, top                   52.07%          51.9%           52.28%
-==========================================  ==============  ==============  ==============
+==========================================  ==============  ==============  ==============  ==============
+Item                                        Release 1.0     1.1, unmended   1.1, 8 mends    1.1, 10 mends
+==========================================  ==============  ==============  ==============  ==============
+slice synthesized cells, A_cells,slice      36,743 µm²      35,317 µm²      36,894 µm²      36,894 µm²
+slice core (56 rows)                        333.60 x        320.64 x        335.04 x        335.04 x
+                                            211.68 µm       211.68 µm       211.68 µm       211.68 µm
+slice outline                               343.20 x        330.24 x        344.64 x        344.64 x
+                                            219.24 µm       219.24 µm       219.24 µm       219.24 µm
+top cells, synthesized, no buffers          0.494 mm²       0.483 mm²       0.498 mm²       0.531 mm²
+12 slice outlines                           0.903 mm²       0.869 mm²       0.907 mm²       0.907 mm²
+synthesized netlist with SRAMs              1.937 mm²       1.892 mm²       1.945 mm²       1.977 mm²
+S_core at 52%                               1,930 µm        1,907.6 µm      1,933.9 µm      1,950.1 µm
+die from the core, S_core + 2 x 340 µm      2,610 µm        2,587.6 µm      2,613.9 µm      2,630.1 µm
+die from the pad ring                       2,585 µm        2,585 µm        2,585 µm        2,585 µm
+die, rounded to the nearest 10 µm           2,610 µm        2,590 µm        2,610 µm        2,630 µm
+core, keep-out side                         1,930 µm,       1,910 µm,       1,930 µm,       1,950 µm,
+                                            386 µm          382 µm          386 µm          390 µm
+starting utilization, top                   52.07%          51.9%           52.28%          52.11%
+==========================================  ==============  ==============  ==============  ==============
 
-With the mends the core sets the die by 28.9 µm over the pad ring. The
-rounding down to 2,610 µm and the core's snap to whole sites and rows
-inside it (1,929.60 x 1,927.80 µm) start the top at 52.28%. The levels
-report's band allows for both, up to 5 µm of rounding and one site (0.48
-µm) or row (3.78 µm) of snap on each side, and runs from 51.62% to
-52.38% (run 083). The slice starts at 52.0%. The die stays under the limit
-of a 2,640 µm square.
+With the first eight mends the core set the die by 28.9 µm over the pad
+ring, and the rounding down to 2,610 µm and the core's snap to whole
+sites and rows inside it (1,929.60 x 1,927.80 µm) started the top at
+52.28%. The receive store and pointer generator mends add 0.033 mm² of
+top cells, so the die grows to 2,630 µm with a core of 1,949.28 x 1,946.70 µm, where the top starts at 52.11%. The levels
+report's band allows for the rounding and snap, up to 5 µm of rounding
+and one site (0.48 µm) or row (3.78 µm) of snap on each side, and runs
+from 51.62% to 52.38% (run 083). The slice starts at 52.0%. The die
+stays under the limit of a 2,640 µm square.
 
 9.8 Clock trees
 ---------------
@@ -1479,17 +1482,17 @@ The gating proof of section 9.4 takes the ECO chip's
 RTL with the same mends in its ungated form as its reference
 (``rtl/lp/mends.patch``).
 
-The mended revision's top was laid out again with every mend (run 087)
-and keeps the die at 2,610 µm, set by the core. Its final rounds group
-the pins that the clock slew and clock balance stages move, so that one
-buffer drives pins within 150 µm of one another and a slice's pin has a
-buffer of its own, and the balance stage runs three times. A net that
+The mended revision's top was laid out again with every mend (run 089)
+on a die of 2,630 µm, set by the core. Its final rounds group the pins
+that the clock slew and clock balance stages move, so that one buffer
+drives pins within 150 µm of one another and a slice's pin has a buffer
+of its own, and the balance stage runs three times. A net that
 sign-off's extraction of a stage's input finds open is routed again, with
-its driver one size up. The top gives +0.502 ns of setup and +0.069 ns
-of hold on sign-off's extraction, and a skew of 0.442 ns on ``core_clk``
-and 0.439 ns on ``drop_clk`` at the rising edge, which clocks every
-register (0.558 and 0.432 ns between falling edges), and 135.66 mW on
-the workload (run 088). The slice (run 082) gives +0.512 ns and
-+0.044 ns, and 1.833 mW on its own testbench, which drives one slice at
-its ports. Both levels pass their whole runs and their release-level
-runs on these layouts (run 088).
+its driver one size up. The top gives +0.254 ns of setup and +0.080 ns
+of hold on sign-off's extraction, and a skew of 0.467 ns on ``core_clk``
+and 0.417 ns on ``drop_clk`` at the rising edge, which clocks every
+register (0.487 and 0.429 ns between falling edges), and 138.47 mW on
+the workload. The slice (run 082) gives +0.512 ns and +0.044 ns, and
+1.833 mW on its own testbench, which drives one slice at its ports.
+``make signoff`` built both levels in one piece, and both pass their
+whole runs and their release-level runs on these layouts (run 089).

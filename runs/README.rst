@@ -95,6 +95,8 @@ run record                      level     stage WNS    TNS     hold   overflow D
 087 lp_mended_top_layout        hingeback final +0.502 0.000   +0.069 --       0   727,121
 088 lp_release_runs             hb_chan   final +0.512 0.000   +0.044 --       0   46,360
 088 lp_release_runs             hingeback final +0.502 0.000   +0.069 --       0   727,121
+089 lp_rx_store_core_reset      hb_chan   final +0.512 0.000   +0.044 --       0   46,360
+089 lp_rx_store_core_reset      hingeback final +0.254 0.000   +0.080 --       0   769,179
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their
@@ -159,4 +161,6 @@ add frame in RTL and judges the own runs of the last window's data. Run
 release-level whole run, which failed on the slice's stale run and on
 the record alone. Run 088 judges runs 082 and 087's builds with
 ``--record`` and then ``--release`` at both levels, the slice on its own
-testbench.
+testbench. Run 089 mends the receive store's last byte and the short
+core reset, lays the top out again and builds the revision with ``make
+signoff`` in one piece; its rows give both levels' whole runs.

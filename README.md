@@ -12,48 +12,49 @@ the elastic stores, the registers and the trace and counter memory.
 <img src="doc/hingeback_lp_routed.png" width="300" alt="Revision 1.1, routed">
 
 The picture is the mended revision 1.1 after its last timing round (run
-087's final database, `make hingeback_lp-image`). The documents are in `doc/`: the
+089's final database, `make hingeback_lp-image`). The documents are in `doc/`: the
 specification, the interface (pins, registers, formats), the design
 review, the integration notes, the pad list with its bond diagram and the
 release page. `runs/README.rst` lists every run.
 
 ## Status
 
-Revision 1.1's RTL now mends eight defects that release 1.0 shows at the
-pins (Specification, section 9.10): the receive trace, REI above 8,
-transmit store overflow after a drop clock pause, line bits dropped after
+Revision 1.1's RTL mends ten defects that release 1.0 shows at the pins
+(Specification, section 9.10): the receive trace, REI above 8, transmit
+store overflow after a drop clock pause, line bits dropped after
 `LINE_RESET`, J1 marks before the first C1 mark, an NDF measured before a
-C1 mark that moves the add frame, the AIS and LOP crossing and the SPI
-read data load. The locked bench passes on the mended RTL, an own run for
-each defect passes there and fails on release 1.0's RTL (`make
-lp-defects`, 16 runs), and the gating proof holds against the ECO chip's
-RTL with the same mends (runs 081 and 086). Two own runs stay in as
-listed misses: `line_stop`, a line clock stop without `LINE_RESET`, which
-lies outside the Interface (section 5.1), and `late_lop_odd`, in which
-the receive store drops the last byte before LOP when it opens a 16-bit
-word.
+C1 mark that moves the add frame, the AIS and LOP crossing, the SPI read
+data load, the receive store's last byte before LOP or AIS, and a short
+`CORE_RESET` that restarted the TU-3 with neither TU-AIS nor NDF. The
+locked bench passes on the mended RTL, an own run for each defect passes
+there and fails on release 1.0's RTL (`make lp-defects`, 18 runs), and
+the gating proof holds against the ECO chip's RTL with the same mends
+(runs 081, 086 and 089). One own run stays in as a listed miss,
+`line_stop`, a line clock stop without `LINE_RESET`, which lies outside
+the Interface (section 5.1).
 
-The mended revision was laid out again at the top (run 087) on the
-slice of run 082, and both levels pass sign-off at release level on
-those builds (run 088). The slice's whole run ends SIGNOFF PASS with 27
-checks and its `--release` run SIGNOFF PASS with 28. The top's whole run
-ends SIGNOFF PASS with 30 checks and its `--release` run SIGNOFF PASS
-with 31.
-The slice is judged on a testbench of its own
-(`tests/slice/hb_chan_tb.sv`), which by itself covers all of the slice's
-lines and branches and catches 27 of 30 mutants and 19 of 20 control
-mutants. The top's final database gives +0.502 ns of setup and
-+0.069 ns of hold, a skew at the rising edge of 0.442 ns on `core_clk`
-and 0.439 ns on `drop_clk` (levels report, 0.558 and 0.432 ns between
-falling edges, which clock no register), flat timing of +0.502 /
-+0.120 ns at the slow corner and +4.503 / +0.051 ns at the fast one
-(run 087), and 135.66 mW on the workload (run 088). The project's checks
-pass on it (`make -k lp-checks`, run 088). The mends were taken by the
-new layout, so no ECO script or metal patch belongs to them.
-`make signoff` has not been run in one piece on the mended revision:
-run 087's final rounds were restarted once at the clock balance stage,
-and run 088 judged the builds of runs 082 and 087. Until such a run
-passes, the mended revision is not released.
+The mended revision is released. The top was laid out again with the
+last two mends, and `make -k signoff` built and judged both levels in one
+piece from a clean clone of commit 59ff887 with an empty `build/` and an
+empty `HOME`, with exit status 0 in 257 minutes (run 089). The slice's
+whole run ended SIGNOFF PASS with 26 checks and its `--release` run
+SIGNOFF PASS with 27, and the top's whole run SIGNOFF PASS with 29,
+followed by the project's checks (`make lp-checks`), which all passed.
+In a clone there is no locked copy beside the repository, so `lock` is
+not applicable there. The top's `--release` run, on a build of the same
+commit whose final database equals the one-piece build's by SHA-256,
+ended SIGNOFF PASS with 30 checks, `record` among them (17 of 17). The
+slice is judged on a testbench of its own (`tests/slice/hb_chan_tb.sv`),
+which covers all of the slice's lines and branches and catches 27 of 30
+mutants and 19 of 20 control mutants. The top's final database gives
++0.254 ns of setup and +0.080 ns of hold, a skew at the rising edge of
+0.467 ns on `core_clk` and 0.417 ns on `drop_clk` (levels report, 0.487
+and 0.429 ns between falling edges, which clock no register), flat
+timing of +0.254 / +0.148 ns at the slow corner and +4.514 / +0.054 ns
+at the fast one, and 138.47 mW on the workload (run 089). The mends were
+taken by the new layout, so no ECO script or metal patch belongs to
+them. The layout of run 087, before the last two mends, is that of
+commit a0fa074.
 
 Release 1.1 as released (commit 51085dd) is the revision before the
 mends: the ECO chip's function, pin for pin, with 2,883 of the top's
@@ -85,18 +86,19 @@ The power on the workload, by share, is given in the following table:
 the ECO chip of release 1.0 (run 050, slices by run 045) against the
 revision (top and slices by run 071, whose slice figures equal run
 061's), the revision with the clock balance stage (top by run 079,
-slices by run 071) and the mended revision (top and slices by run 088's
-release runs, each slice on its own testbench's workload).
+slices by run 071) and the mended revision (top by run 089's whole run,
+slices by its slice's whole run, each slice on its own testbench's
+workload).
 
-| share | ECO chip | revision 1.1 (071) | with clock balance (079) | mended (088) |
+| share | ECO chip | revision 1.1 (071) | with clock balance (079) | mended (089) |
 |---|---|---|---|---|
-| output and input pads | 83.59 mW (44.5%) | 83.56 mW (62.7%) | 83.56 mW (62.3%) | 83.60 mW (61.6%) |
-| top clock tree and gates | 37.52 mW (20.0%) | 12.36 mW (9.3%) | 13.10 mW (9.8%) | 13.25 mW (9.8%) |
-| top registers | 23.54 mW (12.5%) | 13.42 mW (10.1%) | 13.42 mW (10.0%) | 13.68 mW (10.1%) |
-| top logic and hold cells | 2.46 mW (1.3%) | 2.10 mW (1.6%) | 2.11 mW (1.6%) | 2.20 mW (1.6%) |
+| output and input pads | 83.59 mW (44.5%) | 83.56 mW (62.7%) | 83.56 mW (62.3%) | 83.60 mW (60.4%) |
+| top clock tree and gates | 37.52 mW (20.0%) | 12.36 mW (9.3%) | 13.10 mW (9.8%) | 15.32 mW (11.1%) |
+| top registers | 23.54 mW (12.5%) | 13.42 mW (10.1%) | 13.42 mW (10.0%) | 14.31 mW (10.3%) |
+| top logic and hold cells | 2.46 mW (1.3%) | 2.10 mW (1.6%) | 2.11 mW (1.6%) | 2.31 mW (1.7%) |
 | SRAMs | 0.95 mW (0.5%) | 0.95 mW (0.7%) | 0.95 mW (0.7%) | 0.95 mW (0.7%) |
-| slice clock tree and gates, 12 slices | 20.66 mW (11.0%) | 6.65 mW (5.0%) | 6.65 mW (5.0%) | 7.08 mW (5.2%) |
-| slice registers, 12 slices | 17.33 mW (9.2%) | 12.59 mW (9.4%) | 12.59 mW (9.4%) | 13.03 mW (9.6%) |
+| slice clock tree and gates, 12 slices | 20.66 mW (11.0%) | 6.65 mW (5.0%) | 6.65 mW (5.0%) | 7.08 mW (5.1%) |
+| slice registers, 12 slices | 17.33 mW (9.2%) | 12.59 mW (9.4%) | 12.59 mW (9.4%) | 13.03 mW (9.4%) |
 | slice logic and hold cells, 12 slices | 1.80 mW (1.0%) | 1.72 mW (1.3%) | 1.72 mW (1.3%) | 1.88 mW (1.4%) |
 
 The breakdown is `make power-breakdown` (scripts `power_breakdown.py` and
@@ -108,24 +110,24 @@ the following table.
 
 | target | required | ECO chip, release 1.0 | run | mended revision 1.1 | run |
 |---|---|---|---|---|---|
-| core clock, slice (slow corner, 5% OCV) | 8.573 ns | +0.919 ns setup slack (frozen slice) | 045 | +0.512 ns | 082, 088 |
-| core and bus clocks, top (slow corner, 5% OCV) | 8.573 / 12.860 ns | +0.111 ns setup slack at worst, both modes | 050 | +0.502 ns setup slack at worst, both modes (`add_par`) | 087, 088 |
-| hold, slice / top (every corner, both modes) | >= 0 | +0.022 ns / +0.048 ns | 045 / 050 | +0.044 ns / +0.069 ns (fast corner, `shift`); flat timing +0.120 ns slow, +0.051 ns fast | 088 / 087 |
-| add outputs, 5 ns before to 1.5 ns after `add_clk`, 10 pF | window | met at every corner | 050 | met at every corner: +0.502 ns slow setup (`add_par`), +0.141 ns fast hold | 088 |
-| receive data, drop, line and SPI budgets | specification | met in both modes at every corner | 050 | met in both modes at every corner | 088 |
-| add latency, drop pad to add pad | <= 6 bus cycles | 5 | 050 | 5 | 088 |
-| bus bytes per cycle | >= 1.0 | 1.0 | 050 | 1.0 | 088 |
-| starting utilization, slice / top | 52% | 52.03% / 52.07% | 045 | 52.03% / 52.26% (65.4% / 58.4% after routing) | 082 / 087, 088 |
-| die | larger of the 52% core with its ring and the pad ring; at most a 2,640 µm square | 2,610 µm square, set by the core | 034 | 2,610 µm square, 6.812 mm², set by the core | 087 |
-| clock skew budget, `core_clk` / `drop_clk` (slow) | 0.5 ns | 0.398 / 0.375 ns | 053 | 0.442 / 0.439 ns at the rising edge, which clocks every register | 087 |
-| signal routing | Metal1 to Metal5 | no router violation, 0 DRC | 050 | 0 router violations, kit DRC deck clean, LVS clean | 088 |
-| static IR drop, slice / top | 1.0% / 2.0% | 0.088% / 1.26% | 045 / 050 | 0.057% / 0.62% | 088 |
-| power on the workload, chip | at most 150 mW (revision's goal) | 187.84 mW | 050 | 135.66 mW, goal met | 088 |
-| metal density | 35% of the die, 25% of each 800 µm window | kit deck with density passed | 050 | kit deck with density passed | 088 |
-| scan | 8 chains, balanced | 1,339 to 1,393 flops a chain, shift simulated | 053 | 1,398 to 1,402 flops a chain, shift simulated through every chain | 088 |
-| cells | about 32,000 (57,000 at freeze) | 30,055 at the top | 050 | 27,022 (29,417 synthesized) at the top, 2,228 in each slice | 088 |
-| coverage, slice / top | 90% of lines and branches | 100% and 100% / 99.89% and 99.33% | 059 / 058 | 100% and 100% on the slice bench / 99.89% and 99.17% | 088 |
-| mutants caught, slice / top | 85% | 28 / 28 of 30; control 19 / 20 of 20 | 059 / 058 | 27 / 26 of 30; control 19 / 20 of 20, the slice on its own bench | 088 |
+| core clock, slice (slow corner, 5% OCV) | 8.573 ns | +0.919 ns setup slack (frozen slice) | 045 | +0.512 ns | 082, 089 |
+| core and bus clocks, top (slow corner, 5% OCV) | 8.573 / 12.860 ns | +0.111 ns setup slack at worst, both modes | 050 | +0.254 ns setup slack at worst, both modes (`u_ptr_interp`) | 089 |
+| hold, slice / top (every corner, both modes) | >= 0 | +0.022 ns / +0.048 ns | 045 / 050 | +0.044 ns / +0.080 ns (fast corner, both modes); flat timing +0.148 ns slow, +0.054 ns fast | 089 |
+| add outputs, 5 ns before to 1.5 ns after `add_clk`, 10 pF | window | met at every corner | 050 | met at every corner: +0.407 ns slow setup (`add_data[1]`), +0.138 ns fast hold | 089 |
+| receive data, drop, line and SPI budgets | specification | met in both modes at every corner | 050 | met in both modes at every corner | 089 |
+| add latency, drop pad to add pad | <= 6 bus cycles | 5 | 050 | 5 | 089 |
+| bus bytes per cycle | >= 1.0 | 1.0 | 050 | 1.0 | 089 |
+| starting utilization, slice / top | 52% | 52.03% / 52.07% | 045 | 52.03% / 52.11% (56.0% at the top once placed) | 082 / 089 |
+| die | larger of the 52% core with its ring and the pad ring; at most a 2,640 µm square | 2,610 µm square, set by the core | 034 | 2,630 µm square, 6.917 mm², set by the core | 089 |
+| clock skew budget, `core_clk` / `drop_clk` (slow) | 0.5 ns | 0.398 / 0.375 ns | 053 | 0.467 / 0.417 ns at the rising edge, which clocks every register | 089 |
+| signal routing | Metal1 to Metal5 | no router violation, 0 DRC | 050 | 0 router violations, kit DRC deck clean, LVS clean | 089 |
+| static IR drop, slice / top | 1.0% / 2.0% | 0.088% / 1.26% | 045 / 050 | 0.057% / 0.68% | 089 |
+| power on the workload, chip | at most 150 mW (revision's goal) | 187.84 mW | 050 | 138.47 mW, goal met | 089 |
+| metal density | 35% of the die, 25% of each 800 µm window | kit deck with density passed | 050 | kit deck with density passed | 089 |
+| scan | 8 chains, balanced | 1,339 to 1,393 flops a chain, shift simulated | 053 | 1,425 to 1,429 flops a chain, shift simulated through every chain | 089 |
+| cells | about 32,000 (57,000 at freeze) | 30,055 at the top | 050 | 29,732 synthesized at the top, buffers and ties aside (37,653 with ABC's buffers, which the floorplan removes), 2,228 in each slice | 089 |
+| coverage, slice / top | 90% of lines and branches | 100% and 100% / 99.89% and 99.33% | 059 / 058 | 100% and 100% on the slice bench / 99.79% and 99.07% | 089 |
+| mutants caught, slice / top | 85% | 28 / 28 of 30; control 19 / 20 of 20 | 059 / 058 | 27 / 26 of 30; control 19 / 19 of 20, the slice on its own bench | 089 |
 
 ## Closed and open
 
@@ -147,21 +149,24 @@ and bond diagram of the revision's die (`doc/pad_list_lp.rst`,
 `doc/bond_diagram_lp.png`); the hand-off views of the revision's top
 and slice (`make handoff`).
 
-Closed for the mended revision: the eight mends, each with an own run
-that fails on release 1.0's RTL (`make lp-defects`); the top laid out
-again with every mend (run 087); a testbench of the slice's own that
-meets the coverage and mutants bars by itself; the whole runs of both
-levels with `--record` and then `--release` (run 088); the project's
-checks on that layout (run 088); the hand-off views of run 088's
-runs (`make handoff`).
+Closed for the mended revision: the ten mends, each with an own run
+that fails on release 1.0's RTL (`make lp-defects`), among them the
+receive store's last byte before LOP or AIS (`late_lop_odd`) and the
+short `CORE_RESET` (`core_reset_short`); the top laid out again with
+every mend (run 089); a testbench of the slice's own that meets the
+coverage and mutants bars by itself; `make signoff` in one piece from a
+clean clone, with the project's checks, and the top's `--release` run
+on the same layout (run 089); the hand-off views of run 089's runs
+(`make handoff`).
 
 Open:
 
 - Sign-off records a figure `clock_skew_ns` for the top, with no limit
-  on it, over the top's own registers. It reads 1.212 ns in run 088,
-  0.928 ns in run 079 and 1.212 ns in run 071. The specification's budget is measured by the
-  levels report, as in release 1.0 (0.398 ns there), which gives 0.442 and
-  0.439 ns at the rising edge (run 087). The two measures have not been reconciled, and it is not
+  on it, over the top's own registers. It reads 1.219 ns in run 089,
+  1.212 ns in run 088, 0.928 ns in run 079 and 1.212 ns in run 071. The
+  specification's budget is measured by the levels report, as in release
+  1.0 (0.398 ns there), which gives 0.467 and 0.417 ns at the rising
+  edge (run 089). The two measures have not been reconciled, and it is not
   known which sinks set sign-off's figure.
 - The project's metal fill (`flow/hingeback/fill_metal.py`) does not
   repeat exactly: restarted on run 071's own database, the final rounds
@@ -174,17 +179,6 @@ Open:
   cells against 451 in release 1.0's same step. The clock balance stage's
   delays then cost 611 more in the `shift` hold round after it (run 078),
   1,263 in all. Next: place the drop multiplexer near the core clock pad.
-- `make signoff` was not run in one piece on the mended revision, nor
-  since the clock balance stage became part of the final rounds. Run
-  087's final rounds were restarted once at the balance stage, and run
-  088 judged its database and run 082's slice. A one-piece run takes
-  about five hours (slice 40 minutes, the top's flow about three hours,
-  the top's whole run 70 minutes and the project's checks), and `make
-  signoff-release` about 75 minutes more, so it needs a working session
-  of its own. A start of it on a clean clone gave the slice and the
-  top's routed base equal by SHA-256 to those of runs 082 and 087 before
-  it was stopped in the top's final rounds (run 088). Until a whole run
-  passes, the mended revision is not released.
 - The own run `rx_edge` catches the receive store survivor on 10 of the
   12 channels (`tb/README.rst`); sign-off's mutants check does not count
   the own runs, and the top meets its bar of 26 of 30 with nothing to
@@ -192,10 +186,19 @@ Open:
 - The receive stores' `local_bytes` and `next_pointer` (768 flops) stay
   ungated, because their paths have 0.63 to 0.66 ns of slack in the ECO
   chip; an enable computed a cycle ahead would gate them.
-- Three slice `core_clk` pins that the clock slew stage now leaves on
-  their nets read 146 to 149 ps in its estimate, against sign-off's limit
-  of 150 ps; sign-off's own worst clock pin is 140.8 ps in run 088 and
-  was 126 ps in run 071.
+- Nine slices' `core_clk` pins, which the clock slew stage leaves on
+  their nets, read 0.159 to 0.348 ns at the typical corner in its
+  estimate (run 089), since the tree step hangs three slices up to 1 mm
+  apart on one buffer. Sign-off's clock check counts registers' clock
+  pins alone (worst 122.3 ps, limit 150 ps); flat timing reads the
+  slices with those slews and passes.
+- The top's control mutant 97, the receive store's landed pointer gate
+  held open in channel 7, survives the locked bench (19 of 20 control
+  mutants, run 089); the own run `rx_edge` catches that fault on channel
+  7.
+- `make lp-checks` builds release 1.0's slice to its finish stage before
+  its four-state netlist run, which reads only the revision's slice, so
+  a clean build spends about 10 minutes there.
 - `make signoff-1.0` was not run again in this release (362 minutes in
   run 051), because it does not fit beside the revision's runs in one
   working session.
@@ -273,16 +276,12 @@ top's floorplan check on its placed database, the top's whole `signoff
 run`, and then the project's checks on the revision (`make lp-checks`: the
 gating proof, the own survivor and defect runs, four-state runs, levels
 report, flat timing and the shift through every chain of both levels). It runs outside
-CI. From a clean clone with an empty `build/` it took 241 minutes in one
-piece with exit status 0 (run 071, with `NUM_CORES=8`): the slice's views
-6 minutes, the slice's whole run 73 minutes beside the top's flow (9
-minutes on the slice's own testbench in run 088), the top
-to its routed base 59 minutes and its final rounds 71, the top's whole
-run 78 minutes and the project's checks 30. That run predates the
-clock balance stage. The stage's two passes and the hold rounds after it
-took 105 minutes from the first pass to the sealed GDS (run 078), and the
-top's whole run 94 minutes (run 079). A one-piece `make signoff` with the
-stage has not been run. After a change to the clock slew stage or a later
+CI. From a clean clone with an empty `build/` and an empty `HOME` it took
+257 minutes in one piece with exit status 0 (run 089, commit 59ff887):
+the slice's views 5 minutes, its whole and `--release` runs 13 minutes
+beside the top's flow, the top to its routed base 45 minutes and its
+final rounds with the three clock balance passes 81, the top's whole run
+81 minutes and the project's checks 45. After a change to the clock slew stage or a later
 one, `make hingeback_lp-final-slew` restarts the final rounds there (53
 minutes in run 070, before the balance stage). `make
 hingeback_lp-final-balance` restarts them at the balance stage, and `make
@@ -291,7 +290,7 @@ HINGEBACK_LP_BALANCE=0` takes the steps of runs 071 and 072's final
 rounds. That path has not been run again since the skew stage's
 changes of runs 077 and 078. After `make signoff`, `make signoff-release`
 judges both levels with `--release`, the slice first, against the figures that the whole runs recorded (4 and
-about 70 minutes in run 088). `make -k signoff-1.0` builds release 1.0 as
+70 minutes in runs 088 and 089). `make -k signoff-1.0` builds release 1.0 as
 released (362 minutes in run 051). The thread count is fixed by
 `NUM_CORES` (the top's stages by `HINGEBACK_LP_CORES`, release 1.0's by
 `HINGEBACK_CORES`). Other targets: `make handoff` (hand-off views of the
