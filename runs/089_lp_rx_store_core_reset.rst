@@ -145,6 +145,9 @@ database (SHA-256 ``16f41f9e...``) and the same slice database
 Whole runs
 ----------
 
+``.ci/run`` on a clean clone of commit 4584fae with an empty ``HOME``
+ended with exit status 0 in 44 minutes, beside the runs below.
+
 The top's ``--record`` run on the second clone's build gave the same
 figures as the one-piece build's, and ``runs/signoff.csv`` came out the
 same in both clones. Its ``--release`` run then ended SIGNOFF PASS with
@@ -198,6 +201,4 @@ Not run or not met
 - The clock slew stage leaves nine slices' ``core_clk`` pins at 0.159 to
   0.348 ns at the typical corner. Sign-off does not judge slice clock
   pins, and flat timing passes with those slews.
-- A CI replica (``.ci/run`` on a clean clone with an empty ``HOME``) was
-  started on commit 4584fae; its result is in the README.
 - ``make signoff-1.0`` was not run.

@@ -262,10 +262,12 @@ FIFO that the stop run must fail (`make lp-defects`). The command's two runs and
 runs go on in the background beside the flow, with 8 cores for the top,
 5 for the slice and 2 for each defect bench build. On a clean checkout with an empty HOME,
 `.ci/run` took 38 minutes for commit 9cd7413, 54 minutes for commit
-3c8d031 while the top's final rounds ran beside it, and 42 minutes for
+3c8d031 while the top's final rounds ran beside it, 42 minutes for
 commit 19b49a0, the first on the slice's own testbench, beside the top's
-release run, each on a clean clone with an empty HOME and with exit
-status 0. `make ci-1.0` runs the same for
+release run, and 44 minutes for commit 4584fae, with the receive store
+and core reset mends and their own runs, beside the top's whole and
+release runs of run 089, each on a clean clone with an empty HOME and
+with exit status 0. `make ci-1.0` runs the same for
 release 1.0's levels.
 
 `make -k signoff` builds release 1.1 from a clean checkout: the revision's
