@@ -48,18 +48,18 @@ Own runs
 are new. The results of ``make lp-defects-late lp-defects-add`` (commit
 ae356cc) are given in the following table.
 
-===================  ===========================  ========================================================
-run                  revision 1.1                 release 1.0
-===================  ===========================  ========================================================
-``late_lop_odd``     BENCH PASS                   ``channel 1 (pointer 697): 0 of the 621 data bits sent
-                                                  after H2 of the last NORM window reached rx_data_1 in
-                                                  order`` (24 errors)
-``core_reset_short`` BENCH PASS                   ``ch11 (pointer 299) CORE_RESET from 442.7 to 468.1 us:
-                                                  H1 0x69, H2 0x2b in frame 1 after it carry no TU-AIS
-                                                  and no NDF (pointer 299, NDF 0110)`` (4 errors)
-``late_resume_order`` BENCH PASS, 24.6 ms         not judged (fails with 9 errors)
-                     simulated, 5,423,097 checks
-===================  ===========================  ========================================================
+======================  ===========================  ========================================================
+run                     revision 1.1                 release 1.0
+======================  ===========================  ========================================================
+``late_lop_odd``        BENCH PASS                   ``channel 1 (pointer 697): 0 of the 621 data bits sent
+                                                     after H2 of the last NORM window reached rx_data_1 in
+                                                     order`` (24 errors)
+``core_reset_short``    BENCH PASS                   ``ch11 (pointer 299) CORE_RESET from 442.7 to 468.1 us:
+                                                     H1 0x69, H2 0x2b in frame 1 after it carry no TU-AIS
+                                                     and no NDF (pointer 299, NDF 0110)`` (4 errors)
+``late_resume_order``   BENCH PASS, 24.6 ms          not judged (fails with 9 errors)
+                        simulated, 5,423,097 checks
+======================  ===========================  ========================================================
 
 ``late_resume_order`` also fails on the revision before the receive
 store mend (commit a0fa074), on 2 of 72 recovery stretches. It does not
@@ -161,27 +161,27 @@ same in both clones. Its ``--release`` run then ended SIGNOFF PASS with
 The results on the final database are given in the following table,
 against run 088 on run 087's layout.
 
-=============================================  ===========================  ===========================
-figure                                         run 088 (layout 087)         run 089
-=============================================  ===========================  ===========================
-setup slack (slow, worst)                      +0.502 ns (``add_par``)      +0.254 ns (``u_ptr_interp``)
-hold slack (fast, worst)                       +0.069 ns                    +0.080 ns
-add window, slow setup / fast hold             +0.502 / +0.141 ns           +0.407 / +0.138 ns
-power on the workload                          135.66 mW                    138.47 mW
-static IR drop, VDD                            0.62%                        0.68%
-clock pin slew, typical                        140.8 ps                     122.3 ps
-skew, rising edge, ``core_clk`` / ``drop_clk``  0.442 / 0.439 ns             0.467 / 0.417 ns
-skew, falling edge                             0.558 / 0.432 ns             0.487 / 0.429 ns
-flat timing, slow setup / hold                 +0.502 / +0.120 ns           +0.254 / +0.148 ns
-flat timing, fast setup / hold                 +4.503 / +0.051 ns           +4.514 / +0.054 ns
-starting utilization, levels report            52.26%                       52.11%
-die                                            2,610 µm                     2,630 µm
-cells, synthesized (with ABC's buffers)        29,417                       37,653
-placed cell area                               727,121 µm²                  769,179 µm²
-chains                                         1,398 to 1,402 flops         1,425 to 1,429 flops
-lines / branches covered                       99.89 / 99.17%               99.79 / 99.07%
-mutants, all / control                         26 of 30 / 20 of 20          26 of 30 / 19 of 20
-=============================================  ===========================  ===========================
+================================================  ===========================  ===========================
+figure                                            run 088 (layout 087)         run 089
+================================================  ===========================  ===========================
+setup slack (slow, worst)                         +0.502 ns (``add_par``)      +0.254 ns (``u_ptr_interp``)
+hold slack (fast, worst)                          +0.069 ns                    +0.080 ns
+add window, slow setup / fast hold                +0.502 / +0.141 ns           +0.407 / +0.138 ns
+power on the workload                             135.66 mW                    138.47 mW
+static IR drop, VDD                               0.62%                        0.68%
+clock pin slew, typical                           140.8 ps                     122.3 ps
+skew, rising edge, ``core_clk`` / ``drop_clk``    0.442 / 0.439 ns             0.467 / 0.417 ns
+skew, falling edge                                0.558 / 0.432 ns             0.487 / 0.429 ns
+flat timing, slow setup / hold                    +0.502 / +0.120 ns           +0.254 / +0.148 ns
+flat timing, fast setup / hold                    +4.503 / +0.051 ns           +4.514 / +0.054 ns
+starting utilization, levels report               52.26%                       52.11%
+die                                               2,610 µm                     2,630 µm
+cells, synthesized (with ABC's buffers)           29,417                       37,653
+placed cell area                                  727,121 µm²                  769,179 µm²
+chains                                            1,398 to 1,402 flops         1,425 to 1,429 flops
+lines / branches covered                          99.89 / 99.17%               99.79 / 99.07%
+mutants, all / control                            26 of 30 / 20 of 20          26 of 30 / 19 of 20
+================================================  ===========================  ===========================
 
 The synthesized count includes 6,740 ``sg13g2_buf_1`` from ABC, which
 the floorplan removes; the size check counts 29,732 cells with buffers
@@ -202,3 +202,4 @@ Not run or not met
   0.348 ns at the typical corner. Sign-off does not judge slice clock
   pins, and flat timing passes with those slews.
 - ``make signoff-1.0`` was not run.
+
