@@ -137,25 +137,60 @@ flat-timing:
 # Stricter antenna deck on the final top GDS
 # ============================================================================
 
-# The kit's antenna deck counts a gate as protected when any diode shares
-# its net, even one that only a higher metal joins. A run-time copy of the
-# deck counts the diode only by its own area check, so the slice diodes
-# that the top adds must hold the ratio on their own. It is not part of
-# sign-off, and its result is recorded in the run that made it.
+# Sign-off's checks do not see a net whose metal and gates lie partly
+# inside a slice or an SRAM, and the kit's antenna deck passes most such
+# faults, since it counts a driver or a diode that only a higher metal
+# joins to the gate. A run-time copy of the deck counts a driver or a diode
+# only from the layer at which it is joined, and every gate's cumulative
+# ratio is judged against the rule's 200 (scripts/antenna_strict.py): an
+# item up to 220 may stand and is listed, one over it fails, and so does
+# an item of a rule without a ratio. The copy's four edits are checked, so
+# that an edit that no longer matches the kit's deck stops the run. It is
+# not part of sign-off.
 ANTENNA_WORK     = $(CHECKS_WORK)/antenna
 ANTENNA_DECKS    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DECK     = build/antenna/strict.drc
+ANTENNA_LIMIT    = 200 220
+ANTENNA_THREADS ?= 8
 
-.PHONY: antenna-strict
-antenna-strict:
-	mkdir -p $(ANTENNA_WORK)
+.PHONY: antenna-strict-deck antenna-strict antenna-strict-sample
+antenna-strict-deck:
+	mkdir -p $(dir $(ANTENNA_DECK))
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
-	    $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_WORK)/strict.drc
-	cmp -s $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_WORK)/strict.drc && \
-	    { echo "antenna-strict: the deck was not changed"; exit 1; } || true
-	klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(CHECKS_TOP)/6_final.gds \
-	    -rd topcell=hingeback -rd report=$(CURDIR)/$(ANTENNA_WORK)/hingeback.lyrdb > $(ANTENNA_WORK)/hingeback.log 2>&1
-	python3 -c "import sys, xml.etree.ElementTree as tree; \
-	    items = tree.parse('$(ANTENNA_WORK)/hingeback.lyrdb').getroot().find('items'); \
-	    items is not None or sys.exit('antenna-strict: the report has no items section'); \
-	    print('antenna-strict:', len(items), 'markers in $(CHECKS_TOP)/6_final.gds')"
+	    $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DECK)
+	grep -q "put('has_diode', 0)" $(ANTENNA_DECK)
+	grep -q '{ "d" => diode, var =>' $(ANTENNA_DECK)
+	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_DECK)
+	grep -q "^ *script_dir = '$(ANTENNA_DECKS)'" $(ANTENNA_DECK)
+
+antenna-strict: antenna-strict-deck
+	mkdir -p $(ANTENNA_WORK)
+	test -f $(CHECKS_TOP)/6_final.gds
+	rm -f $(ANTENNA_WORK)/hingeback.lyrdb
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(CHECKS_TOP)/6_final.gds -rd topcell=hingeback \
+	    -rd report=$(abspath $(ANTENNA_WORK))/hingeback.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	    > $(ANTENNA_WORK)/hingeback.log 2>&1
+	! grep "ERROR" $(ANTENNA_WORK)/hingeback.log
+	python3 scripts/antenna_strict.py $(ANTENNA_WORK)/hingeback.lyrdb $(ANTENNA_LIMIT) \
+	    > $(ANTENNA_WORK)/hingeback.txt; status=$$?; cat $(ANTENNA_WORK)/hingeback.txt; exit $$status
+
+# The check on two small layouts (tests/antenna/sample.py): an inverter
+# input with 400 um of Metal1 must fail, the same with a diode on the wire
+# must pass.
+ANTENNA_SAMPLE = build/antenna/sample
+
+antenna-strict-sample: antenna-strict-deck
+	mkdir -p $(ANTENNA_SAMPLE)
+	for mode in bad good; do \
+	    rm -f $(ANTENNA_SAMPLE)/$$mode.lyrdb; \
+	    klayout -b -r tests/antenna/sample.py -rd mode=$$mode -rd output=$(ANTENNA_SAMPLE)/$$mode.gds || exit 1; \
+	    klayout -b -r $(ANTENNA_DECK) -rd input=$(ANTENNA_SAMPLE)/$$mode.gds -rd topcell=sample \
+	        -rd report=$(abspath $(ANTENNA_SAMPLE))/$$mode.lyrdb -rd threads=2 > $(ANTENNA_SAMPLE)/$$mode.log 2>&1 || exit 1; \
+	    ! grep "ERROR" $(ANTENNA_SAMPLE)/$$mode.log || exit 1; \
+	done
+	if python3 scripts/antenna_strict.py $(ANTENNA_SAMPLE)/bad.lyrdb $(ANTENNA_LIMIT) > $(ANTENNA_SAMPLE)/bad.txt; then \
+	    cat $(ANTENNA_SAMPLE)/bad.txt; echo "antenna sample: the bad layout passed"; exit 1; \
+	fi
+	grep "Ant.b_Metal1: 2 gate items, worst ratio 546" $(ANTENNA_SAMPLE)/bad.txt
+	python3 scripts/antenna_strict.py $(ANTENNA_SAMPLE)/good.lyrdb $(ANTENNA_LIMIT)

@@ -25,6 +25,9 @@ lp-checks:
 	$(MAKE) lp-flat || status=1; \
 	$(MAKE) hb_chan_lp-scan-flush || status=1; \
 	$(MAKE) lp-scan || status=1; \
+	$(MAKE) antenna-strict-sample || status=1; \
+	$(MAKE) lp-diodes lp-diodes-fails || status=1; \
+	$(MAKE) antenna-strict CHECKS_TOP=$(LP_TOP_RESULTS) CHECKS_WORK=$(LP_CHECKS_WORK) || status=1; \
 	exit $$status
 
 lp-xcheck:
@@ -54,6 +57,29 @@ lp-scan:
 	$(MAKE) scan-flush-top SCAN_NETLIST=$(LP_TOP_RESULTS)/6_final.v SCAN_SLICE=$(LP_SLICE_RESULTS)/6_final.v \
 	    SCAN_CHAINS=build/hingeback_lp/reports/ihp-sg13g2/hingeback/base/scan_chains.txt \
 	    SCAN_WORK=$(LP_CHECKS_WORK)/scan
+
+# ============================================================================
+# Diodes at the blocks' edges
+# ============================================================================
+
+# Every signal input of a slice or an SRAM, and every gate that a slice
+# drives, has a diode of its net beside it in the final database
+# (check_diodes.tcl). The check is seen to fail on the tree's database,
+# which the diodes reach only at global routing.
+LP_DIODES_CHECK = LP_DIR=flow/hingeback_lp openroad -no_init -exit flow/hingeback_lp/check_diodes.tcl
+
+.PHONY: lp-diodes lp-diodes-fails
+lp-diodes:
+	mkdir -p $(LP_CHECKS_WORK)/diodes
+	CHECK_ODB=$(LP_TOP_RESULTS)/6_final.odb $(LP_DIODES_CHECK) > $(LP_CHECKS_WORK)/diodes/final.log 2>&1; \
+	    status=$$?; grep "^check diodes:" $(LP_CHECKS_WORK)/diodes/final.log | tail -n 20; exit $$status
+
+lp-diodes-fails:
+	mkdir -p $(LP_CHECKS_WORK)/diodes
+	if CHECK_ODB=$(LP_TOP_BASE)/4_cts.odb $(LP_DIODES_CHECK) > $(LP_CHECKS_WORK)/diodes/tree.log 2>&1; then \
+	    echo "check diodes passed on the tree's database, which has no diodes"; exit 1; \
+	fi
+	grep "^check diodes: [0-9]* points, [1-9][0-9]* without a diode" $(LP_CHECKS_WORK)/diodes/tree.log
 
 # ============================================================================
 # Difference against the ECO chip

@@ -68,8 +68,9 @@ floorplan-check-fails: $(FLOORPLAN_SLICE)-place
 # mutants at each level (the slice's RTL, then the top's own), the slice's
 # placement and its checks, both levels early, the floorplan checks and the
 # gating proof, the own runs that catch two of the top's surviving
-# mutants, and the own runs against release 1.0's defects. ci-1.0 does the
-# same for release 1.0, less the last two. The command's two runs and the
+# mutants, the own runs against release 1.0's defects, and the strict
+# antenna check on its two small layouts. ci-1.0 does the
+# same for release 1.0, less the last three. The command's two runs and the
 # defect runs go on in the background beside the flow, with their own
 # cores and folders, and their logs are printed at the end. The flow's own
 # make is not safe under make -j, so the parts are started here and not by
@@ -85,7 +86,7 @@ ci:
 	$(MAKE) ci-signoff-slice > build/ci_signoff_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) ci-signoff-top > build/ci_signoff_top.log 2>&1 & top=$$!; \
 	$(MAKE) lp-defects DEFECTS_JOBS=2 > build/ci_defects.log 2>&1 & defects=$$!; \
-	$(MAKE) ci-flow ci-early floorplan-check floorplan-check-fails ci-equiv lp-survivors || status=1; \
+	$(MAKE) ci-flow ci-early floorplan-check floorplan-check-fails ci-equiv lp-survivors antenna-strict-sample || status=1; \
 	wait $$slice || status=1; \
 	cat build/ci_signoff_slice.log; \
 	wait $$top || status=1; \

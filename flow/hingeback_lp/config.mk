@@ -66,6 +66,11 @@ export SCAN_DOMAIN_ORDER = drop core spi
 
 export PRE_GLOBAL_ROUTE_TCL = $(LP_DIR)/route.tcl
 
+# The slice's antenna table (slice_antenna.py), which the hook puts on the
+# slice's pins. The distance within which a diode counts as beside a
+# block's pin, BLOCK_DIODE_RADIUS, comes from rules.mk.
+export SLICE_ANTENNA      ?= $(SLICE_DIR)/hb_chan_antenna.txt
+
 # Antenna repair runs in the hooks after each routing step, where the kept
 # add path nets can take diodes, in place of the stock steps
 export SKIP_ANTENNA_REPAIR           = 1

@@ -1,9 +1,21 @@
 # ----------------------------------------------------------------------------
 # route.tcl
-# Release 1.0's steps before global routing, tree rules off
+# Release 1.0's steps before global routing, block antennas, tree rules off
 # ----------------------------------------------------------------------------
 
 source $::env(HINGEBACK_DIR)/route.tcl
+
+# ============================================================================
+# Block antennas
+# ============================================================================
+
+# Release 1.0's steps put a diode beside each slice input and each gate
+# that a slice drives. Here the slice's pins get its antenna values, so
+# that the router's check and repair count the gates and the metal inside
+# it. The stage's repair then buffers and moves nets, so the diodes beside
+# the blocks' pins are made whole after it (route_antennas.tcl).
+source $::env(LP_DIR)/block_diodes.tcl
+puts "block antennas: [block_antenna_values $::env(SLICE_ANTENNA)] slice pins with antenna values"
 
 # ============================================================================
 # Tree's non-default rules

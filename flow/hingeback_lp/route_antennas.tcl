@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # route_antennas.tcl
-# Antenna repair after global routing, kept nets included
+# Block diodes and antenna repair after global routing, kept nets included
 # ----------------------------------------------------------------------------
 
 # ============================================================================
@@ -23,9 +23,28 @@ foreach entry $::kept_flops {
     $inst setDoNotTouch 1
 }
 detailed_placement
+puts "kept flops: [llength $::kept_flops] kept again, $restored back to their own size"
+
+# ============================================================================
+# Diodes at the blocks' edges
+# ============================================================================
+
+# The stage's repair buffered and moved nets, so a block's pin or a gate
+# that a slice drives can now be on a net whose diode stands elsewhere.
+# Each signal input of a slice or an SRAM, and each gate that a slice
+# drives, gets a diode beside it unless one of its net, or the cell that
+# drives the net, stands within BLOCK_DIODE_RADIUS (block_diodes.tcl): an
+# SRAM's own wire takes up to 41% of the limit (its LEF's cumulative
+# ratio reaches 82.4 of 200), which the router's repair does not leave
+# room for. Diodes are placed and legalized until each point has one.
+set made [block_diodes_fit block_diode $::env(BLOCK_DIODE_RADIUS)]
+set missing [block_diodes_missing $::env(BLOCK_DIODE_RADIUS)]
+foreach point $missing {
+    puts "block diodes: no diode beside $point"
+}
+puts "block diodes: [llength $made] new diodes, [llength $missing] points without one within $::env(BLOCK_DIODE_RADIUS) um"
 global_route -end_incremental
 check_placement -verbose
-puts "kept flops: [llength $::kept_flops] kept again, $restored back to their own size"
 
 # ============================================================================
 # Antennas

@@ -8,6 +8,10 @@ HINGEBACK_LP_VARIANT = base
 HINGEBACK_LP_RESULTS = build/hingeback_lp/results/ihp-sg13g2/hingeback/$(HINGEBACK_LP_VARIANT)
 HINGEBACK_LP_SLICE   = build/hingeback_lp/slice
 HINGEBACK_LP_CORES   = 8
+
+# Distance within which a diode counts as beside a block's input or a gate
+# that a slice drives (block_diodes.tcl), for the flow and the checks
+export BLOCK_DIODE_RADIUS = 40
 HINGEBACK_LP_FLOW    = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(HINGEBACK_LP_CONFIG) \
                     SLICE_DIR=$(HINGEBACK_LP_SLICE) NUM_CORES=$(HINGEBACK_LP_CORES)
 
@@ -36,7 +40,9 @@ HINGEBACK_LP_CHECK   = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 
 # The slice's own rules write its views from the routed database, one
 # session for each corner. The top reads its own copy, in which the Liberty
-# files lose the arcs that stall its timer.
+# files lose the arcs that stall its timer, and a table of the antenna
+# values behind the slice's inputs (slice_antenna.py), which the global
+# route hook puts on the slice's pins.
 HB_CHAN_LP_RESULTS   = build/hb_chan_lp/results/ihp-sg13g2/hb_chan/base
 
 .PHONY: hingeback_lp-slice-views
@@ -46,6 +52,11 @@ hingeback_lp-slice-views: hb_chan_lp-views
 	    cmp -s $(HB_CHAN_LP_RESULTS)/$$file $(HINGEBACK_LP_SLICE)/$$file || \
 	        cp $(HB_CHAN_LP_RESULTS)/$$file $(HINGEBACK_LP_SLICE)/$$file || exit 1; \
 	done
+	SLICE_ODB=$(HB_CHAN_LP_RESULTS)/6_final.odb SLICE_ANTENNA=$(HINGEBACK_LP_SLICE)/hb_chan_antenna.txt.new \
+	    openroad -python -no_init -exit flow/hingeback_lp/slice_antenna.py
+	cmp -s $(HINGEBACK_LP_SLICE)/hb_chan_antenna.txt.new $(HINGEBACK_LP_SLICE)/hb_chan_antenna.txt && \
+	    rm $(HINGEBACK_LP_SLICE)/hb_chan_antenna.txt.new || \
+	    mv $(HINGEBACK_LP_SLICE)/hb_chan_antenna.txt.new $(HINGEBACK_LP_SLICE)/hb_chan_antenna.txt
 	for corner in slow fast typ; do \
 	    python3 flow/hingeback/slice_lib.py $(HB_CHAN_LP_RESULTS)/hb_chan_$$corner.lib \
 	        $(HINGEBACK_LP_SLICE)/hb_chan_$$corner.lib.new || exit 1; \
@@ -402,11 +413,25 @@ hingeback_lp-add-trim:
 	$(HINGEBACK_LP_FINAL_RUN) \
 	    TRIM_SLOW_TABLE=$(HINGEBACK_LP_FINAL_RC)/timing/func/slow_1p08V_125C/sta.tsv \
 	    TRIM_FAST_TABLE=$(HINGEBACK_LP_FINAL_RC)/timing/func/fast_1p32V_m40C/sta.tsv \
-	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_final.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_1_fill.odb \
+	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_final.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_0_trim.odb \
 	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_trim_drc.rpt \
 	    openroad -no_init -threads $(HINGEBACK_LP_CORES) -exit flow/hingeback_lp/add_trim.tcl \
 	    > build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_add_trim.log
 	grep "^add_trim:" build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_add_trim.log
+	$(MAKE) hingeback_lp-final-diodes
+
+# The last stage puts a diode again beside each block input and each gate
+# that a slice drives whose diode the final rounds left on another net
+# (final_diodes.tcl), and the variant is reported, streamed and sealed.
+.PHONY: hingeback_lp-final-diodes
+hingeback_lp-final-diodes:
+	test -f $(HINGEBACK_LP_FINAL)/6_0_trim.odb
+	$(HINGEBACK_LP_FINAL_RUN) LP_DIR=flow/hingeback_lp \
+	    FINAL_ODB=$(HINGEBACK_LP_FINAL)/6_0_trim.odb FINAL_OUT=$(HINGEBACK_LP_FINAL)/6_1_fill.odb \
+	    FINAL_DRC=build/hingeback_lp/reports/ihp-sg13g2/hingeback/final/6_0_diodes_drc.rpt \
+	    openroad -no_init -threads $(HINGEBACK_LP_CORES) -exit flow/hingeback_lp/final_diodes.tcl \
+	    > build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_final_diodes.log
+	grep "^final diodes:" build/hingeback_lp/logs/ihp-sg13g2/hingeback/final/6_0_final_diodes.log
 	$(HINGEBACK_LP_FLOW) FLOW_VARIANT=final do-6_report do-gds
 	cp $(HINGEBACK_LP_BASE)/6_final.sdc $(HINGEBACK_LP_FINAL)/
 	$(MAKE) hingeback_lp-seal HINGEBACK_LP_VARIANT=final
