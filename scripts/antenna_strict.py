@@ -8,7 +8,8 @@
 # or a diode only from the metal that joins it to the gate. Each item of its
 # report is one gate at one layer, with the cumulative ratio of metal (or
 # cut) area to gate area up to that layer. This script lists the items by
-# rule, with the worst ratio and its place, and fails when any item's ratio
+# rule, with the worst ratio and its place, then each gate marked with its
+# worst ratio, and fails when any item's ratio
 # is over the standing limit, when any other rule has an item, or when the
 # report cannot be read whole.
 #
@@ -58,6 +59,7 @@ def main():
 
     failed = False
     worst = {}
+    gates = {}
     for item in items.findall("item"):
         category = (item.findtext("category") or "").strip("'")
         key = ratio_key(category)
@@ -84,6 +86,9 @@ def main():
             if key not in values:
                 sys.exit(f"antenna_strict: an item of {category} has no {key}")
             ratio = values[key]
+        gate = (round(x, 2), round(y, 2))
+        if ratio > gates.get(gate, (-1.0, None))[0]:
+            gates[gate] = (ratio, category)
         count, top, place = worst.get(category, (0, -1.0, None))
         if ratio > top:
             top, place = ratio, (x, y)
@@ -97,6 +102,8 @@ def main():
         count, top, (x, y) = worst[category]
         verdict = "fails" if top > standing else "may stand"
         print(f"antenna_strict: {category}: {count} gate items, worst ratio {top:.1f} at ({x:.2f}, {y:.2f}), {verdict}")
+    for (x, y), (ratio, category) in sorted(gates.items(), key=lambda g: -g[1][0]):
+        print(f"antenna_strict: gate at ({x:.2f}, {y:.2f}): worst ratio {ratio:.1f} ({category})")
     if failed:
         print(f"antenna_strict: FAIL, an item is over {standing:g} or breaks a rule without a ratio")
         sys.exit(1)

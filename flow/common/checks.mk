@@ -144,9 +144,10 @@ flat-timing:
 # only from the layer at which it is joined, and every gate's cumulative
 # ratio is judged against the rule's 200 (scripts/antenna_strict.py): an
 # item up to 220 may stand and is listed, one over it fails, and so does
-# an item of a rule without a ratio. The copy's four edits are checked, so
-# that an edit that no longer matches the kit's deck stops the run. It is
-# not part of sign-off.
+# an item of a rule without a ratio. Each marked gate is named by the
+# top-level cell under it (antenna_places.tcl). The copy's four edits are
+# checked, so that an edit that no longer matches the kit's deck stops the
+# run. It is not part of sign-off.
 ANTENNA_WORK     = $(CHECKS_WORK)/antenna
 ANTENNA_DECKS    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DECK     = build/antenna/strict.drc
@@ -173,7 +174,13 @@ antenna-strict: antenna-strict-deck
 	    > $(ANTENNA_WORK)/hingeback.log 2>&1
 	! grep "ERROR" $(ANTENNA_WORK)/hingeback.log
 	python3 scripts/antenna_strict.py $(ANTENNA_WORK)/hingeback.lyrdb $(ANTENNA_LIMIT) \
-	    > $(ANTENNA_WORK)/hingeback.txt; status=$$?; cat $(ANTENNA_WORK)/hingeback.txt; exit $$status
+	    > $(ANTENNA_WORK)/hingeback.txt; status=$$?; cat $(ANTENNA_WORK)/hingeback.txt; \
+	if grep -q "gate at" $(ANTENNA_WORK)/hingeback.txt; then \
+	    CHECK_ODB=$(CHECKS_TOP)/6_final.odb ANTENNA_TXT=$(ANTENNA_WORK)/hingeback.txt \
+	        openroad -no_init -exit flow/hingeback_lp/antenna_places.tcl > $(ANTENNA_WORK)/places.log 2>&1 || status=1; \
+	    grep "^antenna place" $(ANTENNA_WORK)/places.log || status=1; \
+	fi; \
+	exit $$status
 
 # The check on two small layouts (tests/antenna/sample.py): an inverter
 # input with 400 um of Metal1 must fail, the same with a diode on the wire

@@ -11,20 +11,23 @@
 # joins it to the gate. The metal and the gates inside a slice or an SRAM
 # are out of the top's sight, so a net into one can break the rule in the
 # GDS while the router's check passes. Every input of a slice or an SRAM
-# therefore has a diode beside it, or the cell that drives it, and so has
-# every gate that a slice drives, and the slice's pins carry its antenna
-# values.
+# therefore has a diode beside it, or the tie cell that drives it, and so
+# has every gate that a slice drives, and the slice's pins carry its
+# antenna values.
 
-# A diode of the net, or the standard cell that drives it, within the
-# radius of a point, in microns, grown by a reach in database units. The
-# kit's deck counts a driver's diffusion as it counts a diode's, so a tie
-# cell or a driver beside a pin protects it as a diode there would.
+# A diode of the net, or the tie cell that drives it, within the radius of
+# a point, in microns, grown by a reach in database units. The kit's deck
+# counts a driver's diffusion as it counts a diode's, and a tie cell stands
+# beside its one load on a net a few microns long, so it protects the pin
+# as a diode there would. Any other driver may be joined to the pin only by
+# a higher metal, as the tree's buffers are, and does not count.
 proc block_diode_near {net x y radius {reach 0}} {
     set limit [expr {[ord::microns_to_dbu $radius] + $reach}]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ne "sg13g2_antennanp" &&
-            !([$iterm isOutputSignal] && ![$inst isBlock] && ![$inst isPad])} continue
+        set name [[$inst getMaster] getName]
+        if {$name ne "sg13g2_antennanp" &&
+            !([$iterm isOutputSignal] && $name in {sg13g2_tiehi sg13g2_tielo})} continue
         set box [$inst getBBox]
         set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
         set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
@@ -35,8 +38,8 @@ proc block_diode_near {net x y radius {reach 0}} {
     return 0
 }
 
-# The points that want a diode: each signal input of a block (slice or
-# SRAM) and each standard cell input that a slice drives. Each entry is
+# The points that want a diode: each signal or clock input of a block
+# (slice or SRAM) and each standard cell input that a slice drives. Each entry is
 # {net x y side box what reach}, where side is the block edge nearest the
 # pin (w, e, s or n) or "cell" for a standard cell, box its bounding box
 # and reach a distance in database units that the radius grows by. A pin
@@ -54,7 +57,7 @@ proc block_diode_points {} {
         set box [$inst getBBox]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
             set direction [[$iterm getMTerm] getIoType]
             if {$direction eq "INPUT"} {
                 lassign [$iterm getAvgXY] found x y
@@ -93,7 +96,7 @@ proc block_diode_points {} {
     return $points
 }
 
-# A diode beside each point that has neither a diode nor the driver of its
+# A diode beside each point that has neither a diode nor a tie cell of its
 # net within the radius.
 # New diodes stand just outside the block edge nearest the pin, or on the
 # cell, for the legalizer to move to the nearest free site. Returns the new
@@ -165,7 +168,7 @@ proc block_diodes_fit {prefix radius} {
     return $made
 }
 
-# Points that still have neither a diode nor the driver of their net within
+# Points that still have neither a diode nor a tie cell of their net within
 # the radius
 proc block_diodes_missing {radius} {
     set missing {}

@@ -1,12 +1,13 @@
 # ----------------------------------------------------------------------------
 # check_diodes.tcl
 # Every block input and every gate that a slice drives has a diode beside it,
-# or the cell that drives it
+# or the tie cell that drives it
 # ----------------------------------------------------------------------------
 
-# Reads CHECK_ODB and lists each signal input of a slice or an SRAM, and
+# Reads CHECK_ODB and lists each signal or clock input of a slice or an
+# SRAM, and
 # each standard cell input on a net that a slice drives, with neither an
-# sg13g2_antennanp of the same net nor the standard cell that drives the
+# sg13g2_antennanp of the same net nor the tie cell that drives the
 # net within BLOCK_DIODE_RADIUS microns (block_diodes.tcl). Fails if there
 # is one, or if there is no point to judge.
 read_db $::env(CHECK_ODB)

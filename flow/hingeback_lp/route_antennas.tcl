@@ -31,9 +31,11 @@ puts "kept flops: [llength $::kept_flops] kept again, $restored back to their ow
 
 # The stage's repair buffered and moved nets, so a block's pin or a gate
 # that a slice drives can now be on a net whose diode stands elsewhere.
-# Each signal input of a slice or an SRAM, and each gate that a slice
-# drives, gets a diode beside it unless one of its net, or the cell that
-# drives the net, stands within BLOCK_DIODE_RADIUS (block_diodes.tcl): an
+# Each signal or clock input of a slice or an SRAM, and each gate that a
+# slice drives, gets a diode beside it unless one of its net, or the tie
+# cell that drives the net, stands within BLOCK_DIODE_RADIUS
+# (block_diodes.tcl). Release 1.0's steps pass clock nets by, so the
+# slices' clock pins get theirs here. An
 # SRAM's own wire takes up to 41% of the limit (its LEF's cumulative
 # ratio reaches 82.4 of 200), which the router's repair does not leave
 # room for. Diodes are placed and legalized until each point has one.

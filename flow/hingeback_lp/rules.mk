@@ -11,7 +11,7 @@ HINGEBACK_LP_CORES   = 8
 
 # Distance within which a diode counts as beside a block's input or a gate
 # that a slice drives (block_diodes.tcl), for the flow and the checks
-export BLOCK_DIODE_RADIUS = 40
+export BLOCK_DIODE_RADIUS = 50
 HINGEBACK_LP_FLOW    = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(HINGEBACK_LP_CONFIG) \
                     SLICE_DIR=$(HINGEBACK_LP_SLICE) NUM_CORES=$(HINGEBACK_LP_CORES)
 
