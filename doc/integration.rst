@@ -86,6 +86,16 @@ slow corner. The sessions at the typical and fast corners read the written
 SDC back, so the port reports of those corners are timed with the handed-over
 files.
 
+The slice's LEF view carries no antenna values, so a router at the next
+level does not see the gates and the metal behind the slice's inputs. For
+revision 1.1, ``flow/hingeback_lp/slice_antenna.py`` writes them from the
+slice's routed database to ``build/hingeback_lp/slice/hb_chan_antenna.txt``
+(the gate area behind each input and the slice's own metal of that net on
+each layer), and the top's global route stage puts them on the slice's
+pins. The top also puts a diode beside each signal and clock input of a
+slice or an SRAM, and beside each gate that a slice drives, unless a tie
+cell of the net stands there (``block_diodes.tcl``).
+
 2.2 Building
 ------------
 

@@ -154,8 +154,14 @@ from run 089's ``--release`` runs (``make handoff``, excerpts in
   run ``rx_edge`` catches it on that channel.
 - The own run ``late_resume_order`` does not catch a receive store that
   resumes 4 to 11 bytes behind its writes after an alarm.
-- The stricter antenna deck marks three gates inside SRAM macros at
-  cumulative ratios of 204.2 to 214.0 against 200 (run 073).
+- The stricter antenna deck marks three top-level gates at cumulative
+  ratios of 200.1 to 200.7 against 200 on Metal4 on the mended top's
+  layout with diodes at the blocks' edges (run 090), under the 220 that
+  may stand, and no gate inside a slice or an SRAM. Run 089's layout, the
+  one released, breaks the rule at ``u_chan_5/core_clk`` (311 on Metal4).
+- The router's antenna check reads a net into a slice pin well below the
+  strict deck (114 against 294.7 at Metal3 in run 090's first layout), so
+  the diodes beside the blocks' pins, not that check, hold those nets.
 - The E3 C-3 byte layout still rests on one secondary transcription of
   ITU-T G.707, clause 10.1.2.2.
 - The slice's testbench does not judge the E3 start position after a

@@ -97,6 +97,7 @@ run record                      level     stage WNS    TNS     hold   overflow D
 088 lp_release_runs             hingeback final +0.502 0.000   +0.069 --       0   727,121
 089 lp_rx_store_core_reset      hb_chan   final +0.512 0.000   +0.044 --       0   46,360
 089 lp_rx_store_core_reset      hingeback final +0.254 0.000   +0.080 --       0   769,179
+090 block_diodes_antenna        hingeback final --     --      --     --       --  --
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their
@@ -163,4 +164,6 @@ the record alone. Run 088 judges runs 082 and 087's builds with
 ``--record`` and then ``--release`` at both levels, the slice on its own
 testbench. Run 089 mends the receive store's last byte and the short
 core reset, lays the top out again and builds the revision with ``make
-signoff`` in one piece; its rows give both levels' whole runs.
+signoff`` in one piece; its rows give both levels' whole runs. Run 090
+puts diodes beside the slices' and SRAMs' pins, lays the top out again
+from the tree's database and judges it with the strict antenna deck.

@@ -11,8 +11,8 @@ the elastic stores, the registers and the trace and counter memory.
 
 <img src="doc/hingeback_lp_routed.png" width="300" alt="Revision 1.1, routed">
 
-The picture is the mended revision 1.1 after its last timing round (run
-089's final database, `make hingeback_lp-image`). The documents are in `doc/`: the
+The picture is the mended revision 1.1 after its last round (run 090's
+final database, `make hingeback_lp-image`). The documents are in `doc/`: the
 specification, the interface (pins, registers, formats), the design
 review, the integration notes, the pad list with its bond diagram and the
 release page. `runs/README.rst` lists every run.
@@ -32,6 +32,32 @@ the gating proof holds against the ECO chip's RTL with the same mends
 (runs 081, 086 and 089). One own run stays in as a listed miss,
 `line_stop`, a line clock stop without `LINE_RESET`, which lies outside
 the Interface (section 5.1).
+
+The top guards the nets that cross a slice's or an SRAM's edge against
+the kit's antenna rule, which sign-off does not see there, since the
+metal and gates inside those blocks lie outside the top's views and the
+kit's antenna deck counts a driver or a diode that only a higher metal
+joins to the gate. The global route stage puts the slice's antenna
+values on its pins (`flow/hingeback_lp/slice_antenna.py`), so that the
+router's check and repair count the gates behind them, and after the
+stage's repair it puts a diode beside each signal and clock input of a
+slice or an SRAM and beside each gate that a slice drives, unless a
+diode or a tie cell of the net stands within 50 µm; the last stage of
+the final rounds does the same on the routed database
+(`block_diodes.tcl`, `final_diodes.tcl`). The final layout holds 1,371
+diodes, and every one of its 2,358 such points has one beside it
+(`make lp-diodes`, run 090). The stricter antenna deck (`make
+antenna-strict`), a run-time copy of the kit's deck in which a driver or
+a diode counts only from the layer at which it is joined, passes on run
+090's final GDS (25 minutes): it marks no gate inside a slice or an
+SRAM, and three top-level gates (`fanout4592`, `fanout2611` and
+`_48892_`) at cumulative ratios of 200.1 to 200.7 on Metal4 against 200,
+under the 220 that may stand. The check fails on a small layout with an
+over-long input wire (`make antenna-strict-sample`).
+
+The top's whole sign-off run of run 090's final database had not
+finished at this commit, so the verdicts and figures below are those of
+run 089's layout, before the diodes.
 
 The mended revision is released. The top was laid out again with the
 last two mends, and `make -k signoff` built and judged both levels in one
@@ -202,9 +228,15 @@ Open:
 - `make signoff-1.0` was not run again in this release (362 minutes in
   run 051), because it does not fit beside the revision's runs in one
   working session.
-- The stricter antenna deck marks three gates inside SRAM macros at
-  cumulative ratios of 204.2 to 214.0 against 200 (run 073); sign-off's
-  guidance for this kit lets up to 220 stand there.
+- The stricter antenna deck marks three top-level gates at cumulative
+  ratios of 200.1 to 200.7 against 200 on Metal4 (run 090); they stand,
+  under the 220 that the deck's use for this kit allows. The deck is not
+  part of sign-off and takes about 25 minutes.
+- The router's antenna check reads a net into a slice pin well below the
+  strict deck, even with the slice's antenna values on its pins: 114
+  against 294.7 at Metal3 on `u_chan_5/core_clk` in run 090's first
+  layout, which had no diode there. The diodes beside the blocks' pins,
+  not that check, hold those nets, and only the strict deck judges them.
 - The E3 C-3 byte layout still rests on one secondary transcription of
   ITU-T G.707, clause 10.1.2.2.
 - The slice's testbench does not judge the E3 start position after a
@@ -258,7 +290,9 @@ slice's database given as the top's), the gating proof (`make lp-equiv`)
 with its deliberate failing input (`make lp-equiv-fails`), the own
 survivor runs (`make lp-survivors`) and the own runs against release
 1.0's defects and of line clock stops, with a faulty copy of the capture
-FIFO that the stop run must fail (`make lp-defects`). The command's two runs and the defect
+FIFO that the stop run must fail (`make lp-defects`), and the strict
+antenna check on its two small layouts, the bad one of which must fail
+(`make antenna-strict-sample`). The command's two runs and the defect
 runs go on in the background beside the flow, with 8 cores for the top,
 5 for the slice and 2 for each defect bench build. On a clean checkout with an empty HOME,
 `.ci/run` took 38 minutes for commit 9cd7413, 54 minutes for commit
@@ -277,7 +311,10 @@ the top to GDS with its final repair, skew round, seal ring and fill, the
 top's floorplan check on its placed database, the top's whole `signoff
 run`, and then the project's checks on the revision (`make lp-checks`: the
 gating proof, the own survivor and defect runs, four-state runs, levels
-report, flat timing and the shift through every chain of both levels). It runs outside
+report, flat timing, the shift through every chain of both levels, the
+strict antenna check's sample layouts, the diode check on the final
+database with its failing case on the tree's database, and the strict
+antenna deck on the final GDS). It runs outside
 CI. From a clean clone with an empty `build/` and an empty `HOME` it took
 257 minutes in one piece with exit status 0 (run 089, commit 59ff887):
 the slice's views 5 minutes, its whole and `--release` runs 13 minutes
@@ -303,5 +340,6 @@ RTL against the ECO chip's, written to `rtl/lp/gating.patch`),
 `make clock-arrivals` (each clock sink's arrival and tree path from a
 whole run, grouped by where its gate hangs), `make pad-list`, `make
 unit-table`, `make levels-report`, `make antenna-strict` (the stricter
-antenna deck, on the revision's GDS with `CHECKS_TOP=` its final results
-folder) and `make eco-rtl`.
+antenna deck, judged by `scripts/antenna_strict.py`, on the GDS of the
+final results folder that `CHECKS_TOP=` names; about 35 minutes on the
+revision's top) and `make eco-rtl`.
