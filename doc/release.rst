@@ -97,6 +97,20 @@ corners and the shift through every chain of both levels). The top's
 bounds. With those runs the mended revision is released, from commit
 59ff887's RTL, scripts and configurations.
 
+Run 089's layout breaks the kit's antenna rule at ``u_chan_5/core_clk``
+(311 against 200 on Metal4 in the stricter antenna deck), which sign-off
+does not see. The top has since been laid out again from the tree's
+database with a diode beside each signal and clock input of a slice or
+an SRAM and each gate that a slice drives, and with the slice's antenna
+values on its pins (run 090). On that layout the stricter deck marks no
+slice or SRAM gate and three top-level gates at 200.1 to 200.7, under the
+220 that may stand; the top's whole run ended SIGNOFF PASS with 30
+checks, at +0.328 ns of setup, +0.079 ns of hold and 138.43 mW, and the
+slice's whole and ``--release`` runs SIGNOFF PASS with 27 and 28. Its
+skew on ``core_clk`` at the rising edge, 0.507 ns, misses the budget of
+0.5 ns by 7 ps (levels report). The top's ``--release`` run of that
+layout had not finished at this commit.
+
 1.2 Figures
 -----------
 

@@ -139,13 +139,47 @@ the locked copy), with the figures of run 082.
 ended with exit status 0 in 42 minutes, at the lowest priority beside the
 final rounds.
 
+Whole runs
+----------
+
+The top's whole run (``--record``, 10 jobs) on the final database ended
+in 80 minutes:
+
+::
+
+    PASS  drc          3 of 3 items passed, 4522 s
+    SIGNOFF PASS hingeback_lp: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The project's checks that read it then passed: flat timing at both
+corners and the levels report. The results are given in the following
+table, against run 089's layout.
+
+================================================  ===========================  ===========================
+figure                                            run 089                      run 090
+================================================  ===========================  ===========================
+setup slack (slow, worst)                         +0.254 ns                    +0.328 ns
+hold slack (worst)                                +0.080 ns                    +0.079 ns
+power on the workload                             138.47 mW                    138.43 mW
+cell area (sign-off's record)                     769,179 µm²                  769,625 µm²
+wire length                                       2.506 m                      2.508 m
+skew, rising edge, ``core_clk`` / ``drop_clk``    0.467 / 0.417 ns             0.507 / 0.418 ns
+skew, falling edge                                0.487 / 0.429 ns             0.549 / 0.419 ns
+flat timing, slow setup / hold                    +0.254 / +0.148 ns           +0.328 / +0.159 ns
+flat timing, fast setup / hold                    +4.514 / +0.054 ns           +4.474 / +0.044 ns
+starting utilization, levels report               52.11%                       52.11%
+strict antenna deck, worst                        311 (``u_chan_5/core_clk``)  200.7 (``fanout4592/A``)
+================================================  ===========================  ===========================
+
+The skew on ``core_clk`` at the rising edge, 0.507 ns, misses the
+specification's budget of 0.5 ns by 7 ps. Its cause was not traced.
+
 Not run or not met
 ------------------
 
-- The top's whole sign-off run of the final database had not finished
-  when this record was written, so no sign-off verdict or figure of this
-  layout is given here, and the project's levels report and flat timing,
-  which read that run, were not run on it.
-- The top's ``--release`` run and ``make handoff`` were not run on this
+- The clock skew on ``core_clk`` misses its budget by 7 ps (above).
+- The top's ``--release`` run of this layout had not finished when this
+  record was written, and the whole run's folder was emptied by it, so
+  the add window, IR drop, clock pin slew and ``clock_skew_ns`` of this
+  layout are not given here. ``make handoff`` was not run on this
   layout, and ``make signoff`` was not run in one piece.
 - Three top-level gates stand at 200.1 to 200.7 in the strict deck.

@@ -97,7 +97,8 @@ run record                      level     stage WNS    TNS     hold   overflow D
 088 lp_release_runs             hingeback final +0.502 0.000   +0.069 --       0   727,121
 089 lp_rx_store_core_reset      hb_chan   final +0.512 0.000   +0.044 --       0   46,360
 089 lp_rx_store_core_reset      hingeback final +0.254 0.000   +0.080 --       0   769,179
-090 block_diodes_antenna        hingeback final --     --      --     --       --  --
+090 block_diodes_antenna        hb_chan   final +0.512 0.000   +0.044 --       0   46,360
+090 block_diodes_antenna        hingeback final +0.328 0.000   +0.079 --       0   769,625
 === =========================== ========= ===== ====== ======= ====== ======== === =======
 
 Runs 002 and 003 failed the placed-database check and are kept for their

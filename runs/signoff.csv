@@ -60,16 +60,16 @@ hingeback_eco,timed_endpoints,39253
 hingeback_eco,wire_length_um,2.58953e+06
 hingeback_lp,bench_add_latency_cycles,5
 hingeback_lp,bench_bus_bytes_per_cycle,1
-hingeback_lp,cell_area_um2,769179
+hingeback_lp,cell_area_um2,769625
 hingeback_lp,core_area_um2,3.79466e+06
 hingeback_lp,die_area_um2,6.9169e+06
-hingeback_lp,excepted_endpoints,15000
+hingeback_lp,excepted_endpoints,15002
 hingeback_lp,exceptions,24
-hingeback_lp,hold_slack_ns,0.079892
+hingeback_lp,hold_slack_ns,0.078834
 hingeback_lp,max_delays_ns,28.573
 hingeback_lp,period_ns,8.573
-hingeback_lp,power_mw,138.467
-hingeback_lp,setup_slack_ns,0.254241
+hingeback_lp,power_mw,138.433
+hingeback_lp,setup_slack_ns,0.327804
 hingeback_lp,synth_cells,37653
-hingeback_lp,timed_endpoints,41788
-hingeback_lp,wire_length_um,2.50643e+06
+hingeback_lp,timed_endpoints,41789
+hingeback_lp,wire_length_um,2.50817e+06

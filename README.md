@@ -55,9 +55,18 @@ SRAM, and three top-level gates (`fanout4592`, `fanout2611` and
 under the 220 that may stand. The check fails on a small layout with an
 over-long input wire (`make antenna-strict-sample`).
 
-The top's whole sign-off run of run 090's final database had not
-finished at this commit, so the verdicts and figures below are those of
-run 089's layout, before the diodes.
+On run 090's layout the top's whole run ended SIGNOFF PASS with 30
+checks, `lock` passing beside the locked copy, and the slice's whole and
+`--release` runs SIGNOFF PASS with 27 and 28. The top gives +0.328 ns of
+setup and +0.079 ns of hold, 138.43 mW on the workload, flat timing of
++0.328 / +0.159 ns at the slow corner and +4.474 / +0.044 ns at the fast
+one, and a skew at the rising edge of 0.418 ns on `drop_clk` and
+0.507 ns on `core_clk`, which misses the specification's budget of
+0.5 ns by 7 ps (levels report; 0.549 and 0.419 ns between falling
+edges). The top's `--release` run of this layout had not finished at
+this commit. In the targets table below, the rows that name run 089 were
+not measured again on run 090's layout. The paragraph below is of run
+089's layout, the one released.
 
 The mended revision is released. The top was laid out again with the
 last two mends, and `make -k signoff` built and judged both levels in one
@@ -137,18 +146,18 @@ the following table.
 | target | required | ECO chip, release 1.0 | run | mended revision 1.1 | run |
 |---|---|---|---|---|---|
 | core clock, slice (slow corner, 5% OCV) | 8.573 ns | +0.919 ns setup slack (frozen slice) | 045 | +0.512 ns | 082, 089 |
-| core and bus clocks, top (slow corner, 5% OCV) | 8.573 / 12.860 ns | +0.111 ns setup slack at worst, both modes | 050 | +0.254 ns setup slack at worst, both modes (`u_ptr_interp`) | 089 |
-| hold, slice / top (every corner, both modes) | >= 0 | +0.022 ns / +0.048 ns | 045 / 050 | +0.044 ns / +0.080 ns (fast corner, both modes); flat timing +0.148 ns slow, +0.054 ns fast | 089 |
+| core and bus clocks, top (slow corner, 5% OCV) | 8.573 / 12.860 ns | +0.111 ns setup slack at worst, both modes | 050 | +0.328 ns setup slack at worst, both modes | 090 |
+| hold, slice / top (every corner, both modes) | >= 0 | +0.022 ns / +0.048 ns | 045 / 050 | +0.044 ns / +0.079 ns (fast corner, both modes); flat timing +0.159 ns slow, +0.044 ns fast | 082 / 090 |
 | add outputs, 5 ns before to 1.5 ns after `add_clk`, 10 pF | window | met at every corner | 050 | met at every corner: +0.407 ns slow setup (`add_data[1]`), +0.138 ns fast hold | 089 |
 | receive data, drop, line and SPI budgets | specification | met in both modes at every corner | 050 | met in both modes at every corner | 089 |
 | add latency, drop pad to add pad | <= 6 bus cycles | 5 | 050 | 5 | 089 |
 | bus bytes per cycle | >= 1.0 | 1.0 | 050 | 1.0 | 089 |
 | starting utilization, slice / top | 52% | 52.03% / 52.07% | 045 | 52.03% / 52.11% (56.0% at the top once placed) | 082 / 089 |
 | die | larger of the 52% core with its ring and the pad ring; at most a 2,640 µm square | 2,610 µm square, set by the core | 034 | 2,630 µm square, 6.917 mm², set by the core | 089 |
-| clock skew budget, `core_clk` / `drop_clk` (slow) | 0.5 ns | 0.398 / 0.375 ns | 053 | 0.467 / 0.417 ns at the rising edge, which clocks every register | 089 |
-| signal routing | Metal1 to Metal5 | no router violation, 0 DRC | 050 | 0 router violations, kit DRC deck clean, LVS clean | 089 |
+| clock skew budget, `core_clk` / `drop_clk` (slow) | 0.5 ns | 0.398 / 0.375 ns | 053 | missed on `core_clk`: 0.507 / 0.418 ns at the rising edge, which clocks every register | 090 |
+| signal routing | Metal1 to Metal5 | no router violation, 0 DRC | 050 | 0 router violations, kit DRC deck clean, LVS clean; the strict antenna deck marks no block gate, three top gates at 200.1 to 200.7 (may stand, up to 220) | 090 |
 | static IR drop, slice / top | 1.0% / 2.0% | 0.088% / 1.26% | 045 / 050 | 0.057% / 0.68% | 089 |
-| power on the workload, chip | at most 150 mW (revision's goal) | 187.84 mW | 050 | 138.47 mW, goal met | 089 |
+| power on the workload, chip | at most 150 mW (revision's goal) | 187.84 mW | 050 | 138.43 mW, goal met | 090 |
 | metal density | 35% of the die, 25% of each 800 µm window | kit deck with density passed | 050 | kit deck with density passed | 089 |
 | scan | 8 chains, balanced | 1,339 to 1,393 flops a chain, shift simulated | 053 | 1,425 to 1,429 flops a chain, shift simulated through every chain | 089 |
 | cells | about 32,000 (57,000 at freeze) | 30,055 at the top | 050 | 29,732 synthesized at the top, buffers and ties aside (37,653 with ABC's buffers, which the floorplan removes), 2,228 in each slice | 089 |
@@ -187,6 +196,13 @@ on the same layout (run 089); the hand-off views of run 089's runs
 
 Open:
 
+- The clock skew on `core_clk` reads 0.507 ns at the rising edge on run
+  090's layout (levels report, slow corner), 7 ps over the
+  specification's budget of 0.5 ns; run 089's layout read 0.467 ns. Its
+  cause was not traced: the layout differs from run 089's by the diodes,
+  among them those now on the slices' and SRAMs' clock pins, and by what
+  the final rounds did around them. The clock balance stage was not
+  changed.
 - Sign-off records a figure `clock_skew_ns` for the top, with no limit
   on it, over the top's own registers. It reads 1.219 ns in run 089,
   1.212 ns in run 088, 0.928 ns in run 079 and 1.212 ns in run 071. The
