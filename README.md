@@ -192,7 +192,10 @@ every mend (run 089); a testbench of the slice's own that meets the
 coverage and mutants bars by itself; `make signoff` in one piece from a
 clean clone, with the project's checks, and the top's `--release` run
 on the same layout (run 089); the hand-off views of run 089's runs
-(`make handoff`).
+(`make handoff`); a diode beside every signal and clock input of a slice
+or an SRAM and beside every gate that a slice drives, the slice's antenna
+values on its pins, and the stricter antenna deck judged with its failing
+case, which passes on the top laid out again with them (run 090).
 
 Open:
 
