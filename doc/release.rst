@@ -108,8 +108,7 @@ slice or SRAM gate and three top-level gates at 200.1 to 200.7, under the
 checks, at +0.328 ns of setup, +0.079 ns of hold and 138.43 mW, and the
 slice's whole and ``--release`` runs SIGNOFF PASS with 27 and 28. Its
 skew on ``core_clk`` at the rising edge, 0.507 ns, misses the budget of
-0.5 ns by 7 ps (levels report). The top's ``--release`` run of that
-layout had not finished at this commit.
+0.5 ns by 7 ps (levels report). The top's ``--release`` run of that layout ended SIGNOFF PASS with 31 checks, ``record`` among them (17 of 17) (run 090).
 
 1.2 Figures
 -----------

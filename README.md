@@ -63,8 +63,7 @@ setup and +0.079 ns of hold, 138.43 mW on the workload, flat timing of
 one, and a skew at the rising edge of 0.418 ns on `drop_clk` and
 0.507 ns on `core_clk`, which misses the specification's budget of
 0.5 ns by 7 ps (levels report; 0.549 and 0.419 ns between falling
-edges). The top's `--release` run of this layout had not finished at
-this commit. In the targets table below, the rows that name run 089 were
+edges). The top's `--release` run of this layout ended SIGNOFF PASS with 31 checks, `record` among them (17 of 17). In the targets table below, the rows that name run 089 were
 not measured again on run 090's layout. The paragraph below is of run
 089's layout, the one released.
 
@@ -156,7 +155,7 @@ the following table.
 | die | larger of the 52% core with its ring and the pad ring; at most a 2,640 µm square | 2,610 µm square, set by the core | 034 | 2,630 µm square, 6.917 mm², set by the core | 089 |
 | clock skew budget, `core_clk` / `drop_clk` (slow) | 0.5 ns | 0.398 / 0.375 ns | 053 | missed on `core_clk`: 0.507 / 0.418 ns at the rising edge, which clocks every register | 090 |
 | signal routing | Metal1 to Metal5 | no router violation, 0 DRC | 050 | 0 router violations, kit DRC deck clean, LVS clean; the strict antenna deck marks no block gate, three top gates at 200.1 to 200.7 (may stand, up to 220) | 090 |
-| static IR drop, slice / top | 1.0% / 2.0% | 0.088% / 1.26% | 045 / 050 | 0.057% / 0.68% | 089 |
+| static IR drop, slice / top | 1.0% / 2.0% | 0.088% / 1.26% | 045 / 050 | 0.057% / 0.68% | 089 / 090 |
 | power on the workload, chip | at most 150 mW (revision's goal) | 187.84 mW | 050 | 138.43 mW, goal met | 090 |
 | metal density | 35% of the die, 25% of each 800 µm window | kit deck with density passed | 050 | kit deck with density passed | 089 |
 | scan | 8 chains, balanced | 1,339 to 1,393 flops a chain, shift simulated | 053 | 1,425 to 1,429 flops a chain, shift simulated through every chain | 089 |
@@ -207,7 +206,8 @@ Open:
   the final rounds did around them. The clock balance stage was not
   changed.
 - Sign-off records a figure `clock_skew_ns` for the top, with no limit
-  on it, over the top's own registers. It reads 1.219 ns in run 089,
+  on it, over the top's own registers. It reads 1.129 ns in run 090,
+  1.219 ns in run 089,
   1.212 ns in run 088, 0.928 ns in run 079 and 1.212 ns in run 071. The
   specification's budget is measured by the levels report, as in release
   1.0 (0.398 ns there), which gives 0.467 and 0.417 ns at the rising
